@@ -1,0 +1,352 @@
+mangawhai-stap design plan
+==========================
+
+mangawhai-stap cancels multipath for sixteen satellite channels of a
+four-element L1/E1 antenna array. Each channel is a space-time beamformer with
+twelve complex weights (four elements by three taps), steered to its satellite.
+The weights are the minimum-variance distortionless solution computed once per
+1 ms epoch from a covariance matrix built from despread snapshots, in which the
+reflections stand above the noise. The block runs at 140 MHz and takes one
+array snapshot every 24 cycles (5.83 MS/s).
+
+The block is hardened as one partition, ``stap_part``, placed four times
+(``u_part0`` to ``u_part3``), and a top level, ``stap_top``. What is seen at the
+ports and registers is specified in the interface specification (doc
+``interface.rst``); this plan covers how the block does it.
+
+Partitioning
+------------
+
+============ ===================== ================================================
+Level        Instances             Contents
+============ ===================== ================================================
+stap_part    u_part0 to u_part3    tap delay line, MAC lanes, weight banks, covariance
+                                   updater, covariance read port, memory BIST of its
+                                   four macros
+stap_top     top                   sample port, spine, output bank, despread port,
+                                   epoch sequencer, weight solver, register block,
+                                   ring node, memory BIST sequencer
+============ ===================== ================================================
+
+Partition ``p`` serves global channels ``p``, ``p+4``, ``p+8`` and ``p+12`` as
+its local channels 0 to 3, so the four covariance updaters share one burst
+evenly. The sizing parameter ``MAC_LANES`` (1 or 2) lives in ``stap_pkg``, and
+the top instantiates ``stap_part`` without a parameter override.
+
+Number formats and arithmetic
+-----------------------------
+
+All arithmetic is on two's complement integers. We write ``shr(a, n)`` for
+floor(a / 2^n), which is an arithmetic right shift for n >= 0 and an exact left
+shift for n < 0. ``sat_b(a)`` clamps a to the b-bit signed range. ``bitlen(a)``
+of a non-negative a is the position of its highest one plus one (0 for 0). A
+complex value has an I (real) and a Q (imaginary) part of the same format, and
+every operation below acts on both exactly unless it says otherwise. The
+reference model (``model/stap_model.py``) implements these rules bit for bit,
+and the bench compares the RTL with it.
+
+Samples and taps
+^^^^^^^^^^^^^^^^
+
+Sample x\ :sub:`e`\ [n] of element e is 8-bit I and Q. The tap line holds
+x[n], x[n-1] and x[n-2] for all four elements and is cleared to zero by a core
+reset. The covariance index of element e and tap t is i = 3e + t.
+
+Weights and outputs
+^^^^^^^^^^^^^^^^^^^
+
+A weight set of channel k holds twelve 16-bit complex weights w\ :sub:`i` and one
+shared exponent G\ :sub:`k` (0 to 15). The real weight is w\ :sub:`i` *
+2^(G-14). The beamformer forms, at full precision (30 bits),
+
+  acc = sum over e, t of conj(w\ :sub:`3e+t`) * x\ :sub:`e`\ [n-t]
+
+that is, acc.I = sum(w.I x.I + w.Q x.Q) and acc.Q = sum(w.I x.Q - w.Q x.I).
+With the output shift S (OUT_SHIFT) and eff = S - G, each part of the output is
+
+  y = sat_10(shr(acc + 2^(eff-1), eff)) for eff > 0, and sat_10(shr(acc, eff)) for eff <= 0.
+
+So the output is rounded half up, then saturated to 10 bits. For example, with
+S = 14 and G = 0 an output of 1.0 times the sample is produced by a weight of
+2^14 = 16384 and equals the sample.
+
+Covariance and block exponent
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The despread vector z of a channel holds twelve 16-bit complex values. The
+stored covariance R of a channel holds the 78 entries R[i][j], i <= j, as 24-bit
+complex values, with a block exponent E (0 to 31), so the true matrix is R *
+2^E. Each stored entry occupies one 48-bit word, I in bits 23:0 and Q in bits
+47:24. Diagonal entries have Q = 0.
+
+An update with forgetting factor lambda = F / 65536 (F is FORGET), least
+exponent C (COV_SHIFT) and old exponent E works as follows.
+
+1. For each diagonal entry form the exact value
+   V\ :sub:`i` = F * R[i][i] * 2^E + |z\ :sub:`i`\ |^2 * 2^16
+   (at most 71 bits). On a first update R is taken as zero.
+2. The new exponent is E' = min(31, max(C, bitlen(max V\ :sub:`i`) - 38)). This
+   is the least exponent at which every new diagonal entry is below 2^22, so
+   every entry keeps a bit of headroom and no entry saturates on its own. It
+   can rise or fall by any amount in one update.
+3. Each entry of both parts becomes
+   R'[i][j] = sat_24(shr(F * R[i][j], 16 + E' - E) + shr(p\ :sub:`ij`, E'))
+   with p\ :sub:`ij` = z\ :sub:`i` conj(z\ :sub:`j`) exactly (p.I = z_i.I z_j.I
+   + z_i.Q z_j.Q, p.Q = z_i.Q z_j.I - z_i.I z_j.Q). On a first update the first
+   term is zero.
+
+A first update is the first one after a core reset, after memory BIST, or after
+the channel's enable was off in an epoch's working set. A disabled channel is
+not updated.
+
+For example, with C = 0, E = 0, an empty matrix and I = Q = 16000 on every
+element, V = 5.12e8 * 2^16, so bitlen is 45, E' = 7 and the diagonal becomes
+4,000,000. If the same channel later falls to I = Q = 40 with lambda = 0.99, R
+decays until the new diagonal needs fewer bits and E falls with it, so the
+small term is added at full resolution again within the forgetting time.
+
+Solver
+^^^^^^
+
+The solver works on one channel at a time with these values, all complex
+except where noted.
+
+========== ============ ==========================================================
+Quantity   Bits, frac   Notes
+========== ============ ==========================================================
+A          26, 22       normalized and loaded covariance, real diagonal
+L          24, 22       Cholesky factor below the diagonal
+d          26, 22       pivot (real)
+r          32, 22       reciprocal square root of the pivot (unsigned)
+s          16, 14       steering vector (STEER_VEC)
+y          34, 22       forward solution
+x          40, 22       back solution
+alpha      48, 22       real part of s^H x
+w          16, 14-G     weights, with exponent G
+========== ============ ==========================================================
+
+Every inner product below is summed exactly over full-precision products and
+shifted once. Results that name a width are saturated to it.
+
+1. Scale. dmax is the largest R[i][i]. If dmax <= 0 the solve fails.
+   Otherwise n = 23 - bitlen(dmax), so that dmax * 2^n lies in [2^22, 2^23),
+   and A[i][j] = sat_24(shr(R[i][j], -n)) for the upper entries. n lies
+   between 0 and 22.
+2. Load. A[i][i] += 64 * max(LOADING, 16). This adds LOADING / 65536 of
+   full scale, and never less than 2^-12, which bounds the growth of y and x
+   (below 2^10 and 2^16). The loaded diagonal needs 26 bits.
+3. Factor. For column j = 0 to 11:
+   d = shr(2^22 A[j][j] - sum over k < j of |L[j][k]|^2, 22) on the I part.
+   If d <= 0 the solve fails. r = min(rsqrt(d), 2^32 - 1) as below. For each i > j,
+   L[i][j] = sat_24(shr(shr(2^22 conj(A[j][i]) - sum over k < j of
+   L[i][k] conj(L[j][k]), 22) * r, 22)). Only r, not L[j][j], is kept.
+4. Forward solve. For j = 0 to 11,
+   y[j] = sat_34(shr(shr(2^30 s[j] - sum over k < j of L[j][k] y[k], 22) * r[j], 22)).
+   (2^30 s puts s, which has 14 fraction bits, at 44.)
+5. Back solve. For j = 11 down to 0,
+   x[j] = sat_40(shr(shr(2^22 y[j] - sum over i > j of conj(L[i][j]) x[i], 22) * r[j], 22)).
+6. Alpha. alpha = shr(sum over i of (s[i].I x[i].I + s[i].Q x[i].Q), 14). The
+   solve fails if alpha <= 256 * ALPHA_FLOOR (ALPHA_FLOOR has 14 fraction bits).
+7. Normalize. Write alpha = m * 4^q with m in [2^22, 2^24) and an integer q
+   (negative for alpha below 2^22). Let u = rsqrt_m(m), the mantissa of the
+   reciprocal square root below, and u2 = shr(u * u, 23), which is about
+   2^45 / m. Each part of P = x * u2 is then the weight with 45 + 2q fraction
+   bits. Let B be the largest bitlen, over all 24 parts, of P where P >= 0 and
+   of -P-1 where P < 0, and G = max(0, B - 46 - 2q). If G > 15 the solve fails.
+   Otherwise each part of the weight is w = shr(P, 31 + 2q + G), which always
+   fits 16 bits, and G is the set's exponent. For example, quiescent weights
+   of 1/4 give w = 4096 with G = 0.
+
+A failed solve writes the quiescent weights s / (s^H s) instead, through steps
+6 and 7 with x = 2^8 s (s at 22 fraction bits) and alpha = shr(s^H s, 6),
+skipping the alpha floor. If that alpha is zero, or G > 15 there, the weights
+and G are zero. The channel's bit in FAILED_CHANNELS is set and SOLVE_FAILS counts it;
+a channel that solves without failure clears its bit.
+
+Reciprocal square root
+^^^^^^^^^^^^^^^^^^^^^^
+
+rsqrt(v) of a positive integer v at 22 fraction bits returns 1/sqrt(v / 2^22)
+at 22 fraction bits. Write v = m * 4^q with m in [2^22, 2^24) and an integer q.
+The seed is read from a table by the four bits m[23:20] (values 4 to 15):
+
+  seed(k) = floor(2^23 / sqrt((k + 0.5) / 4)), clamped to 2^23 - 1
+
+and three Newton steps follow, each with
+
+  t1 = shr(u * u, 23); t2 = shr(m * t1, 22); t3 = 3 * 2^23 - t2; u = shr(u * t3, 24).
+
+u (24 bits, 23 fraction bits) is rsqrt_m(m), about 2^23 / sqrt(m / 2^22). The
+result is rsqrt(v) = shr(u, q + 1). The twelve seeds are:
+
+==== ======== ==== ======== ==== ======== ==== ========
+k    seed     k    seed     k    seed     k    seed
+==== ======== ==== ======== ==== ======== ==== ========
+4    7908855  7    6126173  10   5177561  13   4566179
+5    7153828  8    5754537  11   4947331  14   4405912
+6    6580565  9    5443247  12   4745313  15   4261417
+==== ======== ==== ======== ==== ======== ==== ========
+
+Data path and frame schedule
+----------------------------
+
+A frame is ``FRAME_CYCLES = 48 / MAC_LANES`` cycles and starts when a partition
+registers a broadcast snapshot. Every partition is driven by the snapshot and
+never free-runs, so the four copies stay in lockstep. Each lane owns
+``4 / MAC_LANES`` local channels and does one complex 8x16 multiply-accumulate
+per cycle. We schedule the older taps first so that latency is short. When
+snapshot n arrives, the NEW phase (``NEW_CYCLES = 16 / MAC_LANES`` cycles) adds
+the tap-0 terms of x[n] to the partial sum that the previous OLD phase formed
+from x[n-1] and x[n-2], and the four outputs for n are complete. The OLD phase
+then forms the partial sums for n+1 from x[n] (tap 1) and x[n-1] (tap 2).
+
+Weight words
+^^^^^^^^^^^^
+
+The active weight bank is read at frame cycle a from address a, so a set fills
+``FRAME_CYCLES`` words. A 64-bit word holds lane 0's weight in bits 31:0 and
+lane 1's in bits 63:32 (at one lane the upper half is unused). A weight is
+16-bit I in its low half and 16-bit Q in its high half. Local channel c runs on
+lane l = c / (4 / MAC_LANES) as the lane's channel h = c mod (4 / MAC_LANES),
+and its weight for element e and tap t sits at
+
+============ =====================================================
+Tap          Word address
+============ =====================================================
+t = 0        4h + e                       (NEW phase)
+t = 1, 2     NEW_CYCLES + (t - 1) * NEW_CYCLES + 4h + e   (OLD phase)
+============ =====================================================
+
+At two lanes, for example, local channel 3 is lane 1, h = 1, and its weight for
+element 2, tap 2 is in bits 63:32 of word 8 + 8 + 4 + 2 = 22.
+
+Swap
+^^^^
+
+``wgt_swap`` marks the shadow bank, with the exponents and output shift that
+were written with it, as the next active set. The partition makes it active at
+the start of its next OLD phase. The output of snapshot n is therefore computed
+from one set entirely: the NEW phase of n uses the set that was active for the
+OLD phase after n-1. Each result carries ``res_set``, the bank that computed it.
+
+Latency
+^^^^^^^
+
+Counted from the clock edge that accepts the snapshot at ``sample_*``, at two
+lanes:
+
+============================================= ===========
+Stage                                         Cycle
+============================================= ===========
+west input register (accept)                  0
+west channel pipeline register                1
+spine broadcast register                      2
+partition snapshot register                   3
+tap line and operand register                 4
+NEW phase products                            5 to 12
+multiplier (2), accumulate, round, saturate   13 to 16
+partition result register                     17
+spine result register                         18
+serializer beats 0 to 7                       19 to 26
+east channel pipeline register                27
+output bank, ``bf_valid``                     28
+============================================= ===========
+
+The requirement allows 24 + 14 = 38 cycles, so 10 cycles are left for stages
+that timing closure may add. At one lane NEW takes 16 cycles and the total is
+36 against 62. The figure is the same for all 16 channels and all four copies,
+because each result leaves its partition in the same cycle and the serializer
+holds every stream until the output bank loads the last beat.
+
+Partition ports
+---------------
+
+Every partition input and output is registered inside the partition, and the
+top registers them again on its side. All pins, scan ports included, sit on the
+spine edge. Cycle counts below are at the partition's pins.
+
+================== ===== ===== ================================================
+Port               Dir   Width Meaning
+================== ===== ===== ================================================
+clk                in    1     core clock
+rst_n              in    1     synchronized core reset from the spine register
+scan_en            in    1     scan shift enable
+test_mode          in    1     selects ``rst_n`` directly, past the port register
+scan_in, scan_out  in/out N    ``PART_SCAN_CHAINS`` chains, stitched in layout
+snap_valid         in    1     a broadcast snapshot; starts a frame
+snap_data          in    64    the snapshot, as ``sample_data``
+res_valid          out   1     the four local results of one snapshot
+res_data           out   80    local channel c in bits 20c+19 to 20c, as ``bf_data``
+res_set            out   1     weight bank that computed these results
+wgt_wr_en          in    1     write the shadow weight bank
+wgt_wr_addr        in    6     word address
+wgt_wr_data        in    64    data
+wgt_wr_mask        in    64    bit mask (1 writes the bit)
+wgt_exp_wr_en      in    1     write a shadow exponent
+wgt_exp_chan       in    2     local channel
+wgt_exp_data       in    4     exponent G
+wgt_swap           in    1     one-cycle request to swap at the next OLD phase
+cov_rd_en          in    1     read one covariance word
+cov_rd_addr        in    9     bit 8 selects the macro, bits 7:0 the word
+cov_rd_data        out   48    the word, four cycles after ``cov_rd_en``
+upd_valid          in    1     a despread beat for this partition
+upd_ready          out   1     the staging store accepts beats
+upd_data           in    32    the beat, as ``dsnap_data``
+upd_epoch          in    1     with ``upd_valid``: first beat of this partition's
+                               share of a burst
+upd_last           in    1     one-cycle strobe, not a beat: the burst was well
+                               framed, apply it
+upd_done           out   1     one-cycle pulse: the update has finished
+cfg_chan_en        in    4     local channel enables of the epoch's working set
+cfg_forget         in    16    FORGET of the working set
+cfg_cov_shift      in    5     COV_SHIFT of the working set
+cfg_out_shift      in    5     OUT_SHIFT, taken into the shadow set by ``wgt_swap``
+mbist_run          in    1     run memory BIST on the four macros
+mbist_done         out   1     BIST finished
+mbist_fail         out   1     a macro failed, valid with ``mbist_done``
+================== ===== ===== ================================================
+
+Despread share. The top sends partition p the beats of its four channels in
+burst order, local channel 0 first, so 48 beats, the first with ``upd_epoch``.
+``upd_epoch`` restarts the staging counter and any earlier unfinished share is
+dropped. A share whose ``upd_last`` never comes is simply overwritten by the
+next. After ``upd_last`` the partition drops ``upd_ready`` within two cycles and
+updates its enabled channels, then pulses ``upd_done``, also when no channel
+is enabled. ``cfg_`` inputs are stable from the epoch mark until ``upd_done``.
+
+Covariance read. A read issued while the updater is idle is answered on
+``cov_rd_data`` from the third rising edge after the one at which the port
+register sampled ``cov_rd_en``: macro, capture register, output register.
+Reads may issue every cycle. Seen from the solver, with one spine register
+each way, a read issued in cycle c returns in cycle c + 6.
+
+Weight write. Writes go to the shadow bank, and exponent writes to the shadow
+exponents. The solver never writes while a swap is pending.
+
+Memories
+--------
+
+============== ================================== ======== =========================
+Instance       Macro                              Level    Contents
+============== ================================== ======== =========================
+u_wbank0, 1    RM_IHPSG13_1P_64x64_c2_bm_bist     part     weight sets, ping-pong
+u_cov0, 1      RM_IHPSG13_1P_256x48_c2_bm_bist    part     covariance, 24-bit I and Q
+u_steer        RM_IHPSG13_1P_256x32_c2_bm_bist    top      steering vectors
+u_work         RM_IHPSG13_1P_256x48_c2_bm_bist    top      solver workspace
+============== ================================== ======== =========================
+
+Covariance macro ``u_cov`` m holds local channels 2m (slot 0) and 2m+1 (slot 1).
+Entry R[i][j], i <= j, of slot s is at word 78s + k with k = 12i - i(i-1)/2 +
+(j - i), so words 0 to 155 hold covariance. Words 156 + 12s + i stage element i
+of the slot's despread vector (I in bits 15:0, Q in bits 31:16, the upper bits
+zero). The block exponent and first-update flag of each local channel are
+registers.
+
+``u_steer`` holds channel c's vector at words 12c to 12c + 11 and the staging
+slot at words 192 to 203. A commit copies the slot into place while the solver
+is idle. ``u_work`` is the solver's own.
+
+The macros register their read data inside and give it 5.2 to 5.4 ns after the
+clock at the slow corner, so each wrapper captures the output in a register
+beside the pins with no logic in between. A read therefore takes two cycles to
+reach logic. ``A_DLY`` is tied to 1 and ``A_BIST_CLK`` to ``clk``.
