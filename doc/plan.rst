@@ -148,14 +148,15 @@ shifted once. Results that name a width are saturated to it.
 6. Alpha. alpha = shr(sum over i of (s[i].I x[i].I + s[i].Q x[i].Q), 14). The
    solve fails if alpha <= 256 * ALPHA_FLOOR (ALPHA_FLOOR has 14 fraction bits).
 7. Normalize. Write alpha = m * 4^q with m in [2^22, 2^24) and an integer q
-   (negative for alpha below 2^22). Let u = rsqrt_m(m), the mantissa of the
+   (negative for alpha below 2^22), taking m = shr(alpha, 2q), so the low bits
+   are dropped when alpha is above 2^24. Let u = rsqrt_m(m), the mantissa of the
    reciprocal square root below, and u2 = shr(u * u, 23), which is about
    2^45 / m. Each part of P = x * u2 is then the weight with 45 + 2q fraction
    bits. Let B be the largest bitlen, over all 24 parts, of P where P >= 0 and
    of -P-1 where P < 0, and G = max(0, B - 46 - 2q). If G > 15 the solve fails.
    Otherwise each part of the weight is w = shr(P, 31 + 2q + G), which always
-   fits 16 bits, and G is the set's exponent. For example, quiescent weights
-   of 1/4 give w = 4096 with G = 0.
+   fits 16 bits, and G is the set's exponent. For example, the quiescent
+   weights of s = 0.5 on eight entries are 1/4, so w = 4096 with G = 0.
 
 A failed solve writes the quiescent weights s / (s^H s) instead, through steps
 6 and 7 with x = 2^8 s (s at 22 fraction bits) and alpha = shr(s^H s, 6),
@@ -167,7 +168,8 @@ Reciprocal square root
 ^^^^^^^^^^^^^^^^^^^^^^
 
 rsqrt(v) of a positive integer v at 22 fraction bits returns 1/sqrt(v / 2^22)
-at 22 fraction bits. Write v = m * 4^q with m in [2^22, 2^24) and an integer q.
+at 22 fraction bits. Write v = m * 4^q with m in [2^22, 2^24) and an integer q,
+with m = shr(v, 2q) as above.
 The seed is read from a table by the four bits m[23:20] (values 4 to 15):
 
   seed(k) = floor(2^23 / sqrt((k + 0.5) / 4)), clamped to 2^23 - 1
@@ -350,3 +352,75 @@ The macros register their read data inside and give it 5.2 to 5.4 ns after the
 clock at the slow corner, so each wrapper captures the output in a register
 beside the pins with no logic in between. A read therefore takes two cycles to
 reach logic. ``A_DLY`` is tied to 1 and ``A_BIST_CLK`` to ``clk``.
+
+Epoch schedule and refresh budget
+---------------------------------
+
+The burst is staged while it arrives, so UPDATE starts right after beat 191.
+Each covariance macro updates its two channels one after the other: 12 staging
+reads for z, 12 diagonal reads to choose the new exponent, and 78
+read-modify-write entries of two accesses each, about 190 cycles a channel and
+about 400 for the pair. The two macros of a partition and the four partitions
+work in parallel.
+
+The solver then treats the enabled channels in turn within 1,200 cycles each:
+
+============================= ============ ========================================
+Step                          Cycles       Notes
+============================= ============ ========================================
+copy and find dmax            about 90     78 reads through the spine, 6 cycles deep
+factor                        about 500    286 complex MACs, rsqrt overlapped
+forward and back solve        about 200    132 complex MACs and 24 scalings
+alpha, normalize, write       about 110    12 MACs, one rsqrt, 12 masked writes
+============================= ============ ========================================
+
+For a burst offered without gaps the refresh takes 192 + 400 + 16 x 1,200 +
+the swap (at most one frame) = about 19,800 cycles, against the limit of 35,000
+(250 us). The bench measures it in the workload run (``refresh_cycles``).
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ======================== ===========
+Clock      Port       func and bist            shift
+========== ========== ======================== ===========
+clk        clk        7.142 ns (140 MHz)       50 ns
+ring_clk   ring_clk   40 ns, asynchronous      50 ns
+========== ========== ======================== ===========
+
+Setup uncertainty is 0.2 ns and hold uncertainty 50 ps in every mode, with 5%
+derates early and late. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1
+and the tester drives both clock pins. Mode ``bist`` holds ``mbist_run`` at 1
+and runs the BIST engines at speed on ``clk``.
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+two-stage synchronizers in their own domains. The partitions get the
+synchronized core reset from a spine register, and register it again at their
+port. In test mode a bypass after the synchronizer, after the spine register
+and after the partition's port register selects the reset pin, so a scan load
+cannot reset the chains.
+
+The ring and the core exchange commands and answers through two Gray-pointer
+FIFOs. Each side of a FIFO is held in reset while either domain's reset is
+asserted, which each side learns through a synchronizer of the other reset. A
+reset therefore needs two cycles of the slower clock to reach the far side, so
+both resets must stay low for at least four ``ring_clk`` periods (160 ns), which
+also covers the three-register reset path to the partitions.
+
+Scan, BIST and clock gating
+---------------------------
+
+Full scan uses chains of at most 250 flops, planned at 225, stitched by
+location after global placement. The partition's chains use its own scan ports
+on the spine edge, and the top brings them out on top-level ports beside its
+own chains. The ring domain has chains of its own. No chain ends on a
+synchronizer's first stage.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``stap_clock_gate``, test enable on
+``scan_en``) cut the clock of the tap line, the updater, the solver and the
+register block while they are idle.
+
+Memory BIST runs March C- through the macros' BIST ports at speed. Each macro
+has its own engine, so all 18 finish together in about 10 x 256 cycles. The top
+sequencer starts the four partitions and its own two engines and combines done
+and fail.
