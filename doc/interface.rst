@@ -156,7 +156,9 @@ accepted before it. A ring master that polls a status register gets a fresh
 value on every second read at the least (fetch, then collect).
 
 Resets and the ring. While ``ring_rst_n`` is low the node drives
-``ring_out_frame`` low and ``ring_out_data`` to zero. While the core is in reset
+``ring_out_frame`` low and ``ring_out_data`` to zero. The node takes part from
+the third rising ``ring_clk`` edge after ``ring_rst_n`` rises, so a packet that
+starts earlier is lost, and the master must start no sooner. While the core is in reset
 (``rst_n`` low, and until the ring domain has seen it released) the node answers
 every packet addressed to it with BUSY, and it empties its read-return register
 and forgets any fetch in flight, so a read after a core reset always fetches
@@ -225,8 +227,9 @@ One epoch runs through four states, shown in STATUS:
    the same frame in every partition. Channel enables and the output shift
    take effect here. The output of snapshot n uses the new set if the OLD phase
    that followed snapshot n-1 began after the swap, and the old set otherwise.
-   With no snapshots arriving the swap waits. ``dsnap_ready`` rises again at
-   most eight cycles after the swap has taken effect.
+   With no snapshots arriving the swap waits. ``dsnap_ready`` rises again
+   once the first results computed with the new set have reached the spine,
+   which is before their ``bf_valid``.
 
 With the solver disabled the epoch ends after UPDATE: no weights are written and
 no swap happens, so enables and output shift keep their old values.
