@@ -1,7 +1,7 @@
 package stap_pkg;
 
   // sizing
-  localparam int MAC_LANES = 2;
+  localparam int MAC_LANES = 1;
   localparam int FRAME_CYCLES = 48 / MAC_LANES;
   localparam int NEW_CYCLES = 16 / MAC_LANES;
   localparam int WORDS_PER_SET = FRAME_CYCLES;

@@ -13,9 +13,11 @@ module stap_setting_reg #(
 
   logic gclk;
 
+  // The clock also runs while reset is asserted, so the reset value is
+  // loaded even when the reset starts low without an edge.
   stap_clock_gate u_gate (
     .clk    (clk),
-    .enable (load),
+    .enable (load || !rst_n),
     .scan_en(scan_en),
     .gclk   (gclk)
   );

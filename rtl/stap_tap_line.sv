@@ -17,9 +17,11 @@ module stap_tap_line (
   logic [63:0] previous;
   logic [63:0] source;
 
+  // The clock also runs while reset is asserted, so the taps clear even when
+  // the reset starts low without an edge.
   stap_clock_gate u_tap_gate (
     .clk    (clk),
-    .enable (shift),
+    .enable (shift || !rst_n),
     .scan_en(scan_en),
     .gclk   (tap_clk)
   );

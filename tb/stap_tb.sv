@@ -1,0 +1,1376 @@
+// Self-checking top-level testbench of stap_top
+module stap_tb;
+  import stap_pkg::*;
+
+  // timing
+  localparam real RING_HALF_NS = 20.0;
+  localparam real RING_PHASE_NS = 13.37;
+  localparam real RESET_NS = 160.0;
+  localparam real WATCHDOG_NS = 4.0e6;
+  localparam int  LATENCY_LIMIT = FRAME_CYCLES + 14;
+  localparam int  LATENCY_WINDOW = 2 * FRAME_CYCLES + 40;
+  localparam int  REFRESH_LIMIT = 35000;
+  localparam int  RISE_TIMEOUT = 80000;
+  localparam int  MBIST_TIMEOUT = 400000;
+  localparam int  POWER_UP_GRACE = 8;
+
+  // case files
+  localparam int EPOCH_WORDS = 600;
+  localparam int MAX_EPOCHS = 24;
+  localparam int CASE_WORDS = 1 + MAX_EPOCHS * EPOCH_WORDS;
+  localparam int OFFSET_STEERING = 8;
+  localparam int OFFSET_BURST = 200;
+  localparam int OFFSET_EXPECTED = 392;
+
+  localparam int FLAG_DROP = 0;
+  localparam int FLAG_EXTRA = 1;
+  localparam int FLAG_RESET = 2;
+  localparam int FLAG_OVERRUN = 3;
+  localparam int FLAG_STEER_LATE = 4;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0001;
+  localparam logic [15:0] REG_CHAN_EN = 16'h0002;
+  localparam logic [15:0] REG_FORGET = 16'h0003;
+  localparam logic [15:0] REG_LOADING = 16'h0004;
+  localparam logic [15:0] REG_COV_SHIFT = 16'h0005;
+  localparam logic [15:0] REG_OUT_SHIFT = 16'h0006;
+  localparam logic [15:0] REG_ALPHA_FLOOR = 16'h0007;
+  localparam logic [15:0] REG_STEER_COMMIT = 16'h0008;
+  localparam logic [15:0] REG_STATUS = 16'h0009;
+  localparam logic [15:0] REG_SOLVE_FAILS = 16'h000A;
+  localparam logic [15:0] REG_OVERRUNS = 16'h000B;
+  localparam logic [15:0] REG_FRAMING_ERRORS = 16'h000C;
+  localparam logic [15:0] REG_EPOCHS = 16'h000D;
+  localparam logic [15:0] REG_FAILED_CHANNELS = 16'h000E;
+  localparam logic [15:0] REG_WEIGHT_EXP = 16'h000F;
+  localparam logic [15:0] REG_WEIGHT_EXP_HI = 16'h0010;
+  localparam logic [15:0] REG_STEER_STAGE = 16'h0100;
+  localparam logic [15:0] REG_STEER_VEC = 16'h0200;
+
+  localparam logic [31:0] ID_VALUE = 32'h5354_4150;
+  localparam logic [31:0] RESET_FORGET = 32'h0000_F5C3;
+  localparam logic [31:0] RESET_LOADING = 32'h0000_0100;
+  localparam logic [31:0] RESET_OUT_SHIFT = 32'h0000_000E;
+  localparam logic [31:0] RESET_ALPHA_FLOOR = 32'h0000_0010;
+
+  localparam int STATUS_LOST = -1;
+
+  typedef struct packed {
+    int          index;
+    int          edge_count;
+    logic [63:0] x0;
+    logic [63:0] x1;
+    logic [63:0] x2;
+  } snapshot_t;
+
+  // clocks, resets and ports
+  real  clk_period_ns = 7.142;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  logic                   sample_valid = 1'b0;
+  logic                   sample_ready;
+  logic [63:0]            sample_data = '0;
+  logic                   dsnap_valid = 1'b0;
+  logic                   dsnap_ready;
+  logic [31:0]            dsnap_data = '0;
+  logic                   dsnap_last = 1'b0;
+  logic                   dsnap_epoch = 1'b0;
+  logic [15:0]            bf_valid;
+  logic [319:0]           bf_data;
+  logic [7:0]             ring_in_data;
+  logic                   ring_in_frame;
+  logic [7:0]             ring_out_data;
+  logic                   ring_out_frame;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   mbist_run = 1'b0;
+  logic                   mbist_done;
+  logic                   mbist_fail;
+
+  stap_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .sample_valid  (sample_valid),
+    .sample_ready  (sample_ready),
+    .sample_data   (sample_data),
+    .dsnap_valid   (dsnap_valid),
+    .dsnap_ready   (dsnap_ready),
+    .dsnap_data    (dsnap_data),
+    .dsnap_last    (dsnap_last),
+    .dsnap_epoch   (dsnap_epoch),
+    .bf_valid      (bf_valid),
+    .bf_data       (bf_data),
+    .ring_in_data  (ring_in_data),
+    .ring_in_frame (ring_in_frame),
+    .ring_out_data (ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ({SCAN_CHAINS{1'b0}}),
+    .scan_out      (scan_out),
+    .mbist_run     (mbist_run),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  stap_ring_master u_ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_data  (ring_in_data),
+    .ring_in_frame (ring_in_frame),
+    .ring_out_data (ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+  // bench state
+  string       test_name = "";
+  int          seed = 1;
+  logic [31:0] random_state = 32'h6b8b_4567;
+  logic [31:0] case_words [0:CASE_WORDS-1];
+  int          epochs = 0;
+  string       case_name = "";
+
+  int          cycle = 0;
+  logic        reset_seen = 1'b0;
+  logic        core_held_previous = 1'b1;
+  int          core_held_edges = 0;
+  int          ring_held_edges = 0;
+  logic        first_release_seen = 1'b0;
+  int          since_core_release = 0;
+  logic        release_window = 1'b0;
+  logic        sample_ready_seen = 1'b0;
+  logic        dsnap_ready_seen = 1'b0;
+
+  // sample stream
+  logic        sample_stream_on = 1'b0;
+  logic        sample_gaps = 1'b0;
+  logic        sample_noise = 1'b0;
+  logic        sample_taken = 1'b0;
+  int          sample_gap = 0;
+  int          since_accept = -1;
+  int          snapshot_count = 0;
+  int          first_accept_edge = -1;
+  int          last_accept_edge = -1;
+  int          accepts_since_reset = 0;
+  logic [63:0] history1 = '0;
+  logic [63:0] history2 = '0;
+  snapshot_t   in_flight [$];
+
+  // despread stream and epoch timing
+  logic        dsnap_ready_previous = 1'b0;
+  int          beats_accepted = 0;
+  int          burst_epoch_edge = -1;
+  int          ended_burst_epoch_edge = -1;
+  logic        awaiting_rise = 1'b0;
+  logic        rise_seen = 1'b0;
+  int          rise_edge = 0;
+  int          rise_snapshots = 0;
+  int          refresh_max = 0;
+  int          refresh_count = 0;
+  logic        measure_refresh = 1'b1;
+  real         first_epoch_ns = -1.0;
+
+  // weight sets: an epoch of the case, or -1 for no valid weights
+  int          current_set = -1;
+  int          pending_set = -1;
+  logic        pending = 1'b0;
+  int          forced_index = -1;
+  int          latency = -1;
+  int          latency_min = 1 << 30;
+  int          latency_max = -1;
+  int          output_events = 0;
+  int          stream_outputs = 0;
+  int          set_switches = 0;
+
+  // expected register contents
+  int          expected_solve_fails = 0;
+  int          expected_overruns = 0;
+  int          expected_framing = 0;
+  int          expected_epochs = 0;
+  logic [15:0] expected_failed = '0;
+  logic [3:0]  expected_exponent [16];
+  logic [15:0] exponent_known = '1;
+  logic [31:0] committed [192];
+  logic [15:0] committed_valid = '0;
+  int          staged_channel = -1;
+  logic [31:0] settings_in_force [8];
+  logic        read_issued = 1'b0;
+  logic [31:0] reset_values [17];
+  logic [31:0] sweep_value = '0;
+
+  // Loop bounds held in variables, so that Verilator does not unroll the
+  // output checks into one enormous function.
+  int          channel_count = 0;
+  int          index_count = 0;
+
+  // run options
+  logic        epoch_checks = 1'b1;
+  logic        burst_gaps = 1'b0;
+  logic        steering_checks = 1'b0;
+  logic        stop_samples = 1'b0;
+  int          tail_snapshots = 20;
+
+  task automatic bench_fail(input string message);
+    $display("BENCH FAIL %s (time %0t, cycle %0d)", message, $time, cycle);
+    $finish;
+  endtask
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    bench_fail("watchdog: the run did not finish");
+  end
+
+  // case data
+
+  function automatic logic [31:0] setting(input int epoch, input int index);
+    return case_words[1 + epoch * EPOCH_WORDS + index];
+  endfunction
+
+  function automatic logic [31:0] steering(input int epoch, input int word);
+    return case_words[1 + epoch * EPOCH_WORDS + OFFSET_STEERING + word];
+  endfunction
+
+  function automatic logic [31:0] beat(input int epoch, input int index);
+    return case_words[1 + epoch * EPOCH_WORDS + OFFSET_BURST + index];
+  endfunction
+
+  function automatic logic [31:0] weight(input int epoch, input int channel, input int index);
+    return case_words[1 + epoch * EPOCH_WORDS + OFFSET_EXPECTED + 13 * channel + index];
+  endfunction
+
+  function automatic logic [31:0] channel_status(input int epoch, input int channel);
+    return case_words[1 + epoch * EPOCH_WORDS + OFFSET_EXPECTED + 13 * channel + 12];
+  endfunction
+
+  function automatic logic swap_expected(input int epoch);
+    return !channel_status(epoch, 0)[8];
+  endfunction
+
+  function automatic logic [15:0] set_mask(input int set);
+    logic [15:0] mask;
+    mask = '0;
+    if (set >= 0)
+      for (int channel = 0; channel < channel_count; channel++) mask[channel] = channel_status(set, channel)[5];
+    return mask;
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    int    handle;
+    path = $sformatf("tests/cases/%s.hex", name);
+    handle = $fopen(path, "r");
+    if (handle == 0) bench_fail($sformatf("case file %s is missing", path));
+    $fclose(handle);
+    for (int index = 0; index < CASE_WORDS; index++) case_words[index] = 32'hFFFF_FFFF;
+    $readmemh(path, case_words);
+    epochs = int'(case_words[0]);
+    if (epochs < 1 || epochs > MAX_EPOCHS)
+      bench_fail($sformatf("case file %s gives %0d epochs", path, epochs));
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      if (setting(epoch, 7)[2:0] != 0 && swap_expected(epoch))
+        bench_fail($sformatf("case %s epoch %0d: a framing or reset flag, but a swap is expected", name, epoch));
+    end
+    case_name = name;
+    $display("case %s: %0d epochs", name, epochs);
+  endtask
+
+  // beamformer rule
+
+  function automatic logic signed [9:0] output_part(input longint accumulator, input int shift);
+    longint value;
+    if (shift > 0) value = (accumulator + (longint'(1) <<< (shift - 1))) >>> shift;
+    else value = accumulator <<< (-shift);
+    if (value > 511) value = 511;
+    if (value < -512) value = -512;
+    return value[9:0];
+  endfunction
+
+  function automatic logic [19:0] beam(input int set, input int channel, input snapshot_t snapshot);
+    longint           accumulator_i;
+    longint           accumulator_q;
+    logic [63:0]      sample;
+    logic signed [7:0]  sample_i;
+    logic signed [7:0]  sample_q;
+    logic [31:0]      word;
+    logic signed [15:0] weight_i;
+    logic signed [15:0] weight_q;
+    int               shift;
+    int               element;
+    int               tap;
+    accumulator_i = 0;
+    accumulator_q = 0;
+    for (int index = 0; index < index_count; index++) begin
+      element = index / TAPS;
+      tap = index % TAPS;
+      sample = (tap == 0) ? snapshot.x0 : (tap == 1) ? snapshot.x1 : snapshot.x2;
+      sample_i = sample[16 * element +: 8];
+      sample_q = sample[16 * element + 8 +: 8];
+      word = weight(set, channel, index);
+      weight_i = word[15:0];
+      weight_q = word[31:16];
+      accumulator_i += longint'(weight_i) * longint'(sample_i) + longint'(weight_q) * longint'(sample_q);
+      accumulator_q += longint'(weight_i) * longint'(sample_q) - longint'(weight_q) * longint'(sample_i);
+    end
+    shift = int'(setting(set, 5) & 32'h1F) - int'(channel_status(set, channel)[3:0]);
+    return {output_part(accumulator_q, shift), output_part(accumulator_i, shift)};
+  endfunction
+
+  function automatic logic output_matches(input int set, input snapshot_t snapshot,
+                                          input logic [15:0] valid, input logic [319:0] data);
+    if (set_mask(set) != valid) return 1'b0;
+    for (int channel = 0; channel < channel_count; channel++)
+      if (valid[channel] && data[20 * channel +: 20] != beam(set, channel, snapshot)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string describe(input int set, input snapshot_t snapshot,
+                                     input logic [15:0] valid, input logic [319:0] data);
+    logic [19:0] expected;
+    if (set_mask(set) != valid)
+      return $sformatf("set %0d: bf_valid %04h, expected %04h", set, valid, set_mask(set));
+    for (int channel = 0; channel < channel_count; channel++) begin
+      expected = beam(set, channel, snapshot);
+      if (valid[channel] && data[20 * channel +: 20] != expected)
+        return $sformatf("set %0d: stream %0d gives I %0d Q %0d, expected I %0d Q %0d", set, channel,
+                         $signed(data[20 * channel +: 10]), $signed(data[20 * channel + 10 +: 10]),
+                         $signed(expected[9:0]), $signed(expected[19:10]));
+    end
+    return $sformatf("set %0d matches", set);
+  endfunction
+
+  // One snapshot's output against the set in use and the set about to be
+  // swapped in. The switch happens once and all streams follow it together.
+  task automatic judge(input snapshot_t snapshot, input logic [15:0] valid, input logic [319:0] data,
+                       input int observed_latency);
+    logic old_matches;
+    logic new_matches;
+    old_matches = output_matches(current_set, snapshot, valid, data);
+    new_matches = pending && output_matches(pending_set, snapshot, valid, data);
+    if (pending && forced_index >= 0 && snapshot.index >= forced_index) begin
+      if (!new_matches)
+        bench_fail($sformatf("snapshot %0d after the swap of epoch %0d: %s", snapshot.index, pending_set,
+                             describe(pending_set, snapshot, valid, data)));
+      old_matches = 1'b0;
+    end
+    if (new_matches && !old_matches) begin
+      current_set = pending_set;
+      pending = 1'b0;
+      forced_index = -1;
+      set_switches++;
+    end else if (!old_matches) begin
+      if (pending)
+        bench_fail($sformatf("snapshot %0d matches neither weight set: %s; %s", snapshot.index,
+                             describe(current_set, snapshot, valid, data), describe(pending_set, snapshot, valid, data)));
+      bench_fail($sformatf("snapshot %0d: %s", snapshot.index, describe(current_set, snapshot, valid, data)));
+    end
+    if (valid != 0) begin
+      output_events++;
+      stream_outputs += $countones(valid);
+      if (observed_latency < latency_min) latency_min = observed_latency;
+      if (observed_latency > latency_max) latency_max = observed_latency;
+    end
+  endtask
+
+  task automatic clear_outputs();
+    in_flight.delete();
+    history1 = '0;
+    history2 = '0;
+    current_set = -1;
+    pending = 1'b0;
+    pending_set = -1;
+    forced_index = -1;
+  endtask
+
+  task automatic check_outputs();
+    snapshot_t   snapshot;
+    int          found;
+    int          age;
+    int          judged;
+    logic        observed;
+    judged = 0;
+    observed = 1'b0;
+    if (latency < 0) begin
+      if (bf_valid != 0) begin
+        found = -1;
+        for (int index = 0; index < in_flight.size() && found < 0; index++) begin
+          age = cycle - 1 - in_flight[index].edge_count;
+          if (age >= 1 && age <= LATENCY_WINDOW &&
+              (output_matches(current_set, in_flight[index], bf_valid, bf_data) ||
+               (pending && output_matches(pending_set, in_flight[index], bf_valid, bf_data))))
+            found = index;
+        end
+        if (found < 0)
+          bench_fail($sformatf("bf_valid %04h matches no snapshot of the last %0d cycles (%0d in flight)",
+                               bf_valid, LATENCY_WINDOW, in_flight.size()));
+        latency = cycle - 1 - in_flight[found].edge_count;
+        $display("latency %0d cycles from the accepting edge to bf_valid", latency);
+        if (latency > LATENCY_LIMIT)
+          bench_fail($sformatf("latency %0d cycles is over the limit of %0d", latency, LATENCY_LIMIT));
+        judged = found + 1;
+        observed = 1'b1;
+      end else begin
+        while (judged < in_flight.size() && cycle - 1 - in_flight[judged].edge_count > LATENCY_WINDOW) judged++;
+      end
+    end else begin
+      while (judged < in_flight.size() && in_flight[judged].edge_count < cycle - 1 - latency) judged++;
+      if (judged < in_flight.size() && in_flight[judged].edge_count == cycle - 1 - latency) begin
+        judged++;
+        observed = 1'b1;
+      end else if (bf_valid != 0) begin
+        bench_fail($sformatf("bf_valid %04h with no snapshot accepted %0d cycles before", bf_valid, latency));
+      end
+    end
+    for (int index = 0; index < judged; index++) begin
+      snapshot = in_flight.pop_front();
+      if (observed && index == judged - 1) judge(snapshot, bf_valid, bf_data, latency);
+      else judge(snapshot, 16'h0000, '0, latency);
+    end
+  endtask
+
+  // Everything is sampled on the rising edge, before the design updates.
+  always @(posedge clk) begin
+    logic      core_held;
+    snapshot_t accepted;
+    cycle++;
+    core_held = !rst_n || mbist_run;
+    if (!rst_n) reset_seen = 1'b1;
+
+    if (reset_seen) begin
+      // Reset and memory BIST hold the ports. The checks start one edge
+      // after a reset, so that a reset landing on the edge is not judged,
+      // and some edges into the power-up reset, so that a random start
+      // state has been cleared.
+      core_held_edges = core_held ? core_held_edges + 1 : 0;
+      ring_held_edges = !ring_rst_n ? ring_held_edges + 1 : 0;
+      if (core_held) begin
+        if (core_held_edges > (first_release_seen ? 1 : POWER_UP_GRACE) &&
+            (sample_ready !== 1'b0 || dsnap_ready !== 1'b0))
+          bench_fail($sformatf("ready high while the core is held (sample %b, despread %b)", sample_ready, dsnap_ready));
+        if (core_held_edges > (first_release_seen ? 1 : POWER_UP_GRACE) && bf_valid !== 16'h0000)
+          bench_fail($sformatf("bf_valid %04h while the core is held", bf_valid));
+        if (!core_held_previous) begin
+          clear_outputs();
+          awaiting_rise = 1'b0;
+          rise_seen = 1'b0;
+        end
+        since_accept = -1;
+        since_core_release = 0;
+        release_window = !rst_n;
+        sample_ready_seen = 1'b0;
+        dsnap_ready_seen = 1'b0;
+      end else if (release_window) begin
+        first_release_seen = 1'b1;
+        since_core_release++;
+        if (since_core_release <= 2 && (sample_ready || dsnap_ready))
+          bench_fail($sformatf("ready high %0d cycles after rst_n rose", since_core_release));
+        if (sample_ready) sample_ready_seen = 1'b1;
+        if (dsnap_ready) dsnap_ready_seen = 1'b1;
+        if (since_core_release == 9) begin
+          if (!sample_ready_seen || !dsnap_ready_seen)
+            bench_fail($sformatf("ready still low 8 cycles after rst_n rose (sample %b, despread %b)",
+                                 sample_ready_seen, dsnap_ready_seen));
+          release_window = 1'b0;
+        end
+      end
+      core_held_previous = core_held;
+
+      if (ring_held_edges > (first_release_seen ? 1 : POWER_UP_GRACE) && ring_out_frame !== 1'b0)
+        bench_fail("ring_out_frame high while ring_rst_n is low");
+
+      if (!core_held) begin
+        // sample pacing
+        if (since_accept >= 0) since_accept++;
+        if (since_accept >= 1 && since_accept < FRAME_CYCLES && sample_ready)
+          bench_fail($sformatf("sample_ready high %0d cycles after an accepted snapshot", since_accept));
+        if (since_accept >= FRAME_CYCLES && !sample_ready)
+          bench_fail($sformatf("sample_ready low %0d cycles after an accepted snapshot", since_accept));
+
+        // epoch timing
+        if (awaiting_rise && dsnap_ready && !dsnap_ready_previous) begin
+          rise_seen = 1'b1;
+          rise_edge = cycle - 1;
+          rise_snapshots = snapshot_count;
+          awaiting_rise = 1'b0;
+        end
+        if (dsnap_valid && dsnap_ready) begin
+          beats_accepted++;
+          if (dsnap_epoch) begin
+            burst_epoch_edge = cycle;
+            if (first_epoch_ns < 0) first_epoch_ns = $realtime;
+          end
+          if (dsnap_last) begin
+            ended_burst_epoch_edge = burst_epoch_edge;
+            awaiting_rise = 1'b1;
+            rise_seen = 1'b0;
+          end
+        end
+
+        check_outputs();
+
+        if (sample_valid && sample_ready) begin
+          accepted.index = snapshot_count;
+          accepted.edge_count = cycle;
+          accepted.x0 = sample_data;
+          accepted.x1 = history1;
+          accepted.x2 = history2;
+          in_flight.push_back(accepted);
+          history2 = history1;
+          history1 = sample_data;
+          snapshot_count++;
+          accepts_since_reset++;
+          if (first_accept_edge < 0) first_accept_edge = cycle;
+          last_accept_edge = cycle;
+          since_accept = 0;
+          sample_taken = 1'b1;
+        end
+      end
+      dsnap_ready_previous = dsnap_ready && !core_held;
+    end
+  end
+
+  // sample source
+  always @(negedge clk) begin
+    if (sample_noise) begin
+      sample_valid <= random_word()[0];
+      sample_data <= {random_word(), random_word()};
+    end else if (sample_taken || !sample_valid) begin
+      if (sample_taken) begin
+        sample_data <= {random_word(), random_word()};
+        sample_gap = (sample_gaps && random_below(3) == 0) ? random_below(2 * FRAME_CYCLES) + 1 : 0;
+      end
+      if (sample_gap > 0) sample_gap--;
+      sample_valid <= sample_stream_on && sample_gap == 0;
+    end
+    sample_taken = 1'b0;
+  end
+
+  // despread beats
+
+  task automatic send_beat(input logic [31:0] data, input logic epoch, input logic last);
+    @(negedge clk);
+    dsnap_valid <= 1'b1;
+    dsnap_data <= data;
+    dsnap_epoch <= epoch;
+    dsnap_last <= last;
+    @(posedge clk);
+    while (dsnap_ready !== 1'b1) @(posedge clk);
+  endtask
+
+  task automatic end_beats();
+    @(negedge clk);
+    dsnap_valid <= 1'b0;
+    dsnap_epoch <= 1'b0;
+    dsnap_last <= 1'b0;
+    dsnap_data <= random_word();
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_snapshots(input int count);
+    int target;
+    int waited;
+    target = snapshot_count + count;
+    waited = 0;
+    while (snapshot_count < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited > count * 4 * FRAME_CYCLES + 100)
+        bench_fail($sformatf("only %0d of %0d snapshots accepted", count - (target - snapshot_count), count));
+    end
+  endtask
+
+  // resets
+
+  task automatic expect_register_reset();
+    expected_solve_fails = 0;
+    expected_overruns = 0;
+    expected_framing = 0;
+    expected_epochs = 0;
+    expected_failed = '0;
+    exponent_known = '1;
+    for (int channel = 0; channel < CHANNELS; channel++) expected_exponent[channel] = '0;
+    for (int index = 0; index < 7; index++) settings_in_force[index] = reset_values[REG_CTRL + index];
+  endtask
+
+  task automatic core_reset(input real length_ns);
+    rst_n = 1'b0;
+    expect_register_reset();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Both resets together at their minimum length, with noise on every input
+  task automatic power_up();
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    expect_register_reset();
+    sample_noise = 1'b1;
+    u_ring.frame_noise = 1'b1;
+    fork
+      begin
+        repeat (int'(RESET_NS / clk_period_ns) - 2) begin
+          @(negedge clk);
+          dsnap_valid <= random_word()[0];
+          dsnap_data <= random_word();
+          dsnap_epoch <= random_word()[0];
+          dsnap_last <= random_word()[0];
+        end
+        @(negedge clk);
+        dsnap_valid <= 1'b0;
+        dsnap_epoch <= 1'b0;
+        dsnap_last <= 1'b0;
+        sample_noise = 1'b0;
+        sample_stream_on = 1'b1;
+        u_ring.frame_noise = 1'b0;
+      end
+      #(RESET_NS);
+    join
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(6);
+  endtask
+
+  // register access
+
+  task automatic check_register_reset_values();
+    for (int address = 0; address <= int'(REG_WEIGHT_EXP_HI); address++)
+      u_ring.expect_read(address, '1, reset_values[address], $sformatf("register %04h after reset", address));
+  endtask
+
+  task automatic check_settings_in_force();
+    for (int index = 0; index < 7; index++)
+      u_ring.expect_read(REG_CTRL + index, '1, settings_in_force[index], $sformatf("setting %04h", REG_CTRL + index));
+  endtask
+
+  task automatic check_status_registers();
+    logic [31:0] data;
+    logic [31:0] expected [6];
+    expected[0] = expected_solve_fails;
+    expected[1] = expected_overruns;
+    expected[2] = expected_framing;
+    expected[3] = expected_epochs;
+    expected[4] = expected_failed;
+    for (int index = 0; index < 5; index++)
+      u_ring.expect_read(REG_SOLVE_FAILS + index, 32'hFFFF, expected[index], $sformatf("counter %04h", REG_SOLVE_FAILS + index));
+    u_ring.expect_read(REG_STATUS, 32'h4, expected_epochs > 0 ? 32'h4 : 32'h0, "STATUS bit 2");
+    for (int half = 0; half < 2; half++) begin
+      u_ring.read(REG_WEIGHT_EXP + half, data);
+      for (int index = 0; index < 8; index++)
+        if (exponent_known[8 * half + index] && data[4 * index +: 4] != expected_exponent[8 * half + index])
+          bench_fail($sformatf("WEIGHT_EXP of channel %0d is %0d, expected %0d", 8 * half + index,
+                               data[4 * index +: 4], expected_exponent[8 * half + index]));
+    end
+  endtask
+
+  task automatic program_settings(input int epoch);
+    for (int index = 0; index < 7; index++) begin
+      u_ring.write(REG_CTRL + index, setting(epoch, index));
+      settings_in_force[index] = setting(epoch, index);
+    end
+  endtask
+
+  task automatic wait_commit_done();
+    logic [31:0] data;
+    for (int count = 0; count < 2000; count++) begin
+      u_ring.read(REG_STEER_COMMIT, data);
+      if (!data[31]) return;
+    end
+    bench_fail("STEER_COMMIT stays pending");
+  endtask
+
+  function automatic logic vector_changed(input int channel, input int epoch);
+    if (!committed_valid[channel]) return 1'b1;
+    for (int index = 0; index < index_count; index++)
+      if (committed[DIM * channel + index] != steering(epoch, DIM * channel + index)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Each changed vector goes through the staging slot. The next one waits
+  // until the commit is done, because a pending commit copies the slot late.
+  task automatic program_steering(input int epoch);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      if (vector_changed(channel, epoch)) begin
+        for (int index = 0; index < index_count; index++)
+          u_ring.write(REG_STEER_STAGE + index, steering(epoch, DIM * channel + index));
+        u_ring.write(REG_STEER_COMMIT, channel);
+        staged_channel = channel;
+        wait_commit_done();
+        for (int index = 0; index < index_count; index++) committed[DIM * channel + index] = steering(epoch, DIM * channel + index);
+        committed_valid[channel] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic check_vector(input int channel);
+    logic [31:0] data;
+    for (int index = 0; index < index_count; index++) begin
+      u_ring.read(REG_STEER_VEC + DIM * channel + index, data);
+      if (data != committed[DIM * channel + index])
+        bench_fail($sformatf("STEER_VEC channel %0d word %0d reads %08h, expected %08h", channel, index,
+                             data, committed[DIM * channel + index]));
+    end
+  endtask
+
+  // epochs
+
+  task automatic register_pending(input int epoch);
+    if (pending) begin
+      if (forced_index < 0) bench_fail("a new weight set is due before the previous swap was seen");
+      current_set = pending_set;
+      set_switches++;
+    end
+    pending = 1'b1;
+    pending_set = epoch;
+    forced_index = -1;
+  endtask
+
+  task automatic send_burst(input int epoch, input logic gaps, input logic skip_first);
+    logic [31:0] flags;
+    int          gap;
+    flags = setting(epoch, 7);
+    for (int index = skip_first ? 1 : 0; index < BURST_BEATS + 1; index++) begin
+      if (flags[FLAG_DROP] && index == 50) continue;
+      if (index == BURST_BEATS && !flags[FLAG_EXTRA]) break;
+      gap = (gaps && index > 0 && random_below(3) == 0) ? random_below(4) + 1 : 0;
+      if (gap > 0) begin
+        @(negedge clk);
+        dsnap_valid <= 1'b0;
+        repeat (gap - 1) @(negedge clk);
+      end
+      send_beat(index < BURST_BEATS ? beat(epoch, index) : random_word(), index == 0,
+                index == BURST_BEATS - 1 + flags[FLAG_EXTRA]);
+      if (flags[FLAG_RESET] && index == 100) begin
+        end_beats();
+        #(clk_period_ns * (0.1 + 0.8 * random_below(1000) / 1000.0));
+        core_reset(RESET_NS);
+        program_settings(epoch);
+        return;
+      end
+    end
+    if (swap_expected(epoch)) register_pending(epoch);
+    end_beats();
+    if (flags[FLAG_DROP] || flags[FLAG_EXTRA]) expected_framing++;
+  endtask
+
+  task automatic wait_rise(input int epoch);
+    int waited;
+    waited = 0;
+    while (!rise_seen) begin
+      @(posedge clk);
+      waited++;
+      if (waited > RISE_TIMEOUT)
+        bench_fail($sformatf("dsnap_ready did not rise again after the burst of epoch %0d", epoch));
+    end
+  endtask
+
+  task automatic finish_epoch(input int epoch, input logic check_registers);
+    logic [31:0] flags;
+    int          refresh;
+    logic [31:0] status;
+    flags = setting(epoch, 7);
+    if (flags[FLAG_RESET] || flags[FLAG_DROP] || flags[FLAG_EXTRA]) begin
+      wait_cycles(20);
+    end else begin
+      wait_rise(epoch);
+      refresh = rise_edge - ended_burst_epoch_edge;
+      if (measure_refresh) begin
+        refresh_count++;
+        if (refresh > refresh_max) refresh_max = refresh;
+        if (refresh > REFRESH_LIMIT)
+          bench_fail($sformatf("refresh of epoch %0d took %0d cycles, over %0d", epoch, refresh, REFRESH_LIMIT));
+      end
+      $display("epoch %0d: dsnap_ready rose %0d cycles after the epoch mark", epoch, refresh);
+      if (swap_expected(epoch)) begin
+        if (pending && pending_set == epoch) forced_index = rise_snapshots + 1;
+        expected_epochs++;
+        exponent_known = '0;
+        for (int channel = 0; channel < channel_count; channel++) begin
+          if (setting(epoch, 1)[channel]) begin
+            status = channel_status(epoch, channel);
+            if (status[4] && expected_solve_fails < 16'hFFFF) expected_solve_fails++;
+            expected_failed[channel] = status[4];
+            expected_exponent[channel] = status[3:0];
+            exponent_known[channel] = 1'b1;
+          end
+        end
+      end
+    end
+    if (check_registers) check_status_registers();
+  endtask
+
+  // The next epoch's first beat is offered while this epoch solves.
+  task automatic offer_during_solve(input int epoch);
+    int next;
+    next = epoch + 1;
+    wait_cycles(500);
+    program_settings(next);
+    for (int channel = 0; channel < channel_count; channel++)
+      if (vector_changed(channel, next))
+        bench_fail($sformatf("case %s: steering changes in epoch %0d after an overrun", case_name, next));
+    @(negedge clk);
+    dsnap_valid <= 1'b1;
+    dsnap_data <= beat(next, 0);
+    dsnap_epoch <= 1'b1;
+    dsnap_last <= 1'b0;
+    @(posedge clk);
+    if (dsnap_ready !== 1'b0)
+      bench_fail($sformatf("the epoch mark offered during the solve of epoch %0d was taken at once", epoch));
+    expected_overruns++;
+    while (dsnap_ready !== 1'b1) @(posedge clk);
+    end_beats();
+    if (!rise_seen) bench_fail("the waiting epoch beat was accepted before dsnap_ready rose");
+  endtask
+
+  // Steering accesses wait while the solver runs. In even epochs a read of
+  // a vector must come back whole after BUSY. In odd ones a write to a
+  // staging word overtakes a read of it waiting in the FIFO, and the read
+  // must then return the written value.
+  task automatic access_steering_during_solve(input int epoch);
+    int          channel;
+    int          index;
+    int          status;
+    logic [31:0] data;
+    logic [31:0] staged;
+    wait_cycles(600);
+    channel = random_below(CHANNELS);
+    index = random_below(DIM);
+    if (epoch % 2 == 0) begin
+      u_ring.attempt(RING_CMD_READ, REG_STEER_VEC + DIM * channel + index, 0, status, data);
+      if (status != RING_STATUS_BUSY)
+        bench_fail($sformatf("steering read during the solve of epoch %0d answered %0d, expected BUSY", epoch, status));
+      u_ring.read(REG_STEER_VEC + DIM * channel + index, data);
+      if (data != committed[DIM * channel + index])
+        bench_fail($sformatf("STEER_VEC channel %0d word %0d read during the solve gives %08h, expected %08h",
+                             channel, index, data, committed[DIM * channel + index]));
+    end else begin
+      staged = committed[DIM * staged_channel + index];
+      u_ring.attempt(RING_CMD_READ, REG_STEER_STAGE + index, 0, status, data);
+      if (status != RING_STATUS_BUSY)
+        bench_fail($sformatf("staging read during the solve of epoch %0d answered %0d, expected BUSY", epoch, status));
+      u_ring.write(REG_STEER_STAGE + index, ~staged);
+      u_ring.expect_read(REG_STEER_STAGE + index, '1, ~staged, "staging word written over a waiting read");
+      u_ring.write(REG_STEER_STAGE + index, staged);
+    end
+  endtask
+
+  // A second commit while the first is pending replaces it. The staging
+  // slot still holds the last committed vector, so the copy changes nothing.
+  task automatic replace_pending_commit(input int epoch);
+    int          first;
+    logic [31:0] data;
+    first = (staged_channel + 5) % CHANNELS;
+    wait_cycles(600);
+    u_ring.write(REG_STEER_COMMIT, first);
+    u_ring.write(REG_STEER_COMMIT, staged_channel);
+    u_ring.read(REG_STEER_COMMIT, data);
+    if (!data[31]) bench_fail($sformatf("a commit during the solve of epoch %0d was not held pending", epoch));
+    if (data[3:0] != staged_channel[3:0])
+      bench_fail($sformatf("STEER_COMMIT pending channel %0d, expected %0d after the second commit", data[3:0], staged_channel));
+    wait_commit_done();
+    for (int pass = 0; pass < 2; pass++) check_vector(pass == 0 ? first : staged_channel);
+  endtask
+
+  task automatic run_case();
+    logic [31:0] flags;
+    logic        first_sent;
+    logic        settings_done;
+    int          replace_epoch;
+    int          waited;
+    load_case(case_name);
+    first_sent = 1'b0;
+    settings_done = 1'b0;
+    replace_epoch = -1;
+    if (steering_checks)
+      for (int epoch = 0; epoch < epochs; epoch++)
+        if (setting(epoch, 7)[4:0] == 0 && swap_expected(epoch) && $countones(setting(epoch, 1)[15:0]) >= 4)
+          replace_epoch = epoch;
+
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      flags = setting(epoch, 7);
+      if (!settings_done) program_settings(epoch);
+      if (!flags[FLAG_STEER_LATE]) program_steering(epoch);
+      if (epoch > 0 && !first_sent) finish_epoch(epoch - 1, epoch_checks);
+      if (stop_samples && epoch == 0) sample_stream_on = 1'b0;
+      send_burst(epoch, burst_gaps, first_sent);
+      first_sent = 1'b0;
+      settings_done = 1'b0;
+
+      // The swap needs a snapshot, so with the samples stopped the
+      // despread port stays closed after the burst has gone in.
+      if (stop_samples && epoch == 0) begin
+        for (waited = 0; waited < 6000; waited++) begin
+          @(posedge clk);
+          if (waited >= 8 && dsnap_ready) bench_fail("dsnap_ready rose while no snapshot arrived");
+        end
+        sample_stream_on = 1'b1;
+      end
+
+      if (epoch == replace_epoch) replace_pending_commit(epoch);
+      else if (steering_checks && flags[3:0] == 0) access_steering_during_solve(epoch);
+      if (flags[FLAG_STEER_LATE]) program_steering(epoch);
+      if (flags[FLAG_OVERRUN] && epoch + 1 < epochs) begin
+        offer_during_solve(epoch);
+        finish_epoch(epoch, 1'b0);
+        first_sent = 1'b1;
+        settings_done = 1'b1;
+      end
+    end
+    finish_epoch(epochs - 1, epoch_checks);
+    wait_snapshots(tail_snapshots);
+    if (pending) bench_fail($sformatf("the weights of epoch %0d were never seen at the outputs", pending_set));
+    if (set_mask(current_set) != 0 && output_events == 0) bench_fail("no output was checked");
+    check_status_registers();
+    $display("case %s done: %0d stream outputs on %0d output cycles, %0d set switches", case_name,
+             stream_outputs, output_events, set_switches);
+  endtask
+
+  // runs that need more than a case
+
+  task automatic test_ring();
+    logic [71:0] packet;
+    logic [71:0] echo;
+    int          echo_length;
+    logic [31:0] data;
+    int          status;
+    logic [7:0]  node;
+    logic [7:0]  command;
+
+    // first read launches a fetch
+    u_ring.attempt(RING_CMD_READ, REG_ID, 0, status, data);
+    if (status != RING_STATUS_BUSY) bench_fail($sformatf("first read of ID answered %0d, expected BUSY", status));
+    check_register_reset_values();
+
+    // packets for other nodes
+    for (int count = 0; count < 8; count++) begin
+      do node = random_word()[7:0]; while (node == RING_NODE_ADDR);
+      packet = {node, random_word()[23:0], random_word(), random_word()[7:0]};
+      u_ring.exchange(packet, 9, echo, echo_length);
+      if (echo_length != 9 || echo !== packet)
+        bench_fail($sformatf("packet for node %02h came back as %h (%0d bytes), sent %h", node, echo, echo_length, packet));
+    end
+
+    // back to back, mixed with packets for other nodes
+    u_ring.request_packets[0] = {8'h2B, random_word()[23:0], random_word(), random_word()[7:0]};
+    u_ring.request_packets[1] = u_ring.make_packet(RING_NODE_ADDR, RING_CMD_WRITE, REG_LOADING, 32'h0000_0555, 0);
+    u_ring.request_packets[2] = {8'h00, RING_CMD_WRITE, REG_LOADING, 32'h0000_0666, 8'h00};
+    u_ring.request_packets[3] = u_ring.make_packet(RING_NODE_ADDR, RING_CMD_READ, REG_ID, 0, 0);
+    u_ring.exchange_train(4);
+    if (u_ring.result_echo_count != 4) bench_fail($sformatf("%0d of 4 back-to-back packets came back", u_ring.result_echo_count));
+    for (int index = 0; index < 4; index++) begin
+      echo = u_ring.result_echoes[index];
+      packet = u_ring.request_packets[index];
+      if (index % 2 == 0 && echo !== packet) bench_fail("a packet for another node was changed in a train");
+      if (index % 2 == 1 && (echo[71:40] !== packet[71:40] ||
+                             (echo[7:0] != RING_STATUS_ACK && echo[7:0] != RING_STATUS_BUSY)))
+        bench_fail($sformatf("packet %0d of a train came back as %h", index, echo));
+      if (index == 1 && echo[7:0] != RING_STATUS_ACK) u_ring.write(REG_LOADING, 32'h0000_0555);
+    end
+    u_ring.expect_read(REG_LOADING, '1, 32'h0000_0555, "LOADING after a train");
+
+    // read, write, read of one address
+    u_ring.write(REG_LOADING, 32'h0000_0321);
+    u_ring.expect_read(REG_LOADING, '1, 32'h0000_0321, "LOADING");
+    u_ring.write(REG_LOADING, 32'h0000_0123);
+    u_ring.expect_read(REG_LOADING, '1, 32'h0000_0123, "LOADING after a collected read and a write");
+
+    // a write over a waiting answer, then over a fetch in flight
+    for (int pass = 0; pass < 2; pass++) begin
+      u_ring.attempt(RING_CMD_READ, REG_LOADING, 0, status, data);
+      if (status != RING_STATUS_BUSY) bench_fail("a new read of LOADING was not answered BUSY");
+      if (pass == 0) wait_ring_cycles(12);
+      u_ring.write(REG_LOADING, 32'h0000_0456 + pass);
+      u_ring.expect_read(REG_LOADING, '1, 32'h0000_0456 + pass, "LOADING after a write over an earlier read");
+    end
+
+    // unlisted and read-only addresses
+    u_ring.write(16'h0011, 32'hFFFF_FFFF);
+    u_ring.write(REG_ID, 32'h0);
+    u_ring.write(REG_EPOCHS, 32'h1234);
+    u_ring.expect_read(16'h0011, '1, 0, "unlisted 0011");
+    u_ring.expect_read(16'h00FF, '1, 0, "unlisted 00FF");
+    u_ring.expect_read(REG_ID, '1, ID_VALUE, "ID after a write");
+    u_ring.expect_read(REG_EPOCHS, '1, 0, "EPOCHS after a write");
+
+    // unknown commands
+    u_ring.write(REG_CHAN_EN, 32'h0000_1111);
+    for (int index = 0; index < 4; index++) begin
+      command = index == 0 ? 8'h00 : index == 1 ? 8'h03 : index == 2 ? 8'h81 : 8'hFF;
+      u_ring.attempt(command, REG_CHAN_EN, 32'h0000_FFFF, status, data);
+      if (status != RING_STATUS_ERROR) bench_fail($sformatf("command %02h answered %0d, expected ERROR", command, status));
+    end
+    u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_1111, "CHAN_EN after unknown commands");
+
+    // abandoned packets, each followed by a whole one
+    for (int length = 1; length < 9; length++) begin
+      packet = u_ring.make_packet(RING_NODE_ADDR, RING_CMD_WRITE, REG_CHAN_EN, 32'h0000_2222, 0);
+      u_ring.exchange(packet, length, echo, echo_length);
+      if (echo_length != length || (echo >> (8 * (9 - length))) !== (packet >> (8 * (9 - length))))
+        bench_fail($sformatf("write abandoned after %0d bytes came back as %h (%0d bytes)", length, echo, echo_length));
+      u_ring.attempt(RING_CMD_READ, REG_ID, 0, status, data);
+      if (status == STATUS_LOST) bench_fail($sformatf("no whole answer to the packet after one abandoned at %0d bytes", length));
+    end
+    u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_1111, "CHAN_EN after abandoned writes");
+    u_ring.read(REG_ID, data);
+
+    // an abandoned read does not collect a waiting answer
+    u_ring.attempt(RING_CMD_READ, REG_ID, 0, status, data);
+    if (status != RING_STATUS_BUSY) bench_fail("a new read of ID was not answered BUSY");
+    wait_ring_cycles(12);
+    packet = u_ring.make_packet(RING_NODE_ADDR, RING_CMD_READ, REG_ID, 0, 0);
+    u_ring.exchange(packet, 6, echo, echo_length);
+    if (echo_length != 6 || echo[71:40] !== packet[71:40]) bench_fail("an abandoned read came back changed in its header");
+    u_ring.attempt(RING_CMD_READ, REG_ID, 0, status, data);
+    if (status != RING_STATUS_ACK || data != ID_VALUE)
+      bench_fail($sformatf("read of ID after an abandoned read answered %0d with %08h", status, data));
+
+    // polls across a change
+    u_ring.write(REG_FRAMING_ERRORS, 32'h0);
+    for (int poll = 0; poll < 6; poll++) begin
+      if (poll == 2) begin
+        for (int index = 0; index < 10; index++) send_beat(random_word(), index == 0, 1'b0);
+        end_beats();
+      end
+      if (poll == 4) begin
+        send_beat(random_word(), 1'b0, 1'b1);
+        end_beats();
+        wait_cycles(4);
+      end
+      u_ring.expect_read(REG_STATUS, 32'h2, (poll == 2 || poll == 3) ? 32'h2 : 32'h0, "STATUS receive bit");
+      u_ring.expect_read(REG_FRAMING_ERRORS, '1, poll >= 4 ? 1 : 0, "FRAMING_ERRORS");
+    end
+    u_ring.write(REG_FRAMING_ERRORS, 32'h0000_1234);
+    u_ring.expect_read(REG_FRAMING_ERRORS, '1, 0, "FRAMING_ERRORS after a clearing write");
+
+    // an epoch mark in mid-burst ends the burst in progress and starts a new one
+    for (int index = 0; index < 6; index++) send_beat(random_word(), index == 0 || index == 5, 1'b0);
+    end_beats();
+    u_ring.expect_read(REG_FRAMING_ERRORS, '1, 1, "FRAMING_ERRORS after an epoch mark in mid-burst");
+    u_ring.expect_read(REG_STATUS, 32'h2, 32'h2, "STATUS receive bit in the new burst");
+    send_beat(random_word(), 1'b0, 1'b1);
+    end_beats();
+    wait_cycles(4);
+    u_ring.expect_read(REG_FRAMING_ERRORS, '1, 2, "FRAMING_ERRORS after the new burst ended early");
+    u_ring.expect_read(REG_STATUS, 32'h2, 0, "STATUS receive bit after the new burst ended");
+
+    // BUSY while the core is in reset
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    expect_register_reset();
+    wait_ring_cycles(2);
+    for (int count = 0; count < 6; count++) begin
+      u_ring.attempt(count % 2 ? RING_CMD_READ : RING_CMD_WRITE, count % 2 ? REG_ID : REG_CHAN_EN, 32'h0000_00A5,
+                     status, data);
+      if (status != RING_STATUS_BUSY) bench_fail($sformatf("access during a core reset answered %0d, expected BUSY", status));
+    end
+    rst_n = 1'b1;
+    u_ring.expect_read(REG_CHAN_EN, '1, 0, "CHAN_EN after writes answered BUSY");
+    u_ring.write(REG_CHAN_EN, 32'h0000_00A5);
+    u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_00A5, "CHAN_EN");
+  endtask
+
+  // A reset lands while an access crosses between the clocks: a write on its
+  // way to the core, or a read on its way there and back. Kind 0 is rst_n,
+  // 1 is ring_rst_n and 2 is both.
+  task automatic reset_during_access(input int kind, input logic write, input int step);
+    logic [31:0] value;
+    logic [31:0] data;
+    int          status;
+    value = 32'h0000_0100 + kind * 32'h40 + step;
+    fork
+      u_ring.attempt(write ? RING_CMD_WRITE : RING_CMD_READ, REG_ALPHA_FLOOR, value, status, data);
+      begin
+        do @(u_ring.byte_driven); while (u_ring.tx_index != 8);
+        #(RING_HALF_NS + step * clk_period_ns + 1.3);
+        if (kind != 1) begin
+          rst_n = 1'b0;
+          expect_register_reset();
+        end
+        if (kind != 0) ring_rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_ring_cycles(6);
+    u_ring.read(REG_ALPHA_FLOOR, data);
+    if (kind != 1) begin
+      if (data != RESET_ALPHA_FLOOR)
+        bench_fail($sformatf("ALPHA_FLOOR %08h after a core reset at step %0d, expected the reset value", data, step));
+    end else if (!write || status == int'(RING_STATUS_BUSY)) begin
+      if (data != sweep_value)
+        bench_fail($sformatf("ALPHA_FLOOR %08h after a ring reset at step %0d, expected %08h", data, step, sweep_value));
+    end else if (data != sweep_value && data != value) begin
+      bench_fail($sformatf("ALPHA_FLOOR %08h after a ring reset at step %0d, expected %08h or %08h", data, step,
+                           sweep_value, value));
+    end
+    sweep_value = value ^ 32'h0000_8000;
+    u_ring.write(REG_ALPHA_FLOOR, sweep_value);
+    u_ring.expect_read(REG_ALPHA_FLOOR, '1, sweep_value, "ALPHA_FLOOR after a reset");
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    int          status;
+    check_register_reset_values();
+
+    // core reset alone
+    u_ring.write(REG_CHAN_EN, 32'h0000_00FF);
+    wait_cycles(random_below(40));
+    #(clk_period_ns * random_below(1000) / 1000.0);
+    core_reset(RESET_NS);
+    check_register_reset_values();
+
+    // ring reset alone, then an access in its first cycle
+    u_ring.write(REG_CHAN_EN, 32'h0000_0F0F);
+    @(posedge ring_clk);
+    #3;
+    ring_rst_n = 1'b0;
+    #(RESET_NS - 5.0);
+    @(posedge ring_clk);
+    #2;
+    ring_rst_n = 1'b1;
+    u_ring.attempt(RING_CMD_READ, REG_CHAN_EN, 0, status, data);
+    $display("note: the access in the first cycle after the ring reset got status %0d", status);
+    u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_0F0F, "CHAN_EN after a ring reset");
+
+    // both together from mid-traffic
+    #(clk_period_ns * random_below(1000) / 1000.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    expect_register_reset();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(4);
+    check_register_reset_values();
+
+    // reset edge swept over a write's crossing and a read's round trip
+    sweep_value = RESET_ALPHA_FLOOR;
+    for (int kind = 0; kind < 6; kind++)
+      for (int step = 0; step < 20; step++)
+        reset_during_access(kind % 3, kind < 3, step);
+    u_ring.write(REG_ALPHA_FLOOR, RESET_ALPHA_FLOOR);
+  endtask
+
+  task automatic test_mbist();
+    int waited;
+    u_ring.write(REG_CHAN_EN, 32'h0000_FFFF);
+    u_ring.write(REG_OUT_SHIFT, 32'h0000_0003);
+    if (mbist_done !== 1'b0) bench_fail("mbist_done high before memory BIST");
+
+    // the ports stay closed while the test runs
+    @(negedge clk);
+    mbist_run = 1'b1;
+    expect_register_reset();
+    dsnap_valid <= 1'b1;
+    dsnap_data <= random_word();
+    dsnap_epoch <= 1'b1;
+    waited = 0;
+    while (mbist_done !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > MBIST_TIMEOUT) bench_fail("mbist_done did not rise");
+    end
+    $display("memory BIST took %0d cycles", waited);
+    if (mbist_fail !== 1'b0) bench_fail("mbist_fail is high");
+    wait_cycles(10);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail changed while mbist_run is high");
+    end_beats();
+    @(negedge clk);
+    mbist_run = 1'b0;
+    wait_cycles(8);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail still high after mbist_run fell");
+    check_register_reset_values();
+  endtask
+
+  task automatic after_reset_core();
+    logic [31:0] data;
+    int          status;
+    int          base;
+
+    // a read in flight, then a core reset in mid-burst
+    base = beats_accepted;
+    read_issued = 1'b0;
+    fork
+      begin
+        for (int index = 0; index <= 100; index++) send_beat(beat(0, index), index == 0, 1'b0);
+        @(negedge clk);
+        dsnap_data <= beat(0, 101);
+        dsnap_epoch <= 1'b0;
+        wait (read_issued);
+        #(clk_period_ns * (0.2 + 0.6 * random_below(1000) / 1000.0));
+        core_reset(RESET_NS);
+      end
+      begin
+        wait (beats_accepted > base + 20);
+        u_ring.attempt(RING_CMD_READ, REG_CHAN_EN, 0, status, data);
+        if (status != RING_STATUS_BUSY) bench_fail($sformatf("read of CHAN_EN answered %0d, expected BUSY", status));
+        wait_ring_cycles(2);
+        read_issued = 1'b1;
+      end
+    join
+
+    // the rest of the burst arrives after the reset and is discarded
+    for (int index = 101; index < BURST_BEATS; index++) send_beat(beat(0, index), 1'b0, index == BURST_BEATS - 1);
+    end_beats();
+    u_ring.expect_read(REG_CHAN_EN, '1, 0, "CHAN_EN read again after the core reset");
+    check_register_reset_values();
+    wait_snapshots(10);
+
+    // the same epoch again starts from a fresh covariance
+    program_settings(0);
+    send_burst(0, 1'b0, 1'b0);
+    finish_epoch(0, 1'b1);
+    wait_snapshots(20);
+    if (pending) bench_fail("the weights after the core reset were never seen");
+    if (current_set != 0) bench_fail("outputs do not follow the set of epoch 0 after the core reset");
+  endtask
+
+  task automatic after_reset_ring();
+    logic [71:0] echo;
+    int          echo_length;
+    logic [31:0] data;
+    int          status;
+
+    // ring reset in the middle of a packet while the outputs run, then an
+    // access in the first ring cycle after it
+    fork
+      u_ring.exchange(u_ring.make_packet(RING_NODE_ADDR, RING_CMD_WRITE, 16'h0011, 32'h5AA5_C33C, 0), 9, echo, echo_length);
+      begin
+        repeat (5) @(negedge ring_clk);
+        #7;
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        @(posedge ring_clk);
+        #2;
+        ring_rst_n = 1'b1;
+      end
+    join
+    if (echo_length == 9) bench_fail("a packet cut by the ring reset came back whole");
+    u_ring.attempt(RING_CMD_READ, REG_CHAN_EN, 0, status, data);
+    $display("note: the access in the first cycle after the ring reset got status %0d", status);
+
+    check_settings_in_force();
+    u_ring.write(REG_ALPHA_FLOOR, 32'h0000_0021);
+    u_ring.expect_read(REG_ALPHA_FLOOR, '1, 32'h0000_0021, "ALPHA_FLOOR after the ring reset");
+    settings_in_force[6] = 32'h0000_0021;
+    check_status_registers();
+    check_vector(random_below(CHANNELS));
+    wait_snapshots(20);
+  endtask
+
+  task automatic report_workload();
+    real mean;
+    if (accepts_since_reset < 2) bench_fail("too few snapshots for the rate");
+    if (latency < 0) bench_fail("no latency was measured");
+    if (refresh_count == 0) bench_fail("no refresh was measured");
+    mean = real'(last_accept_edge - first_accept_edge) / real'(accepts_since_reset - 1);
+    $display("FIGURE snapshot_cycles %0.3f", mean);
+    $display("FIGURE mac_lanes %0d", MAC_LANES);
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    $display("FIGURE refresh_cycles %0d", refresh_max);
+    $display("FIGURE workload_from_ns %0.0f", first_epoch_ns);
+  endtask
+
+  initial begin
+    channel_count = CHANNELS;
+    index_count = DIM;
+    for (int channel = 0; channel < CHANNELS; channel++) expected_exponent[channel] = '0;
+    for (int index = 0; index < 192; index++) committed[index] = '0;
+    for (int index = 0; index < 8; index++) settings_in_force[index] = '0;
+    for (int index = 0; index < 17; index++) reset_values[index] = '0;
+    reset_values[REG_ID] = ID_VALUE;
+    reset_values[REG_FORGET] = RESET_FORGET;
+    reset_values[REG_LOADING] = RESET_LOADING;
+    reset_values[REG_OUT_SHIFT] = RESET_OUT_SHIFT;
+    reset_values[REG_ALPHA_FLOOR] = RESET_ALPHA_FLOOR;
+
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) bench_fail("no +test given");
+    random_state = 32'h6b8b_4567 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 32'h1;
+    u_ring.seed(seed);
+    $display("test %s, seed %0d, clk period %0.3f ns, MAC_LANES %0d", test_name, seed, clk_period_ns, MAC_LANES);
+
+    case (test_name)
+      "workload": begin
+        case_name = "workload";
+        epoch_checks = 1'b0;
+        tail_snapshots = 200;
+      end
+      "stalls": begin
+        case_name = "smoke";
+        sample_gaps = 1'b1;
+        burst_gaps = 1'b1;
+        stop_samples = 1'b1;
+        measure_refresh = 1'b0;
+        tail_snapshots = 80;
+      end
+      "errors", "steer": begin
+        case_name = test_name;
+        steering_checks = test_name == "steer";
+      end
+      "reset_core", "reset_ring", "reset_min", "mbist": case_name = "smoke";
+      "ring": case_name = "";
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    power_up();
+    case (test_name)
+      "ring": test_ring();
+      "reset_min": test_reset_min();
+      "mbist": test_mbist();
+      default: ;
+    endcase
+    if (case_name != "") run_case();
+    case (test_name)
+      "workload": report_workload();
+      "reset_core": after_reset_core();
+      "reset_ring": after_reset_ring();
+      default: ;
+    endcase
+
+    $display("cycles %0d, snapshots %0d, stream outputs %0d, ring packets %0d (%0d BUSY, %0d without a whole answer)",
+             cycle, snapshot_count, stream_outputs, u_ring.packets_sent, u_ring.busy_answers, u_ring.lost_replies);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
