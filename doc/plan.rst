@@ -357,11 +357,11 @@ Epoch schedule and refresh budget
 ---------------------------------
 
 The burst is staged while it arrives, so UPDATE starts right after beat 191.
-Each covariance macro updates its two channels one after the other: 12 staging
-reads for z, 12 diagonal reads to choose the new exponent, and 78
-read-modify-write entries of two accesses each, about 190 cycles a channel and
-about 400 for the pair. The two macros of a partition and the four partitions
-work in parallel.
+One datapath in each partition updates its enabled channels one after the
+other, each in 90 items of three macro cycles. Twelve diagonal items read z and
+the diagonal entry to choose the new exponent, and 78 entry items read z and
+the old entry and write the new one. A channel therefore takes 270 cycles and
+four channels about 1,100. The four partitions work in parallel.
 
 The solver then treats the enabled channels in turn within 1,200 cycles each:
 
@@ -374,8 +374,8 @@ forward and back solve        about 200    132 complex MACs and 24 scalings
 alpha, normalize, write       about 110    12 MACs, one rsqrt, 12 masked writes
 ============================= ============ ========================================
 
-For a burst offered without gaps the refresh takes 192 + 400 + 16 x 1,200 +
-the swap (at most one frame) = about 19,800 cycles, against the limit of 35,000
+For a burst offered without gaps the refresh takes 192 + 1,100 + 16 x 1,200 +
+the swap (at most one frame) = about 20,500 cycles, against the limit of 35,000
 (250 us). The bench measures it in the workload run (``refresh_cycles``).
 
 Clocks, resets and modes

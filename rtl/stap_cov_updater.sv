@@ -1,10 +1,10 @@
 // Covariance updater. Despread beats are staged in spare words of the two
-// covariance macros, and after upd_last the enabled channels are updated in
-// two passes, slot 0 and then slot 1, each working on channel A of macro 0
-// and channel B of macro 1 together. A pass loads both z vectors, reads the
-// twelve diagonals to choose the new block exponent, and then rewrites the 78
-// entries by read-modify-write. Each macro reads on one parity of cycles and
-// writes on the other, and A and B share one datapath on alternate cycles.
+// covariance macros, and after upd_last one datapath updates the enabled
+// local channels in turn. Each channel is a stream of items: twelve diagonal
+// items that choose the new block exponent, then the 78 upper entries by
+// read-modify-write. An item takes three cycles (read z_j, read R, write an
+// older entry), and one 16x16 and one 24x17 multiplier share its five
+// products over those cycles.
 module stap_cov_updater (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,33 +37,27 @@ module stap_cov_updater (
   localparam int SLOT_WORDS = 78;
   localparam int STAGE_BASE = 156;
 
-  // pass schedule, in steps from the first read
-  localparam logic [7:0] EXP_STEP = 8'd34;
-  localparam logic [7:0] RMW_STEP = 8'd30;
-  localparam logic [7:0] RMW_READS = 8'd156;
-  localparam logic [7:0] WRITE_DELAY = 8'd7;
-  localparam logic [7:0] LAST_STEP = RMW_STEP + RMW_READS - 8'd1 + WRITE_DELAY;
-
   typedef enum logic [1:0] {
     IDLE,
-    PASS,
+    RUN,
+    DRAIN,
     FINISH
   } state_t;
 
-  typedef enum logic [1:0] {
-    NONE,
-    DIAG,
-    ENTRY
-  } kind_t;
+  typedef struct packed {
+    logic       valid;
+    logic       diagonal;
+    logic       row_start;
+    logic       first_diagonal;
+    logic       last_diagonal;
+    logic       zero_old;
+    logic [1:0] chan;
+  } item_t;
 
   state_t      state;
   state_t      next_state;
-  logic        slot;
-  logic [7:0]  step;
-  logic [1:0]  pass_en;
-  logic        need_slot0;
-  logic        need_slot1;
-  logic        pass_end;
+  logic [1:0]  phase;
+  logic        running;
 
   // block exponents and first-update flags of the local channels
   logic [4:0]  exponent [4];
@@ -78,98 +72,90 @@ module stap_cov_updater (
   logic [5:0]  beat_offset;
   logic [7:0]  beat_word;
 
-  // read issue
+  // item issue
+  logic [3:0]  pending;
+  logic [3:0]  pending_next;
+  logic [1:0]  chan;
+  logic        diagonal_pass;
+  logic [3:0]  row;
+  logic [3:0]  column;
+  logic [6:0]  entry;
+  logic        item_end;
+  logic        chan_end;
+  item_t       issue_item;
+  item_t       capture_item;
+  item_t       product_item;
+  // The result stage needs neither row_start nor zero_old, and synthesis
+  // removes their flops.
+  /* verilator lint_off UNUSEDSIGNAL */
+  item_t       result_item;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  slot_base;
-  logic [4:0]  lagged_step;
-  logic [7:0]  rmw_offset;
-  logic        vector_phase;
-  logic        rmw_phase;
-  logic [1:0]  read_go;
-  logic [7:0]  read_word [2];
-  kind_t       issue_kind;
-  logic        issue_chan;
-  logic [3:0]  issue_i;
-  logic [3:0]  issue_j;
-  logic        zload_go;
-  logic        zload_chan;
-  logic [3:0]  zload_i;
-  logic [3:0]  entry_i;
-  logic [3:0]  entry_j;
-  logic [6:0]  entry_k;
-  logic [6:0]  write_k [2];
+  logic [7:0]  z_word;
+  logic [7:0]  r_word;
+  logic        write_due;
+  logic [6:0]  write_entry;
 
-  // tags: issue, macro, capture, operand, half products, products, terms,
-  // then the entry write or the two halves of V
-  kind_t       tag_kind [9];
-  logic [8:0]  tag_chan;
-  logic [6:0]  tag_enabled;
-  logic [3:0]  tag_i [3];
-  logic [3:0]  tag_j [3];
-  logic [2:0]  zload_tag_go;
-  logic [2:0]  zload_tag_chan;
-  logic [3:0]  zload_tag_i [3];
+  // macro requests, one address and one data register for both macros
+  logic [1:0]  request_men;
+  logic        request_write;
+  logic [7:0]  request_addr;
+  logic [47:0] request_din;
 
   // datapath
   logic               datapath_clk;
-  logic               datapath_on;
+  logic               z_clk;
+  logic               row_clk;
+  logic               old_clk;
+  logic               held_clk;
   logic [47:0]        capture;
-  logic [31:0]        z_value [2][DIM];
-  logic               z_clk [2][DIM];
-  logic signed [23:0] op_re;
-  logic signed [23:0] op_im;
-  logic [31:0]        op_zi;
-  logic [31:0]        op_zj;
-  logic signed [16:0] forget_signed;
-  logic signed [40:0] decay_re;
-  logic signed [40:0] decay_im;
-  logic signed [32:0] p_re;
-  logic signed [32:0] p_im;
-  logic [5:0]         item_decay;
-  logic [4:0]         item_exponent;
-  logic [4:0]         item_old_exponent;
-  logic signed [34:0] term1_re;
-  logic signed [34:0] term1_im;
-  logic signed [32:0] term2_re;
-  logic signed [32:0] term2_im;
-  logic [17:0]        low_re;
-  logic [17:0]        low_im;
-  logic               carry_re;
-  logic               carry_im;
-  logic signed [16:0] high1_re;
-  logic signed [16:0] high1_im;
-  logic signed [14:0] high2_re;
-  logic signed [14:0] high2_im;
-  logic signed [71:0] peak_product;
-  logic signed [32:0] peak_square;
-  logic [35:0]        peak_low;
-  logic               peak_carry;
-  logic signed [35:0] peak_high_product;
-  logic signed [12:0] peak_high_square;
-  logic signed [71:0] peak_value;
-  logic [6:0]         peak_bits [2];
-  logic [6:0]         value_bits;
-  logic [4:0]         new_exponent [2];
-  logic [5:0]         decay_amount [2];
-  logic [47:0]        entry_result;
+  logic signed [15:0] zi_re;
+  logic signed [15:0] zi_im;
+  logic signed [15:0] zj_re;
+  logic signed [15:0] zj_im;
+  logic signed [23:0] old_re;
+  logic signed [23:0] old_im;
+  logic signed [15:0] small_a;
+  logic signed [15:0] small_b;
+  logic signed [31:0] small_product;
+  logic signed [23:0] wide_a;
+  logic signed [16:0] wide_b;
+  logic signed [40:0] wide_product;
+  logic signed [31:0] held_product;
+  logic signed [32:0] outer;
+  logic [5:0]         decay_shift;
+  logic [4:0]         outer_shift;
+  logic signed [55:0] decay_term;
+  logic signed [32:0] outer_term;
+  logic signed [55:0] sum;
+  logic [4:0]         peak;
+  logic [4:0]         sum_bits;
+  logic [4:0]         new_exponent;
 
   // control
 
-  assign need_slot0 = chan_en[0] || chan_en[2];
-  assign need_slot1 = chan_en[1] || chan_en[3];
-  assign pass_end = state == PASS && step == LAST_STEP;
+  assign running = state == RUN || state == DRAIN;
+  assign item_end = phase == 2'd2;
+  assign chan_end = state == RUN && item_end && !diagonal_pass && row == 4'(DIM - 1);
+  assign pending_next = pending & ~(4'b0001 << chan);
 
   always_comb begin
     next_state = state;
     case (state)
       IDLE: begin
-        if (upd_last && (need_slot0 || need_slot1)) begin
-          next_state = PASS;
+        if (upd_last && chan_en != '0) begin
+          next_state = RUN;
         end else if (upd_last) begin
           next_state = FINISH;
         end
       end
-      PASS: begin
-        if (pass_end && (slot || !need_slot1)) begin
+      RUN: begin
+        if (chan_end && pending_next == '0) begin
+          next_state = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (phase == 2'd2 && result_item.valid && !product_item.valid) begin
           next_state = FINISH;
         end
       end
@@ -179,29 +165,32 @@ module stap_cov_updater (
     endcase
   end
 
+  function automatic logic [1:0] lowest(input logic [2:0] mask);
+    if (mask[0]) begin
+      return 2'd0;
+    end else if (mask[1]) begin
+      return 2'd1;
+    end else if (mask[2]) begin
+      return 2'd2;
+    end else begin
+      return 2'd3;
+    end
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      slot <= 1'b0;
-      step <= '0;
-      pass_en <= '0;
+      phase <= '0;
       upd_ready <= 1'b0;
       upd_done <= 1'b0;
     end else begin
       state <= next_state;
       upd_ready <= next_state == IDLE;
       upd_done <= state == FINISH;
-
-      if (state == IDLE && upd_last) begin
-        slot <= !need_slot0;
-        step <= '0;
-        pass_en <= need_slot0 ? {chan_en[2], chan_en[0]} : {chan_en[3], chan_en[1]};
-      end else if (pass_end) begin
-        slot <= 1'b1;
-        step <= '0;
-        pass_en <= {chan_en[3], chan_en[1]};
-      end else if (state == PASS) begin
-        step <= step + 8'd1;
+      if (!running || item_end) begin
+        phase <= '0;
+      end else begin
+        phase <= phase + 2'd1;
       end
     end
   end
@@ -210,22 +199,20 @@ module stap_cov_updater (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first <= '1;
-      for (int chan = 0; chan < 4; chan++) begin
-        exponent[chan] <= '0;
+      for (int index = 0; index < 4; index++) begin
+        exponent[index] <= '0;
       end
     end else begin
-      for (int chan = 0; chan < 4; chan++) begin
-        if (!chan_en[chan]) begin
-          first[chan] <= 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        if (!chan_en[index]) begin
+          first[index] <= 1'b1;
         end
       end
-      if (pass_end) begin
-        for (int macro = 0; macro < 2; macro++) begin
-          if (pass_en[macro]) begin
-            exponent[2*macro + int'(slot)] <= new_exponent[macro];
-            first[2*macro + int'(slot)] <= 1'b0;
-          end
-        end
+      if (chan_end) begin
+        first[chan] <= 1'b0;
+      end
+      if (phase == 2'd2 && result_item.valid && result_item.last_diagonal) begin
+        exponent[result_item.chan] <= new_exponent;
       end
     end
   end
@@ -248,15 +235,53 @@ module stap_cov_updater (
     end
   end
 
-  // read issue
+  // item issue: channels in order, diagonals first, then the upper triangle by rows
 
-  assign slot_base = slot ? 8'(SLOT_WORDS) : 8'd0;
-  assign lagged_step = step[4:0] - 5'd1;
-  assign rmw_offset = step - RMW_STEP;
-  assign vector_phase = state == PASS && step <= 8'(2 * DIM);
-  assign rmw_phase = state == PASS && step >= RMW_STEP && rmw_offset < RMW_READS;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+      chan <= '0;
+      diagonal_pass <= 1'b0;
+      row <= '0;
+      column <= '0;
+      entry <= '0;
+    end else if (state == IDLE) begin
+      pending <= chan_en;
+      chan <= lowest(chan_en[2:0]);
+      diagonal_pass <= 1'b1;
+      row <= '0;
+      column <= '0;
+      entry <= '0;
+    end else if (state == RUN && item_end) begin
+      if (diagonal_pass) begin
+        if (row == 4'(DIM - 1)) begin
+          diagonal_pass <= 1'b0;
+          row <= '0;
+          column <= '0;
+        end else begin
+          row <= row + 4'd1;
+          column <= column + 4'd1;
+        end
+      end else if (chan_end) begin
+        pending <= pending_next;
+        chan <= lowest(pending_next[2:0]);
+        diagonal_pass <= 1'b1;
+        row <= '0;
+        column <= '0;
+        entry <= '0;
+      end else begin
+        entry <= entry + 7'd1;
+        if (column == 4'(DIM - 1)) begin
+          row <= row + 4'd1;
+          column <= row + 4'd1;
+        end else begin
+          column <= column + 4'd1;
+        end
+      end
+    end
+  end
 
-  function automatic logic [6:0] diag_offset(input logic [3:0] i);
+  function automatic logic [6:0] diagonal_entry(input logic [3:0] i);
     case (i)
       4'd0: return 7'd0;
       4'd1: return 7'd12;
@@ -273,399 +298,270 @@ module stap_cov_updater (
     endcase
   endfunction
 
-  // Macro 0 reads z_i at step 2i and diagonal i at 2i + 1, macro 1 one step
-  // later, so exactly one diagonal enters the datapath per step.
-  always_comb begin
-    read_go = '0;
-    read_word[0] = '0;
-    read_word[1] = '0;
-    issue_kind = NONE;
-    issue_chan = 1'b0;
-    issue_i = '0;
-    issue_j = '0;
-    zload_go = 1'b0;
-    zload_chan = 1'b0;
-    zload_i = '0;
-
-    if (vector_phase) begin
-      if (step < 8'(2 * DIM)) begin
-        read_go[0] = pass_en[0];
-        if (!step[0]) begin
-          read_word[0] = 8'(STAGE_BASE) + (slot ? 8'(DIM) : 8'd0) + 8'(step[4:1]);
-          zload_go = 1'b1;
-          zload_chan = 1'b0;
-          zload_i = step[4:1];
-        end else begin
-          read_word[0] = slot_base + 8'(diag_offset(step[4:1]));
-          issue_kind = DIAG;
-          issue_chan = 1'b0;
-          issue_i = step[4:1];
-          issue_j = step[4:1];
-        end
-      end
-      if (step >= 8'd1) begin
-        read_go[1] = pass_en[1];
-        if (!lagged_step[0]) begin
-          read_word[1] = 8'(STAGE_BASE) + (slot ? 8'(DIM) : 8'd0) + 8'(lagged_step[4:1]);
-          zload_go = 1'b1;
-          zload_chan = 1'b1;
-          zload_i = lagged_step[4:1];
-        end else begin
-          read_word[1] = slot_base + 8'(diag_offset(lagged_step[4:1]));
-          issue_kind = DIAG;
-          issue_chan = 1'b1;
-          issue_i = lagged_step[4:1];
-          issue_j = lagged_step[4:1];
-        end
-      end
-    end
-
-    if (rmw_phase) begin
-      read_go[rmw_offset[0]] = pass_en[rmw_offset[0]];
-      read_word[rmw_offset[0]] = slot_base + 8'(entry_k);
-      issue_kind = ENTRY;
-      issue_chan = rmw_offset[0];
-      issue_i = entry_i;
-      issue_j = entry_j;
-    end
-  end
-
-  // upper-triangle walk, one entry every two steps
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_i <= '0;
-      entry_j <= '0;
-      entry_k <= '0;
-    end else if (!rmw_phase) begin
-      entry_i <= '0;
-      entry_j <= '0;
-      entry_k <= '0;
-    end else if (rmw_offset[0]) begin
-      entry_k <= entry_k + 7'd1;
-      if (entry_j == 4'(DIM - 1)) begin
-        entry_i <= entry_i + 4'd1;
-        entry_j <= entry_i + 4'd1;
-      end else begin
-        entry_j <= entry_j + 4'd1;
-      end
-    end
-  end
-
-  // tag pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < 9; stage++) begin
-        tag_kind[stage] <= NONE;
-      end
-      tag_chan <= '0;
-      tag_enabled <= '0;
-      for (int stage = 0; stage < 3; stage++) begin
-        tag_i[stage] <= '0;
-        tag_j[stage] <= '0;
-        zload_tag_i[stage] <= '0;
-      end
-      zload_tag_go <= '0;
-      zload_tag_chan <= '0;
-    end else begin
-      tag_kind[0] <= issue_kind;
-      tag_chan[0] <= issue_chan;
-      tag_enabled[0] <= pass_en[issue_chan];
-      for (int stage = 1; stage < 9; stage++) begin
-        tag_kind[stage] <= tag_kind[stage-1];
-      end
-      tag_chan[8:1] <= tag_chan[7:0];
-      tag_enabled[6:1] <= tag_enabled[5:0];
-
-      tag_i[0] <= issue_i;
-      tag_j[0] <= issue_j;
-      tag_i[1] <= tag_i[0];
-      tag_j[1] <= tag_j[0];
-      tag_i[2] <= tag_i[1];
-      tag_j[2] <= tag_j[1];
-
-      zload_tag_go <= {zload_tag_go[1:0], zload_go};
-      zload_tag_chan <= {zload_tag_chan[1:0], zload_chan};
-      zload_tag_i[0] <= zload_i;
-      zload_tag_i[1] <= zload_tag_i[0];
-      zload_tag_i[2] <= zload_tag_i[1];
-    end
-  end
-
-  // z vectors, straight from the capture registers
-
-  for (genvar chan = 0; chan < 2; chan++) begin : g_z
-    for (genvar i = 0; i < DIM; i++) begin : g_entry
-      stap_clock_gate u_z_gate (
-        .clk    (clk),
-        .enable (zload_tag_go[2] && zload_tag_chan[2] == chan[0] && zload_tag_i[2] == 4'(i)),
-        .scan_en(scan_en),
-        .gclk   (z_clk[chan][i])
-      );
-
-      logic [31:0] value;
-
-      always_ff @(posedge z_clk[chan][i]) begin
-        value <= chan == 0 ? cov0_dout[31:0] : cov1_dout[31:0];
-      end
-
-      assign z_value[chan][i] = value;
-    end
-  end
-
-  // datapath, clocked only while a pass runs
-
-  assign datapath_on = state == PASS;
-
-  stap_clock_gate u_datapath_gate (
-    .clk    (clk),
-    .enable (datapath_on),
-    .scan_en(scan_en),
-    .gclk   (datapath_clk)
-  );
-
-  // operands: the first update of a channel ignores the old matrix
-  assign capture = tag_chan[2] ? cov1_dout : cov0_dout;
-
-  always_ff @(posedge datapath_clk) begin
-    if (first[2*int'(tag_chan[2]) + int'(slot)]) begin
-      op_re <= '0;
-      op_im <= '0;
-    end else begin
-      op_re <= capture[23:0];
-      op_im <= capture[47:24];
-    end
-    op_zi <= z_value[tag_chan[2]][tag_i[2]];
-    op_zj <= z_value[tag_chan[2]][tag_j[2]];
-  end
-
-  // products, two stages
-  assign forget_signed = {1'b0, forget};
-
-  stap_mul_pipe #(.A_WIDTH(24), .B_WIDTH(17), .B_LOW(8)) u_decay_re (
-    .clk(datapath_clk),
-    .a  (op_re),
-    .b  (forget_signed),
-    .p  (decay_re)
-  );
-
-  stap_mul_pipe #(.A_WIDTH(24), .B_WIDTH(17), .B_LOW(8)) u_decay_im (
-    .clk(datapath_clk),
-    .a  (op_im),
-    .b  (forget_signed),
-    .p  (decay_im)
-  );
-
-  stap_dot_pipe #(.SUBTRACT(1'b0)) u_p_re (
-    .clk(datapath_clk),
-    .a0 (op_zi[15:0]),
-    .b0 (op_zj[15:0]),
-    .a1 (op_zi[31:16]),
-    .b1 (op_zj[31:16]),
-    .p  (p_re)
-  );
-
-  stap_dot_pipe #(.SUBTRACT(1'b1)) u_p_im (
-    .clk(datapath_clk),
-    .a0 (op_zi[31:16]),
-    .b0 (op_zj[15:0]),
-    .a1 (op_zi[15:0]),
-    .b1 (op_zj[31:16]),
-    .p  (p_im)
-  );
-
-  // Terms shr(F R, 16 + E' - E) and shr(z_i conj(z_j), E'). The decay
-  // product is widened by 15 bits so that one right shift by 16 + E' - E + 15
-  // (0 to 62) also covers the left shifts.
-  function automatic logic signed [34:0] decay_term(input logic signed [40:0] product,
-                                                    input logic [5:0] amount);
-    logic signed [55:0] widened;
-    widened = 56'(product) <<< 15;
-    widened = widened >>> amount;
-    if (widened > 56'sh3_FFFF_FFFF) begin
-      return 35'sh3_FFFF_FFFF;
-    end else if (widened < -56'sh4_0000_0000) begin
-      return -35'sh4_0000_0000;
-    end else begin
-      return widened[34:0];
-    end
-  endfunction
-
-  // Shift amounts of the item in the product stage come from their own
-  // registers, so no multiplexer sits in front of the wide shifters.
-  always_ff @(posedge datapath_clk) begin
-    item_decay <= decay_amount[tag_chan[4]];
-    item_exponent <= new_exponent[tag_chan[4]];
-    item_old_exponent <= exponent[2*int'(tag_chan[4]) + int'(slot)];
-  end
-
-  assign term1_re = decay_term(decay_re, item_decay);
-  assign term1_im = decay_term(decay_im, item_decay);
-  assign term2_re = p_re >>> item_exponent;
-  assign term2_im = p_im >>> item_exponent;
-
-  // The 36-bit sum of the two terms is split over two stages, so that no
-  // stage holds more than an 18-bit carry chain.
-  always_ff @(posedge datapath_clk) begin
-    {carry_re, low_re} <= 19'(term1_re[17:0]) + 19'(term2_re[17:0]);
-    {carry_im, low_im} <= 19'(term1_im[17:0]) + 19'(term2_im[17:0]);
-    high1_re <= term1_re[34:18];
-    high1_im <= term1_im[34:18];
-    high2_re <= term2_re[32:18];
-    high2_im <= term2_im[32:18];
-    peak_product <= 72'(decay_re) <<< item_old_exponent;
-    peak_square <= p_re;
-  end
-
-  // new entry, saturated to 24 bits
-  function automatic logic [23:0] saturate_24(input logic signed [35:0] value);
-    if (value > 36'sd8388607) begin
-      return 24'h7F_FFFF;
-    end else if (value < -36'sd8388608) begin
-      return 24'h80_0000;
-    end else begin
-      return value[23:0];
-    end
-  endfunction
-
-  function automatic logic signed [35:0] join_sum(input logic signed [16:0] high1,
-                                                  input logic signed [14:0] high2,
-                                                  input logic carry,
-                                                  input logic [17:0] low);
-    logic signed [17:0] high;
-    high = 18'(high1) + 18'(high2) + 18'(carry);
-    return {high, low};
-  endfunction
-
-  assign entry_result = {saturate_24(join_sum(high1_im, high2_im, carry_im, low_im)),
-                         saturate_24(join_sum(high1_re, high2_re, carry_re, low_re))};
-
-  // V_i = F R_ii 2^E + |z_i|^2 2^16 in two 36-bit halves, then its bit length
-  always_ff @(posedge datapath_clk) begin
-    {peak_carry, peak_low} <= 37'(peak_product[35:0]) + 37'({peak_square[19:0], 16'd0});
-    peak_high_product <= peak_product[71:36];
-    peak_high_square <= peak_square[32:20];
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    peak_value <= {peak_high_product + 36'(peak_high_square) + 36'(peak_carry), peak_low};
-  end
+  assign slot_base = chan[0] ? 8'(SLOT_WORDS) : 8'd0;
+  assign z_word = 8'(STAGE_BASE) + (chan[0] ? 8'(DIM) : 8'd0) + 8'(column);
+  assign r_word = slot_base + 8'(diagonal_pass ? diagonal_entry(row) : entry);
 
   always_comb begin
-    value_bits = '0;
-    if (!peak_value[71]) begin
-      for (int bit_index = 0; bit_index < 71; bit_index++) begin
-        if (peak_value[bit_index]) begin
-          value_bits = 7'(bit_index + 1);
-        end
-      end
-    end
+    issue_item.valid = state == RUN;
+    issue_item.diagonal = diagonal_pass;
+    issue_item.row_start = row == column;
+    issue_item.first_diagonal = diagonal_pass && row == 4'd0;
+    issue_item.last_diagonal = diagonal_pass && row == 4'(DIM - 1);
+    issue_item.zero_old = first[chan];
+    issue_item.chan = chan;
   end
 
-  // E' = min(31, max(COV_SHIFT, bitlen(max V_i) - 38))
+  // An item moves one stage every three cycles: capture holds it while its
+  // macro reads return, product while it is multiplied, result while its
+  // sums are checked and written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int macro = 0; macro < 2; macro++) begin
-        peak_bits[macro] <= '0;
-        new_exponent[macro] <= '0;
-        decay_amount[macro] <= '0;
-      end
-    end else begin
-      if (state == PASS && step == 8'd0) begin
-        peak_bits[0] <= '0;
-        peak_bits[1] <= '0;
-      end else if (tag_kind[8] == DIAG && value_bits > peak_bits[tag_chan[8]]) begin
-        peak_bits[tag_chan[8]] <= value_bits;
-      end
-
-      if (state == PASS && step == EXP_STEP) begin
-        for (int macro = 0; macro < 2; macro++) begin
-          new_exponent[macro] <= choose_exponent(peak_bits[macro], cov_shift);
-          decay_amount[macro] <= 6'(31 + int'(choose_exponent(peak_bits[macro], cov_shift))
-                                    - int'(exponent[2*macro + int'(slot)]));
-        end
-      end
+      capture_item <= '0;
+      product_item <= '0;
+      result_item <= '0;
+    end else if (!running) begin
+      capture_item <= '0;
+      product_item <= '0;
+      result_item <= '0;
+    end else if (item_end) begin
+      capture_item <= issue_item;
+      product_item <= capture_item;
+      result_item <= product_item;
     end
   end
-
-  function automatic logic [4:0] choose_exponent(input logic [6:0] bits, input logic [4:0] least);
-    int wanted;
-    wanted = int'(bits) - 38;
-    if (wanted < int'(least)) begin
-      wanted = int'(least);
-    end
-    if (wanted > 31) begin
-      wanted = 31;
-    end
-    return 5'(wanted);
-  endfunction
 
   // macro requests
 
+  assign write_due = result_item.valid && !result_item.diagonal;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_k[0] <= '0;
-      write_k[1] <= '0;
-    end else if (state != PASS || step == 8'd0) begin
-      write_k[0] <= '0;
-      write_k[1] <= '0;
-    end else if (tag_kind[6] == ENTRY) begin
-      write_k[tag_chan[6]] <= write_k[tag_chan[6]] + 7'd1;
+      write_entry <= '0;
+    end else if (phase == 2'd2 && result_item.valid) begin
+      if (result_item.diagonal) begin
+        write_entry <= '0;
+      end else begin
+        write_entry <= write_entry + 7'd1;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cov_men <= '0;
-      cov_wen <= '0;
-      cov_ren <= '0;
-      cov0_addr <= '0;
-      cov1_addr <= '0;
+      request_men <= '0;
+      request_write <= 1'b0;
+      request_addr <= '0;
     end else begin
-      for (int macro = 0; macro < 2; macro++) begin
-        cov_men[macro] <= 1'b0;
-        cov_wen[macro] <= 1'b0;
-        cov_ren[macro] <= 1'b0;
-
-        if (beat_take && beat_macro == macro[0]) begin
-          cov_men[macro] <= 1'b1;
-          cov_wen[macro] <= 1'b1;
-          if (macro == 0) begin
-            cov0_addr <= beat_word;
-          end else begin
-            cov1_addr <= beat_word;
-          end
-        end else if (tag_kind[6] == ENTRY && tag_chan[6] == macro[0]) begin
-          cov_men[macro] <= tag_enabled[6];
-          cov_wen[macro] <= tag_enabled[6];
-          if (macro == 0) begin
-            cov0_addr <= slot_base + 8'(write_k[0]);
-          end else begin
-            cov1_addr <= slot_base + 8'(write_k[1]);
-          end
-        end else if (read_go[macro]) begin
-          cov_men[macro] <= 1'b1;
-          cov_ren[macro] <= 1'b1;
-          if (macro == 0) begin
-            cov0_addr <= read_word[0];
-          end else begin
-            cov1_addr <= read_word[1];
-          end
-        end
+      request_men <= '0;
+      request_write <= 1'b0;
+      if (beat_take) begin
+        request_men[beat_macro] <= 1'b1;
+        request_write <= 1'b1;
+        request_addr <= beat_word;
+      end else if (state == RUN && phase == 2'd0) begin
+        request_men[chan[1]] <= 1'b1;
+        request_addr <= z_word;
+      end else if (state == RUN && phase == 2'd1) begin
+        request_men[chan[1]] <= 1'b1;
+        request_addr <= r_word;
+      end else if (phase == 2'd2 && write_due) begin
+        request_men[result_item.chan[1]] <= 1'b1;
+        request_write <= 1'b1;
+        request_addr <= (result_item.chan[0] ? 8'(SLOT_WORDS) : 8'd0) + 8'(write_entry);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_take && !beat_macro) begin
-      cov0_din <= {16'd0, upd_data};
-    end else if (tag_kind[6] == ENTRY && !tag_chan[6]) begin
-      cov0_din <= entry_result;
+    if (beat_take) begin
+      request_din <= {16'd0, upd_data};
+    end else if (phase == 2'd1 && write_due) begin
+      request_din[23:0] <= saturate_24(sum);
+    end else if (phase == 2'd2 && write_due) begin
+      request_din[47:24] <= saturate_24(sum);
     end
+  end
 
-    if (beat_take && beat_macro) begin
-      cov1_din <= {16'd0, upd_data};
-    end else if (tag_kind[6] == ENTRY && tag_chan[6]) begin
-      cov1_din <= entry_result;
+  assign cov_men = request_men;
+  assign cov_wen = request_men & {2{request_write}};
+  assign cov_ren = request_men & {2{!request_write}};
+  assign cov0_addr = request_addr;
+  assign cov1_addr = request_addr;
+  assign cov0_din = request_din;
+  assign cov1_din = request_din;
+
+  // datapath, clocked only while items are in flight
+
+  stap_clock_gate u_datapath_gate (
+    .clk    (clk),
+    .enable (running),
+    .scan_en(scan_en),
+    .gclk   (datapath_clk)
+  );
+
+  // operand registers: z_j and R from their reads, z_i at the start of a row
+
+  assign capture = capture_item.chan[1] ? cov1_dout : cov0_dout;
+
+  stap_clock_gate u_z_gate (
+    .clk    (clk),
+    .enable (running && phase == 2'd0 && capture_item.valid),
+    .scan_en(scan_en),
+    .gclk   (z_clk)
+  );
+
+  stap_clock_gate u_row_gate (
+    .clk    (clk),
+    .enable (running && phase == 2'd0 && capture_item.valid && capture_item.row_start),
+    .scan_en(scan_en),
+    .gclk   (row_clk)
+  );
+
+  stap_clock_gate u_old_gate (
+    .clk    (clk),
+    .enable (running && phase == 2'd1 && capture_item.valid),
+    .scan_en(scan_en),
+    .gclk   (old_clk)
+  );
+
+  always_ff @(posedge z_clk) begin
+    zj_re <= capture[15:0];
+    zj_im <= capture[31:16];
+  end
+
+  always_ff @(posedge row_clk) begin
+    zi_re <= capture[15:0];
+    zi_im <= capture[31:16];
+  end
+
+  // The first update of a channel ignores the old matrix.
+  always_ff @(posedge old_clk) begin
+    if (capture_item.zero_old) begin
+      old_re <= '0;
+      old_im <= '0;
+    end else begin
+      old_re <= capture[23:0];
+      old_im <= capture[47:24];
+    end
+  end
+
+  // Operands by phase, registered so that no multiplexer sits in front of a
+  // multiplier. Each product comes out three cycles after its phase:
+  //   16x16  phase 1 zi.im zj.re, phase 2 zi.re zj.re, phase 0 zi.re zj.im
+  //   24x17  phase 2 zi.im zj.im, phase 0 F old.re,    phase 1 F old.im
+  always_ff @(posedge datapath_clk) begin
+    small_a <= phase == 2'd1 ? zi_im : zi_re;
+    small_b <= phase == 2'd0 ? zj_im : zj_re;
+    case (phase)
+      2'd0: begin
+        wide_a <= old_re;
+        wide_b <= {1'b0, forget};
+      end
+      2'd1: begin
+        wide_a <= old_im;
+        wide_b <= {1'b0, forget};
+      end
+      default: begin
+        wide_a <= 24'(zi_im);
+        wide_b <= 17'(zj_im);
+      end
+    endcase
+  end
+
+  stap_mul_pipe #(.A_WIDTH(16), .B_WIDTH(16), .B_LOW(8)) u_small (
+    .clk(datapath_clk),
+    .a  (small_a),
+    .b  (small_b),
+    .p  (small_product)
+  );
+
+  stap_mul_pipe #(.A_WIDTH(24), .B_WIDTH(17), .B_LOW(8)) u_wide (
+    .clk(datapath_clk),
+    .a  (wide_a),
+    .b  (wide_b),
+    .p  (wide_product)
+  );
+
+  // p = z_i conj(z_j), the real part ready in phase 0 and the imaginary part
+  // in phase 1, in step with F R of the same part
+  stap_clock_gate u_held_gate (
+    .clk    (clk),
+    .enable (running && phase == 2'd1),
+    .scan_en(scan_en),
+    .gclk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_product <= small_product;
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (phase == 2'd2) begin
+      outer <= 33'(small_product) + $signed(wide_product[32:0]);
+    end else begin
+      outer <= 33'(held_product) - 33'(small_product);
+    end
+  end
+
+  // One part per cycle: shr(F R, 16 + E' - E) + shr(p, E'). The decay product
+  // is widened by 15 bits so that one right shift by 31 + E' - E (0 to 62)
+  // also covers the left shifts. Diagonal items run with E' = 0 and keep the
+  // full sum, which is V / 2^16 rounded down.
+  assign decay_term = $signed({wide_product, 15'd0}) >>> decay_shift;
+  assign outer_term = outer >>> outer_shift;
+
+  always_ff @(posedge datapath_clk) begin
+    sum <= decay_term + 56'(outer_term);
+  end
+
+  function automatic logic [23:0] saturate_24(input logic signed [55:0] value);
+    if (&value[55:23] || !(|value[55:23])) begin
+      return value[23:0];
+    end else if (value[55]) begin
+      return 24'h80_0000;
+    end else begin
+      return 24'h7F_FFFF;
+    end
+  endfunction
+
+  // block exponent: max(0, bitlen(V) - 38), limited to 31, from V / 2^16
+  always_comb begin
+    sum_bits = '0;
+    if (!sum[55]) begin
+      if (|sum[54:52]) begin
+        sum_bits = 5'd31;
+      end else begin
+        for (int bit_index = 22; bit_index < 52; bit_index++) begin
+          if (sum[bit_index]) begin
+            sum_bits = 5'(bit_index - 21);
+          end
+        end
+      end
+    end
+  end
+
+  assign new_exponent = peak > cov_shift ? peak : cov_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= '0;
+      decay_shift <= '0;
+      outer_shift <= '0;
+    end else begin
+      if (phase == 2'd1 && result_item.valid && result_item.diagonal) begin
+        if (result_item.first_diagonal || sum_bits > peak) begin
+          peak <= sum_bits;
+        end
+      end
+
+      if (phase == 2'd2 && product_item.valid && product_item.first_diagonal) begin
+        decay_shift <= 6'd31 - 6'(exponent[product_item.chan]);
+        outer_shift <= '0;
+      end else if (phase == 2'd2 && result_item.valid && result_item.last_diagonal) begin
+        decay_shift <= 6'd31 + 6'(new_exponent) - 6'(exponent[result_item.chan]);
+        outer_shift <= new_exponent;
+      end
     end
   end
 

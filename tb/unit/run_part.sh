@@ -1,12 +1,13 @@
 #!/bin/sh
 # Unit simulation of stap_part with Verilator on one thread.
 # Usage: tb/unit/run_part.sh [mac_lanes] [seed]
+# PART_BUILD overrides the build folder (default build/part).
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 lanes=${1:-2}
 seed=${2:-1}
-build=$root/build/part/unit_lanes$lanes
+build=${PART_BUILD:-$root/build/part}/unit_lanes$lanes
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -48,7 +49,6 @@ verilator --binary --timing -j 1 --threads 1 -O2 \
   "$root/rtl/stap_sram_256x48.sv" \
   "$root/rtl/stap_mbist.sv" \
   "$root/rtl/stap_mul_pipe.sv" \
-  "$root/rtl/stap_dot_pipe.sv" \
   "$root/rtl/stap_frame_seq.sv" \
   "$root/rtl/stap_tap_line.sv" \
   "$root/rtl/stap_weight_banks.sv" \
