@@ -118,7 +118,10 @@ Byte  Content
 ===== ==================================================================
 
 The node counts bytes while ``ring_in_frame`` is high and starts a new packet
-after byte 8, so packets may follow each other without a gap. A low
+after byte 8, so packets may follow each other without a gap. It decides a
+read at byte 4 and holds any answer arriving from the core until byte 8 of a
+packet addressed to it has passed, so the data and status bytes of one packet
+always agree. A low
 ``ring_in_frame`` in the middle of a packet abandons it: the node forwards it
 unchanged and acts on nothing. Packets for other addresses pass unchanged. For
 a packet addressed to this node the node replaces the status byte, and for a
@@ -153,12 +156,19 @@ and marks a fetch of A that is in flight as stale. A stale fetch's answer is
 discarded, so a later read of A fetches again and sees the write. Because reads
 and writes share one FIFO, a fetch returns a value that includes every write
 accepted before it. A ring master that polls a status register gets a fresh
-value on every second read at the least (fetch, then collect).
+value on every second read at the least (fetch, then collect). Because one
+register serves every address, a master must repeat a read answered BUSY until
+it is acknowledged before it reads another address of this node. Two reads of
+different addresses that alternate would otherwise evict each other's answer
+for ever.
 
 Resets and the ring. While ``ring_rst_n`` is low the node drives
 ``ring_out_frame`` low and ``ring_out_data`` to zero. The node takes part from
-the third rising ``ring_clk`` edge after ``ring_rst_n`` rises, so a packet that
-starts earlier is lost, and the master must start no sooner. While the core is in reset
+the third or fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises (two
+synchronizer stages), so a master must not start a packet before the fourth
+edge. A core reset reaches the ring domain asynchronously, so a write
+acknowledged in the same ``ring_clk`` cycle as the fall of ``rst_n`` may be
+lost with the FIFO. While the core is in reset
 (``rst_n`` low, and until the ring domain has seen it released) the node answers
 every packet addressed to it with BUSY, and it empties its read-return register
 and forgets any fetch in flight, so a read after a core reset always fetches
@@ -204,9 +214,10 @@ Addr   Name             Acc  Reset      Contents
 ====== ================ ==== ========== ==========================================
 
 RC registers are cleared by any write (the data is ignored) and read back their
-count otherwise. Steering words are 16-bit two's complement with 14 fraction
-bits. The steering memory keeps its contents through a core reset but is
-undefined after power-up and after memory BIST.
+count otherwise. An event in the same cycle as the clearing write is kept, so
+the register then reads 1. Steering words are 16-bit two's complement with 14 fraction
+bits. The steering memory keeps its contents through a core reset. It is
+undefined after power-up and all zero after memory BIST.
 
 Every access to ``0x0100`` to ``0x02BF`` waits at the head of the command FIFO
 while UPDATE or SOLVE runs (the solver owns the steering memory's single port),
@@ -227,9 +238,11 @@ One epoch runs through four states, shown in STATUS:
    the same frame in every partition. Channel enables and the output shift
    take effect here. The output of snapshot n uses the new set if the OLD phase
    that followed snapshot n-1 began after the swap, and the old set otherwise.
-   With no snapshots arriving the swap waits. ``dsnap_ready`` rises again
-   once the first results computed with the new set have reached the spine,
-   which is before their ``bf_valid``.
+   With no snapshots arriving the swap waits. The despread port accepts the
+   next burst as soon as SOLVE has ended, and the next SOLVE waits until the
+   swap has taken effect. Note that after a pause in the samples the first
+   output (snapshot n) still uses the old set, because its partial sum was
+   formed before the pause.
 
 With the solver disabled the epoch ends after UPDATE: no weights are written and
 no swap happens, so enables and output shift keep their old values.
@@ -263,9 +276,11 @@ Beat with ``dsnap_epoch`` in mid-burst  Framing error for the burst in progress;
                                         new beat starts a new burst.
 Beats before the first ``dsnap_epoch``  Discarded (accepted with ready high), also
 after a core reset                      after a framing error.
-Steering commit during UPDATE or SOLVE  Pending (STEER_COMMIT bit 31) until SWAP or
-                                        the end of UPDATE with the solver off; the
-                                        solve uses the old vector whole.
+Steering commit during UPDATE or SOLVE  Pending (STEER_COMMIT bit 31) until the end
+                                        of SOLVE, or of UPDATE with the solver off;
+                                        the solve uses the old vector whole. Other
+                                        steering accesses wait behind a pending or
+                                        running commit.
 Commit while another commit is pending  The later write replaces the pending
                                         channel; one commit is done.
 Ring access to steering memory while    Waits in the FIFO; the ring sees BUSY when

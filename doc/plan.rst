@@ -6,8 +6,11 @@ four-element L1/E1 antenna array. Each channel is a space-time beamformer with
 twelve complex weights (four elements by three taps), steered to its satellite.
 The weights are the minimum-variance distortionless solution computed once per
 1 ms epoch from a covariance matrix built from despread snapshots, in which the
-reflections stand above the noise. The block runs at 140 MHz and takes one
-array snapshot every 24 cycles (5.83 MS/s).
+reflections stand above the noise. The block runs at 140 MHz. It is built with one MAC lane in
+each partition (``MAC_LANES = 1``), so it takes one array snapshot every 48
+cycles (2.92 MS/s) with a latency of 36 cycles. Two lanes would take one every
+24 cycles (5.83 MS/s) for about 5,000 more cells in each partition. The choice
+is recorded in the runs.
 
 The block is hardened as one partition, ``stap_part``, placed four times
 (``u_part0`` to ``u_part3``), and a top level, ``stap_top``. What is seen at the
@@ -402,10 +405,14 @@ cannot reset the chains.
 
 The ring and the core exchange commands and answers through two Gray-pointer
 FIFOs. Each side of a FIFO is held in reset while either domain's reset is
-asserted, which each side learns through a synchronizer of the other reset. A
-reset therefore needs two cycles of the slower clock to reach the far side, so
-both resets must stay low for at least four ``ring_clk`` periods (160 ns), which
-also covers the three-register reset path to the partitions.
+asserted. The hold is asserted asynchronously by either reset, so both sides
+stop at the same instant and no pointer can jump ahead of the far side's
+reset, and it is released through a synchronizer in each domain. A reset
+therefore needs two cycles of the slower clock to be released cleanly on the
+far side, so both resets must stay low for at least four ``ring_clk`` periods
+(160 ns), which also covers the three-register reset path to the partitions.
+Memory BIST holds the core in reset through the same path, so the ring sees it
+as a core reset.
 
 Scan, BIST and clock gating
 ---------------------------

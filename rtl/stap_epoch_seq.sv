@@ -1,9 +1,10 @@
 // Epoch sequencer. At the epoch mark it copies the settings into the working
 // set that the partitions and the solver use for this epoch. After a well
 // framed burst it waits for every partition's upd_done, runs the solver if it
-// is enabled, then requests the swap and waits until the results come from
-// the new bank. Output eligibility is kept for each bank parity, so the swap
-// changes bf_valid on the same snapshot as the weights.
+// is enabled, then requests the swap and returns to idle, so the next burst
+// is accepted while the swap waits for a snapshot. The next solve waits until
+// results come from the new bank. Output eligibility is kept for each bank
+// parity, so the swap changes bf_valid on the same snapshot as the weights.
 module stap_epoch_seq
   import stap_pkg::*;
 (
@@ -47,8 +48,7 @@ module stap_epoch_seq
   typedef enum logic [1:0] {
     IDLE,
     UPDATE,
-    SOLVE,
-    SWAP
+    SOLVE
   } state_t;
 
   state_t           state;
@@ -57,6 +57,7 @@ module stap_epoch_seq
   logic [PARTS-1:0] done_all;
   logic             active_bank;
   logic             new_bank_seen;
+  logic             swap_pending;
 
   // working set
   stap_setting_reg #(
@@ -87,6 +88,7 @@ module stap_epoch_seq
       swap_event <= 1'b0;
       swapped <= 1'b0;
       active_bank <= 1'b0;
+      swap_pending <= 1'b0;
       eligible <= '0;
     end else begin
       solver_start <= 1'b0;
@@ -102,7 +104,7 @@ module stap_epoch_seq
         end
         UPDATE: begin
           done_seen <= done_all;
-          if ((&done_all) && !copy_active) begin
+          if ((&done_all) && !copy_active && !swap_pending) begin
             if (ws_solver_enable) begin
               solver_start <= 1'b1;
               state <= SOLVE;
@@ -115,21 +117,22 @@ module stap_epoch_seq
         SOLVE: begin
           if (solver_done) begin
             swap <= 1'b1;
+            swap_pending <= 1'b1;
             eligible[~active_bank] <= ws_chan_enable;
-            state <= SWAP;
-          end
-        end
-        SWAP: begin
-          if (new_bank_seen) begin
-            active_bank <= ~active_bank;
-            swapped <= 1'b1;
-            swap_event <= 1'b1;
             epoch_end <= 1'b1;
             state <= IDLE;
           end
         end
         default: state <= IDLE;
       endcase
+
+      // swap completion, seen on the first results from the new bank
+      if (swap_pending && new_bank_seen) begin
+        active_bank <= ~active_bank;
+        swapped <= 1'b1;
+        swap_event <= 1'b1;
+        swap_pending <= 1'b0;
+      end
     end
   end
 
