@@ -190,7 +190,7 @@ module stap_solver
   // first word of row i of L
   function automatic logic [7:0] row_base(logic [3:0] i);
     int row;
-    row = int'(i);
+    row = {28'd0, i};
     return 8'(row * (row - 1) / 2);
   endfunction
 
@@ -200,10 +200,12 @@ module stap_solver
     int h;
     int e;
     int t;
+    // Widened by concatenation: with int'() casts here Verilator 5.046 gave
+    // wrong addresses for elements 8 to 11.
     per_lane = 4 / MAC_LANES;
-    h = int'(local_chan) % per_lane;
-    e = int'(element) / 3;
-    t = int'(element) % 3;
+    h = {30'd0, local_chan} % per_lane;
+    e = {28'd0, element} / 3;
+    t = {28'd0, element} % 3;
     return 6'(t * NEW_CYCLES + 4 * h + e);
   endfunction
 
