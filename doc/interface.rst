@@ -202,10 +202,11 @@ Addr   Name             Acc  Reset      Contents
 0x000A SOLVE_FAILS      RC   0x00000000 bits 15:0 failed solves, saturating
 0x000B OVERRUNS         RC   0x00000000 bits 15:0 epoch marks offered during UPDATE or SOLVE
 0x000C FRAMING_ERRORS   RC   0x00000000 bits 15:0 discarded bursts
-0x000D EPOCHS           RO   0x00000000 bits 15:0 swaps since reset, wrapping
+0x000D EPOCHS           RO   0x00000000 bits 15:0 swaps taken effect since reset, wrapping
 0x000E FAILED_CHANNELS  RO   0x00000000 bit k: the last solve of channel k failed
-0x000F WEIGHT_EXP       RO   0x00000000 bits 4k+3 to 4k of the shared weight exponent of
-                                        channel k for k = 0 to 7 (0x0010 holds 8 to 15)
+0x000F WEIGHT_EXP       RO   0x00000000 bits 4k+3 to 4k: the shared weight exponent last
+                                        solved for channel k, k = 0 to 7, set when the
+                                        solver writes it (0x0010 holds 8 to 15)
 0x0010 WEIGHT_EXP_HI    RO   0x00000000 channels 8 to 15, as above
 0x0100 STEER_STAGE0-11  RW   undefined  0x0100 + i: staging word i, I in bits 15:0,
  -010B                                  Q in bits 31:16
@@ -265,7 +266,8 @@ Case                                    Outcome
 ======================================= ===========================================
 Epoch beat offered in UPDATE or SOLVE   OVERRUNS counts it once (per burst waiting).
                                         ``dsnap_ready`` stays low; the burst is
-                                        accepted from its first beat after SWAP.
+                                        accepted from its first beat once SOLVE
+                                        has ended.
 ``dsnap_last`` before beat 191          Framing error: counted, the staged beats are
                                         dropped, the covariance is untouched and the
                                         epoch is not solved. The port waits for the

@@ -12,6 +12,7 @@ module stap_ring_master
 
   localparam int REPLY_TIMEOUT = 16;
   localparam int ATTEMPT_LIMIT = 4000;
+  localparam int TRAIN_LENGTH = 12;
 
   // request kinds
   localparam int KIND_ATTEMPT = 0;
@@ -46,7 +47,7 @@ module stap_ring_master
   logic        previous_in_replaceable = 1'b0;
   int          mirror_count = 0;
   logic        mirror_ours = 1'b0;
-  int          settle_cycles = 4;
+  int          release_edges = 0;
   int          held_edges = 0;
   logic        released_once = 1'b0;
   logic        resync_wait = 1'b1;
@@ -62,14 +63,14 @@ module stap_ring_master
   logic [31:0] request_expected = '0;
   string       request_name = "";
   int          request_length = 9;
-  logic [71:0] request_packets [4];
+  logic [71:0] request_packets [TRAIN_LENGTH];
   int          request_count = 0;
 
   int          result_status = 0;
   logic [31:0] result_data = '0;
   logic [71:0] result_echo = '0;
   int          result_echo_length = 0;
-  logic [71:0] result_echoes [4];
+  logic [71:0] result_echoes [TRAIN_LENGTH];
   int          result_echo_count = 0;
 
   // statistics
@@ -80,7 +81,7 @@ module stap_ring_master
   initial begin
     ring_in_data = '0;
     ring_in_frame = 1'b0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < TRAIN_LENGTH; index++) begin
       request_packets[index] = '0;
       result_echoes[index] = '0;
     end
@@ -114,9 +115,11 @@ module stap_ring_master
     return tx_active || tx_queue_length.size() > 0;
   endfunction
 
-  // Drive on the falling edge so that the node samples settled bytes.
+  // Drive on the falling edge so that the node samples settled bytes. The
+  // node may join as late as the fourth rising edge after ring_rst_n rises,
+  // so a packet starts after the third at the earliest.
   always @(negedge ring_clk) begin
-    if (!tx_active && tx_queue_length.size() > 0) begin
+    if (!tx_active && tx_queue_length.size() > 0 && release_edges >= 3) begin
       tx_bytes = tx_queue_bytes.pop_front();
       tx_length = tx_queue_length.pop_front();
       tx_index = 0;
@@ -136,11 +139,13 @@ module stap_ring_master
 
   // Reply collection and the one-cycle forwarding check
   always @(posedge ring_clk) begin
+    if (!ring_rst_n) release_edges = 0;
+    else if (release_edges < 1000) release_edges++;
+
     if (!ring_rst_n) begin
       held_edges++;
       if (held_edges > (released_once ? 1 : 2) && (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00))
         fail($sformatf("ring_out_frame/data %b/%02h while ring_rst_n is low", ring_out_frame, ring_out_data));
-      settle_cycles = 4;
       resync_wait = 1'b1;
       if (rx_length != 0) begin
         rx_queue_bytes.push_back(rx_bytes);
@@ -148,7 +153,7 @@ module stap_ring_master
         rx_length = 0;
       end
     end else begin
-      if (settle_cycles == 0 && !resync_wait) begin
+      if (release_edges >= 5 && !resync_wait) begin
         if (ring_out_frame !== previous_in_frame)
           fail($sformatf("ring_out_frame %b, expected %b from the previous cycle", ring_out_frame, previous_in_frame));
         if (!previous_in_replaceable && ring_out_data !== previous_in_data)
@@ -165,10 +170,9 @@ module stap_ring_master
         rx_length = 0;
       end
 
-      // After a ring reset the node may take a few cycles before it
-      // forwards again. Checking resumes at the next packet boundary.
-      if (settle_cycles > 0) settle_cycles = settle_cycles - 1;
-      if (settle_cycles == 0 && resync_wait && !ring_in_frame && !ring_out_frame && rx_length == 0)
+      // Bytes taken from the fourth edge on must come out one cycle later.
+      // A packet already under way at the release is let through unchecked.
+      if (release_edges >= 3 && resync_wait && !ring_in_frame && !ring_out_frame && rx_length == 0)
         resync_wait = 1'b0;
     end
 
@@ -236,7 +240,7 @@ module stap_ring_master
     echo_length = result_echo_length;
   endtask
 
-  // Up to four packets back to back, with no idle byte between them
+  // Up to TRAIN_LENGTH packets back to back, with no idle byte between them
   task automatic exchange_train(input int count);
     request_count = count;
     request(KIND_TRAIN, 8'h00, '0, '0, '0, '0, "");
@@ -294,7 +298,7 @@ module stap_ring_master
           done = 1'b1;
         end else if (request_kind == KIND_TRAIN) begin
           result_echo_count = 0;
-          while (rx_queue_length.size() > 0 && result_echo_count < 4) begin
+          while (rx_queue_length.size() > 0 && result_echo_count < TRAIN_LENGTH) begin
             result_echoes[result_echo_count] = rx_queue_bytes.pop_front();
             if (rx_queue_length.pop_front() != 9) fail("a packet of a back-to-back train came back cut short");
             result_echo_count++;

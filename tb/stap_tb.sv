@@ -11,6 +11,7 @@ module stap_tb;
   localparam int  LATENCY_WINDOW = 2 * FRAME_CYCLES + 40;
   localparam int  REFRESH_LIMIT = 35000;
   localparam int  RISE_TIMEOUT = 80000;
+  localparam int  PAUSE_RISE_LIMIT = 10000;
   localparam int  MBIST_TIMEOUT = 400000;
   localparam int  POWER_UP_GRACE = 8;
 
@@ -64,6 +65,16 @@ module stap_tb;
     logic [63:0] x1;
     logic [63:0] x2;
   } snapshot_t;
+
+  // A weight set on its way to the outputs. Snapshots from index forced on
+  // must use it, and snapshot held must still use the set before it (-1
+  // while not known).
+  typedef struct packed {
+    int set;
+    int mark_edge;
+    int forced;
+    int held;
+  } swap_t;
 
   // clocks, resets and ports
   real  clk_period_ns = 7.142;
@@ -171,6 +182,7 @@ module stap_tb;
   logic        rise_seen = 1'b0;
   int          rise_edge = 0;
   int          rise_snapshots = 0;
+  int          rise_last_accept = -1;
   int          refresh_max = 0;
   int          refresh_count = 0;
   logic        measure_refresh = 1'b1;
@@ -178,9 +190,7 @@ module stap_tb;
 
   // weight sets: an epoch of the case, or -1 for no valid weights
   int          current_set = -1;
-  int          pending_set = -1;
-  logic        pending = 1'b0;
-  int          forced_index = -1;
+  swap_t       pending [$];
   int          latency = -1;
   int          latency_min = 1 << 30;
   int          latency_max = -1;
@@ -213,7 +223,7 @@ module stap_tb;
   logic        epoch_checks = 1'b1;
   logic        burst_gaps = 1'b0;
   logic        steering_checks = 1'b0;
-  logic        stop_samples = 1'b0;
+  int          pause_epoch = -1;
   int          tail_snapshots = 20;
 
   task automatic bench_fail(input string message);
@@ -366,29 +376,51 @@ module stap_tb;
     return $sformatf("set %0d matches", set);
   endfunction
 
-  // One snapshot's output against the set in use and the set about to be
-  // swapped in. The switch happens once and all streams follow it together.
+  // One snapshot's output against the set in use and the next one solved.
+  // The switch happens once and all streams follow it together.
   task automatic judge(input snapshot_t snapshot, input logic [15:0] valid, input logic [319:0] data,
                        input int observed_latency);
     logic old_matches;
     logic new_matches;
+    swap_t next;
+    int   refresh;
     old_matches = output_matches(current_set, snapshot, valid, data);
-    new_matches = pending && output_matches(pending_set, snapshot, valid, data);
-    if (pending && forced_index >= 0 && snapshot.index >= forced_index) begin
-      if (!new_matches)
-        bench_fail($sformatf("snapshot %0d after the swap of epoch %0d: %s", snapshot.index, pending_set,
-                             describe(pending_set, snapshot, valid, data)));
-      old_matches = 1'b0;
+    new_matches = 1'b0;
+    if (pending.size() > 0) begin
+      next = pending[0];
+      new_matches = output_matches(next.set, snapshot, valid, data);
+      if (snapshot.index == next.held) begin
+        if (!old_matches)
+          bench_fail($sformatf("snapshot %0d, the first after the pause, does not use the set in force before the swap of epoch %0d: %s",
+                               snapshot.index, next.set, describe(current_set, snapshot, valid, data)));
+        $display("snapshot %0d, the first after the pause, uses the set in force before the swap of epoch %0d",
+                 snapshot.index, next.set);
+        new_matches = 1'b0;
+      end
+      if (next.forced >= 0 && snapshot.index >= next.forced) begin
+        if (!new_matches)
+          bench_fail($sformatf("snapshot %0d after the swap of epoch %0d: %s", snapshot.index, next.set,
+                               describe(next.set, snapshot, valid, data)));
+        old_matches = 1'b0;
+      end
     end
+
     if (new_matches && !old_matches) begin
-      current_set = pending_set;
-      pending = 1'b0;
-      forced_index = -1;
+      refresh = snapshot.edge_count - next.mark_edge;
+      $display("epoch %0d: new weights from the snapshot accepted %0d cycles after the epoch mark", next.set, refresh);
+      if (measure_refresh) begin
+        refresh_count++;
+        if (refresh > refresh_max) refresh_max = refresh;
+        if (refresh > REFRESH_LIMIT)
+          bench_fail($sformatf("refresh of epoch %0d took %0d cycles, over %0d", next.set, refresh, REFRESH_LIMIT));
+      end
+      current_set = next.set;
+      void'(pending.pop_front());
       set_switches++;
     end else if (!old_matches) begin
-      if (pending)
+      if (pending.size() > 0)
         bench_fail($sformatf("snapshot %0d matches neither weight set: %s; %s", snapshot.index,
-                             describe(current_set, snapshot, valid, data), describe(pending_set, snapshot, valid, data)));
+                             describe(current_set, snapshot, valid, data), describe(next.set, snapshot, valid, data)));
       bench_fail($sformatf("snapshot %0d: %s", snapshot.index, describe(current_set, snapshot, valid, data)));
     end
     if (valid != 0) begin
@@ -404,9 +436,7 @@ module stap_tb;
     history1 = '0;
     history2 = '0;
     current_set = -1;
-    pending = 1'b0;
-    pending_set = -1;
-    forced_index = -1;
+    pending.delete();
   endtask
 
   task automatic check_outputs();
@@ -424,7 +454,7 @@ module stap_tb;
           age = cycle - 1 - in_flight[index].edge_count;
           if (age >= 1 && age <= LATENCY_WINDOW &&
               (output_matches(current_set, in_flight[index], bf_valid, bf_data) ||
-               (pending && output_matches(pending_set, in_flight[index], bf_valid, bf_data))))
+               (pending.size() > 0 && output_matches(pending[0].set, in_flight[index], bf_valid, bf_data))))
             found = index;
         end
         if (found < 0)
@@ -518,6 +548,7 @@ module stap_tb;
           rise_seen = 1'b1;
           rise_edge = cycle - 1;
           rise_snapshots = snapshot_count;
+          rise_last_accept = last_accept_edge;
           awaiting_rise = 1'b0;
         end
         if (dsnap_valid && dsnap_ready) begin
@@ -575,13 +606,19 @@ module stap_tb;
   // despread beats
 
   task automatic send_beat(input logic [31:0] data, input logic epoch, input logic last);
+    int waited;
     @(negedge clk);
     dsnap_valid <= 1'b1;
     dsnap_data <= data;
     dsnap_epoch <= epoch;
     dsnap_last <= last;
     @(posedge clk);
-    while (dsnap_ready !== 1'b1) @(posedge clk);
+    waited = 0;
+    while (dsnap_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > RISE_TIMEOUT) bench_fail($sformatf("a despread beat was offered for %0d cycles and not taken", waited));
+    end
   endtask
 
   task automatic end_beats();
@@ -749,14 +786,12 @@ module stap_tb;
   // epochs
 
   task automatic register_pending(input int epoch);
-    if (pending) begin
-      if (forced_index < 0) bench_fail("a new weight set is due before the previous swap was seen");
-      current_set = pending_set;
-      set_switches++;
-    end
-    pending = 1'b1;
-    pending_set = epoch;
-    forced_index = -1;
+    swap_t next;
+    next.set = epoch;
+    next.mark_edge = burst_epoch_edge;
+    next.forced = -1;
+    next.held = -1;
+    pending.push_back(next);
   endtask
 
   task automatic send_burst(input int epoch, input logic gaps, input logic skip_first);
@@ -800,23 +835,24 @@ module stap_tb;
 
   task automatic finish_epoch(input int epoch, input logic check_registers);
     logic [31:0] flags;
-    int          refresh;
     logic [31:0] status;
     flags = setting(epoch, 7);
     if (flags[FLAG_RESET] || flags[FLAG_DROP] || flags[FLAG_EXTRA]) begin
       wait_cycles(20);
     end else begin
       wait_rise(epoch);
-      refresh = rise_edge - ended_burst_epoch_edge;
-      if (measure_refresh) begin
-        refresh_count++;
-        if (refresh > refresh_max) refresh_max = refresh;
-        if (refresh > REFRESH_LIMIT)
-          bench_fail($sformatf("refresh of epoch %0d took %0d cycles, over %0d", epoch, refresh, REFRESH_LIMIT));
-      end
-      $display("epoch %0d: dsnap_ready rose %0d cycles after the epoch mark", epoch, refresh);
+      $display("epoch %0d: dsnap_ready rose %0d cycles after the epoch mark", epoch, rise_edge - ended_burst_epoch_edge);
       if (swap_expected(epoch)) begin
-        if (pending && pending_set == epoch) forced_index = rise_snapshots + 1;
+        // The first snapshot taken after SOLVE ended has its OLD phase after
+        // the swap request, so the one after it uses the new set. After a
+        // pause of two frames the first one still uses the old set.
+        for (int index = 0; index < pending.size(); index++) begin
+          if (pending[index].set == epoch) begin
+            pending[index].forced = rise_snapshots + 1;
+            if (rise_last_accept >= 0 && rise_edge - rise_last_accept >= 2 * FRAME_CYCLES)
+              pending[index].held = rise_snapshots;
+          end
+        end
         expected_epochs++;
         exponent_known = '0;
         for (int channel = 0; channel < channel_count; channel++) begin
@@ -905,13 +941,66 @@ module stap_tb;
     for (int pass = 0; pass < 2; pass++) check_vector(pass == 0 ? first : staged_channel);
   endtask
 
+  // Two epochs appended to the smoke case. Epoch 1 solves channel 0 alone
+  // with a new output shift, and epoch 2 solves channels 0 and 5 again. With
+  // FORGET at zero the update keeps nothing of the old covariance, so both
+  // solve the burst of epoch 0 as a first update and give its weights.
+  task automatic add_pause_epochs();
+    int base;
+    for (int epoch = 1; epoch < 3; epoch++) begin
+      base = 1 + epoch * EPOCH_WORDS;
+      for (int index = 0; index < EPOCH_WORDS; index++) case_words[base + index] = case_words[1 + index];
+      case_words[base + 2] = 32'h0;
+    end
+    base = 1 + EPOCH_WORDS;
+    case_words[base + 1] = setting(0, 1) & 32'h0000_0001;
+    case_words[base + 5] = setting(0, 5) - 1;
+    for (int channel = 1; channel < CHANNELS; channel++)
+      case_words[base + OFFSET_EXPECTED + 13 * channel + 12][5] = 1'b0;
+    epochs = 3;
+    case_words[0] = 3;
+    if (setting(0, 1) != 32'h0000_0021 || setting(0, 7) != 0 || !swap_expected(0))
+      bench_fail("the pause needs the smoke case with channels 0 and 5 solved");
+    $display("case %s: epochs 1 and 2 added for the pause", case_name);
+  endtask
+
+  // Samples stop before SOLVE ends, so the swap waits for a snapshot. The
+  // next burst must be taken meanwhile, and its SOLVE must wait for the swap.
+  task automatic swap_without_samples(input int epoch);
+    int paused_count;
+    for (int waited = 0; !rise_seen; waited++) begin
+      @(posedge clk);
+      if (waited > PAUSE_RISE_LIMIT)
+        bench_fail($sformatf("dsnap_ready stayed low %0d cycles after the burst of epoch %0d with the samples paused",
+                             waited, epoch));
+    end
+    finish_epoch(epoch, 1'b0);
+    paused_count = snapshot_count;
+    if (pending.size() == 0 || pending[0].set != epoch || pending[0].held < 0)
+      bench_fail($sformatf("the samples did not pause before SOLVE of epoch %0d ended", epoch));
+    program_settings(epoch + 1);
+    program_steering(epoch + 1);
+    send_burst(epoch + 1, burst_gaps, 1'b0);
+    if (snapshot_count != paused_count || pending[0].set != epoch)
+      bench_fail("a snapshot was taken during the pause");
+    $display("epoch %0d: burst taken while the swap of epoch %0d waits for a snapshot", epoch + 1, epoch);
+
+    for (int waited = 0; waited < 4000; waited++) begin
+      @(posedge clk);
+      if (dsnap_ready)
+        bench_fail($sformatf("dsnap_ready rose %0d cycles after the burst of epoch %0d, before the swap of epoch %0d",
+                             waited, epoch + 1, epoch));
+    end
+    sample_stream_on = 1'b1;
+  endtask
+
   task automatic run_case();
     logic [31:0] flags;
     logic        first_sent;
     logic        settings_done;
     int          replace_epoch;
-    int          waited;
     load_case(case_name);
+    if (pause_epoch >= 0) add_pause_epochs();
     first_sent = 1'b0;
     settings_done = 1'b0;
     replace_epoch = -1;
@@ -921,23 +1010,23 @@ module stap_tb;
           replace_epoch = epoch;
 
     for (int epoch = 0; epoch < epochs; epoch++) begin
+      // sent during the pause
+      if (pause_epoch >= 0 && epoch == pause_epoch + 1) continue;
+
       flags = setting(epoch, 7);
       if (!settings_done) program_settings(epoch);
       if (!flags[FLAG_STEER_LATE]) program_steering(epoch);
       if (epoch > 0 && !first_sent) finish_epoch(epoch - 1, epoch_checks);
-      if (stop_samples && epoch == 0) sample_stream_on = 1'b0;
+      if (epoch == pause_epoch) begin
+        while (pending.size() > 0) @(posedge clk);
+        sample_stream_on = 1'b0;
+      end
       send_burst(epoch, burst_gaps, first_sent);
       first_sent = 1'b0;
       settings_done = 1'b0;
-
-      // The swap needs a snapshot, so with the samples stopped the
-      // despread port stays closed after the burst has gone in.
-      if (stop_samples && epoch == 0) begin
-        for (waited = 0; waited < 6000; waited++) begin
-          @(posedge clk);
-          if (waited >= 8 && dsnap_ready) bench_fail("dsnap_ready rose while no snapshot arrived");
-        end
-        sample_stream_on = 1'b1;
+      if (epoch == pause_epoch) begin
+        swap_without_samples(epoch);
+        continue;
       end
 
       if (epoch == replace_epoch) replace_pending_commit(epoch);
@@ -952,7 +1041,7 @@ module stap_tb;
     end
     finish_epoch(epochs - 1, epoch_checks);
     wait_snapshots(tail_snapshots);
-    if (pending) bench_fail($sformatf("the weights of epoch %0d were never seen at the outputs", pending_set));
+    if (pending.size() > 0) bench_fail($sformatf("the weights of epoch %0d were never seen at the outputs", pending[0].set));
     if (set_mask(current_set) != 0 && output_events == 0) bench_fail("no output was checked");
     check_status_registers();
     $display("case %s done: %0d stream outputs on %0d output cycles, %0d set switches", case_name,
@@ -1101,6 +1190,67 @@ module stap_tb;
     u_ring.expect_read(REG_CHAN_EN, '1, 0, "CHAN_EN after writes answered BUSY");
     u_ring.write(REG_CHAN_EN, 32'h0000_00A5);
     u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_00A5, "CHAN_EN");
+
+    read_meets_answer();
+  endtask
+
+  // A fetch of a staging word waits in the FIFO while UPDATE runs, and reads
+  // of CHAN_EN follow back to back until its answer has arrived. Each pass
+  // starts the reads one ring cycle later, so the answer lands once in each
+  // byte of a packet. A read answered BUSY must return its own data bytes,
+  // and one answered ACK the value of CHAN_EN.
+  task automatic read_meets_answer();
+    logic [31:0] staged;
+    logic [31:0] sent;
+    logic [71:0] echo;
+    logic [31:0] data;
+    int          status;
+    int          first_ack;
+    staged = 32'h5A3C_C3A5;
+    u_ring.write(REG_CHAN_EN, 32'h0000_0001);
+    u_ring.write(REG_STEER_STAGE, staged);
+    for (int delay = 0; delay < 9; delay++) begin
+      u_ring.read(REG_LOADING, data);
+      for (int index = 0; index < BURST_BEATS; index++)
+        send_beat(random_word(), index == 0, index == BURST_BEATS - 1);
+      end_beats();
+
+      u_ring.attempt(RING_CMD_READ, REG_STEER_STAGE, 0, status, data);
+      if (status != RING_STATUS_BUSY)
+        bench_fail($sformatf("read of a staging word during UPDATE answered %0d, expected BUSY", status));
+      wait_ring_cycles(delay);
+      for (int index = 0; index < u_ring.TRAIN_LENGTH; index++) begin
+        sent = random_word();
+        u_ring.request_packets[index] = u_ring.make_packet(RING_NODE_ADDR, RING_CMD_READ, REG_CHAN_EN, sent, 0);
+      end
+      u_ring.exchange_train(u_ring.TRAIN_LENGTH);
+      if (u_ring.result_echo_count != u_ring.TRAIN_LENGTH)
+        bench_fail($sformatf("%0d of %0d back-to-back reads came back", u_ring.result_echo_count, u_ring.TRAIN_LENGTH));
+
+      first_ack = -1;
+      for (int index = 0; index < u_ring.TRAIN_LENGTH; index++) begin
+        echo = u_ring.result_echoes[index];
+        sent = u_ring.request_packets[index][39:8];
+        if (echo[71:40] !== u_ring.request_packets[index][71:40])
+          bench_fail($sformatf("read %0d of CHAN_EN came back with header %h", index, echo[71:40]));
+        if (echo[7:0] == RING_STATUS_ACK) begin
+          if (echo[39:8] !== 32'h0000_0001)
+            bench_fail($sformatf("read %0d of CHAN_EN, started %0d ring cycles after the staging read, returned ACK with %08h",
+                                 index, delay, echo[39:8]));
+          if (first_ack < 0) first_ack = index;
+        end else if (echo[7:0] == RING_STATUS_BUSY) begin
+          if (echo[39:8] !== sent)
+            bench_fail($sformatf("read %0d of CHAN_EN, started %0d ring cycles after the staging read, returned BUSY with %08h, sent %08h",
+                                 index, delay, echo[39:8], sent));
+        end else begin
+          bench_fail($sformatf("read %0d of CHAN_EN answered %02h", index, echo[7:0]));
+        end
+      end
+      $display("reads of CHAN_EN %0d ring cycles after the staging read: first ACK on read %0d", delay, first_ack);
+
+      if (first_ack < 0) u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_0001, "CHAN_EN after it met the staging answer");
+      u_ring.expect_read(REG_STEER_STAGE, '1, staged, "staging word after reads of CHAN_EN");
+    end
   endtask
 
   // A reset lands while an access crosses between the clocks: a write on its
@@ -1155,7 +1305,7 @@ module stap_tb;
     core_reset(RESET_NS);
     check_register_reset_values();
 
-    // ring reset alone, then an access in its first cycle
+    // ring reset alone, then an access at the fourth edge after it
     u_ring.write(REG_CHAN_EN, 32'h0000_0F0F);
     @(posedge ring_clk);
     #3;
@@ -1165,7 +1315,8 @@ module stap_tb;
     #2;
     ring_rst_n = 1'b1;
     u_ring.attempt(RING_CMD_READ, REG_CHAN_EN, 0, status, data);
-    $display("note: the access in the first cycle after the ring reset got status %0d", status);
+    if (status != RING_STATUS_BUSY)
+      bench_fail($sformatf("the first read after a ring reset answered %0d, expected BUSY", status));
     u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_0F0F, "CHAN_EN after a ring reset");
 
     // both together from mid-traffic
@@ -1216,6 +1367,11 @@ module stap_tb;
     wait_cycles(8);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail still high after mbist_run fell");
     check_register_reset_values();
+
+    // steering memory and staging slot cleared
+    check_vector(random_below(CHANNELS));
+    for (int index = 0; index < DIM; index++)
+      u_ring.expect_read(REG_STEER_STAGE + index, '1, 0, "staging word after memory BIST");
   endtask
 
   task automatic after_reset_core();
@@ -1257,7 +1413,7 @@ module stap_tb;
     send_burst(0, 1'b0, 1'b0);
     finish_epoch(0, 1'b1);
     wait_snapshots(20);
-    if (pending) bench_fail("the weights after the core reset were never seen");
+    if (pending.size() > 0) bench_fail("the weights after the core reset were never seen");
     if (current_set != 0) bench_fail("outputs do not follow the set of epoch 0 after the core reset");
   endtask
 
@@ -1268,7 +1424,7 @@ module stap_tb;
     int          status;
 
     // ring reset in the middle of a packet while the outputs run, then an
-    // access in the first ring cycle after it
+    // access at the fourth ring edge after it
     fork
       u_ring.exchange(u_ring.make_packet(RING_NODE_ADDR, RING_CMD_WRITE, 16'h0011, 32'h5AA5_C33C, 0), 9, echo, echo_length);
       begin
@@ -1283,7 +1439,8 @@ module stap_tb;
     join
     if (echo_length == 9) bench_fail("a packet cut by the ring reset came back whole");
     u_ring.attempt(RING_CMD_READ, REG_CHAN_EN, 0, status, data);
-    $display("note: the access in the first cycle after the ring reset got status %0d", status);
+    if (status != RING_STATUS_BUSY)
+      bench_fail($sformatf("the first read after a ring reset answered %0d, expected BUSY", status));
 
     check_settings_in_force();
     u_ring.write(REG_ALPHA_FLOOR, 32'h0000_0021);
@@ -1339,7 +1496,7 @@ module stap_tb;
         case_name = "smoke";
         sample_gaps = 1'b1;
         burst_gaps = 1'b1;
-        stop_samples = 1'b1;
+        pause_epoch = 1;
         measure_refresh = 1'b0;
         tail_snapshots = 80;
       end
