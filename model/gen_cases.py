@@ -323,7 +323,13 @@ def main():
         "steer": gen_steer,
         "smoke": gen_smoke,
     }
-    targets = sys.argv[1:] or ["all"]
+    global CASE_DIR
+    arguments = sys.argv[1:]
+    if "--out" in arguments:
+        position = arguments.index("--out")
+        CASE_DIR = Path(arguments[position + 1])
+        del arguments[position:position + 2]
+    targets = arguments or ["all"]
     if targets == ["all"]:
         targets = list(generators)
     for target in targets:

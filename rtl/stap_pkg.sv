@@ -17,8 +17,8 @@ package stap_pkg;
   localparam int BURST_BEATS = CHANNELS * DIM;
 
   // scan chains, set from the flop count of the first synthesis
-  localparam int PART_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int PART_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 32;
   localparam int SCAN_CHAINS = PARTS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // register ring

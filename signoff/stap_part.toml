@@ -10,3 +10,34 @@ gds = "build/stap_part/final.gds"
 # partition where it stands
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/stap_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/stap_part.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/stap_part.sdc"]
+
+# Partition port budgets: every port is registered on both sides, so each side
+# gets half of the period less 0.7 ns of channel wire (derived in the plan,
+# Partition ports).
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.92]
+output_ns = [0.0, 3.92]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 25.35]
+output_ns = [0.0, 25.35]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -1,0 +1,137 @@
+# mangawhai-stap implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+BUILD := build
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export RTL_FILES
+
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+
+# run_openroad,SCRIPT,LOG: quiet unless the stage fails
+run_openroad = $(OPENROAD) $(1) >$(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+level_env = LEVEL=$* BUILD_DIR=$(BUILD)/$*
+short = $(subst stap_,,$*)
+common := flow/common.tcl
+sdc = flow/sdc/$*.sdc
+
+.PHONY: all ci-flow check-floorplan check-cases cases clean-part clean-top
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-place part-abstract
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place
+
+all: part-place top-place
+
+# Partition
+part-synth: $(BUILD)/stap_part/synth.v
+part-floorplan: $(BUILD)/stap_part/1_floorplan.odb
+part-pdn: $(BUILD)/stap_part/2_pdn.odb
+part-global-place: $(BUILD)/stap_part/3_1_global_place.odb
+part-place: $(BUILD)/stap_part/3_place.odb
+part-abstract: $(BUILD)/stap_part/stap_part.lef
+
+# Top
+top-synth: $(BUILD)/stap_top/synth.v
+top-floorplan: $(BUILD)/stap_top/1_floorplan.odb
+top-pdn: $(BUILD)/stap_top/2_pdn.odb
+top-global-place: $(BUILD)/stap_top/3_1_global_place.odb
+top-place: $(BUILD)/stap_top/3_place.odb
+
+# Stages, one script and one database each. A stage runs again when the
+# content of its inputs changes, not their dates: each stage hashes its inputs
+# into a stamp that is rewritten only when the hash differs.
+FORCE:
+.SECONDARY:
+
+update_stamp = sha256sum $(filter-out FORCE,$^) >$@.new; \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/synth.stamp: $(RTL_FILES) flow/synth.tcl $(common) FORCE
+	@mkdir -p $(@D)
+	@$(update_stamp)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	$(level_env) $(YOSYS) -c flow/synth.tcl -l $(@D)/synth.log >/dev/null
+
+$(BUILD)/%/1_floorplan.stamp: $(BUILD)/%/synth.v flow/floorplan_$$(short).tcl flow/scan.tcl $$(sdc) $(common) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/1_floorplan.stamp: $(BUILD)/stap_part/stap_part.lef
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
+	$(level_env) $(call run_openroad,flow/floorplan_$(short).tcl,$(@D)/floorplan.log)
+
+$(BUILD)/%/2_pdn.stamp: $(BUILD)/%/1_floorplan.odb flow/pdn_$$(short).tcl $(common) FORCE
+	@$(update_stamp)
+
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_pdn.stamp
+	$(level_env) $(call run_openroad,flow/pdn_$(short).tcl,$(@D)/pdn.log)
+
+$(BUILD)/%/3_1_global_place.stamp: $(BUILD)/%/2_pdn.odb flow/global_place.tcl flow/scan.tcl $$(sdc) $(common) FORCE
+	@$(update_stamp)
+
+$(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/3_1_global_place.stamp
+	$(level_env) $(call run_openroad,flow/global_place.tcl,$(@D)/global_place.log)
+
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global_place.odb flow/place.tcl flow/image.py $$(sdc) $(common) FORCE
+	@$(update_stamp)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
+	$(level_env) $(call run_openroad,flow/place.tcl,$(@D)/place.log)
+	klayout -b -r flow/image.py -rd def_file=$(@D)/3_place.def -rd png=runs/$*_place.png \
+	  -rd pixels=800 -rd extra="$(if $(filter stap_top,$*),$(abspath $(BUILD)/stap_part/stap_part.lef))"
+
+# Views of the placed partition for the top: one session for each corner, since
+# a session with several corners gives every view the slow clock-to-output.
+$(BUILD)/stap_part/stap_part.lef: $(BUILD)/stap_part/3_place.odb flow/abstract.tcl flow/sdc/stap_part.sdc $(common)
+	for corner in slow typ fast; do \
+	  LEVEL=stap_part BUILD_DIR=$(BUILD)/stap_part CORNER=$$corner \
+	    $(call run_openroad,flow/abstract.tcl,$(BUILD)/stap_part/abstract_$$corner.log) || exit 1; \
+	done
+
+# CI: the partition through global placement, with its failure rules in every
+# mode and the floorplan and scan targets
+ci-flow: $(BUILD)/stap_part/3_1_global_place.odb
+	for mode in func shift bist flow; do \
+	  LEVEL=stap_part BUILD_DIR=$(BUILD)/stap_part SIGNOFF_MODE=$$mode \
+	    $(OPENROAD) flow/ci_checks.tcl >$(BUILD)/stap_part/ci_checks_$$mode.log 2>&1; \
+	  status=$$?; grep -A40 '^CI checks' $(BUILD)/stap_part/ci_checks_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	LEVEL=stap_part BUILD_DIR=$(BUILD)/stap_part STAGE=3_1_global_place \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/stap_part/check_floorplan.log
+
+# Floorplan and scan targets on the newest placed database of each level named
+# in LEVELS; a level without one fails.
+LEVELS ?= stap_part stap_top
+check-floorplan:
+	for level in $(LEVELS); do \
+	  odb=$$(ls -t $(BUILD)/$$level/3_place.odb $(BUILD)/$$level/3_1_global_place.odb 2>/dev/null | head -1); \
+	  [ -n "$$odb" ] || { echo "$$level: no placed database, not checked"; exit 1; }; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level STAGE=$$(basename $$odb .odb) \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$$level/check_floorplan.log || exit 1; \
+	done
+
+# Generated test cases: regenerate into the build folder and compare with the
+# committed ones, so a change of the model that moves them is seen.
+cases:
+	python3 model/gen_cases.py all
+
+check-cases:
+	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py all --out $(BUILD)/cases
+	diff -r -x README.rst tests/cases $(BUILD)/cases
+
+clean-part:
+	rm -rf $(BUILD)/stap_part
+
+clean-top:
+	rm -rf $(BUILD)/stap_top

@@ -1,0 +1,102 @@
+# Partition floorplan: outline, macros, rows, pins and scan flops
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+
+set_thread_count $max_threads
+read_physical_views
+read_timing_views
+read_verilog $build_dir/synth.v
+link_design $level
+
+# Scan flops go in before the power grid, and before sizing
+replace_scan_flops
+
+# Outline. The core is sized for 56% of standard cells once repair, hold cells
+# and the tree have added about 20%, in the proportions of the planned 980 by
+# 888 um (a core of 978.24 by 880.74 um). The die is a whole number of sites and
+# rows, so each mirrored copy lands on the top's grid.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] * 1e-6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {$cell_area * 1.20 / 0.56 + $macro_area}]
+set scale [expr {sqrt($core_area / (978.24 * 880.74))}]
+set die_width [expr {0.48 * round(980.16 * $scale / 0.48)}]
+set die_height [expr {3.78 * round(888.30 * $scale / 3.78)}]
+puts [format "partition outline %.2f x %.2f um for %.0f um2 of cells" $die_width $die_height $cell_area]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0.96 3.78 [expr {$die_width - 0.96}] [expr {$die_height - 3.78}]]
+
+# Tracks on the cells' grid
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+
+# Macros
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+
+# The weight banks face each other across the lane band along the outer (north)
+# edge, and the covariance macros face each other across the updater along the
+# channel (south) edge. All four stand flush with the east edge, away from the
+# spine, and every pin edge faces the logic between its pair. The bands grow
+# with the outline.
+set lane_band [expr {250.0 * $scale}]
+set updater_band [expr {150.0 * $scale}]
+
+set wbank0 [find_macro u_wbank0.*]
+set wbank1 [find_macro u_wbank1.*]
+set cov0 [find_macro u_cov0.*]
+set cov1 [find_macro u_cov1.*]
+
+lassign [macro_size $wbank0] bank_width bank_height
+lassign [macro_size $cov0] cov_width cov_height
+
+set bank_x [expr {$core_urx - $bank_width}]
+place_at $wbank0 $bank_x [expr {$core_ury - $bank_height}] R0
+place_at $wbank1 $bank_x [expr {$core_ury - 2 * $bank_height - $lane_band}] MX
+
+set cov_x [expr {$core_urx - $cov_width}]
+place_at $cov1 $cov_x $core_lly MX
+place_at $cov0 $cov_x [expr {$core_lly + $cov_height + $updater_band}] R0
+
+# Rows, with a keep-out around each macro for routing access to its pins
+set halo [dict get $macro_halo $level]
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Pins, all on the spine (west) edge. Weight writes enter beside the lane band,
+# covariance and despread traffic beside the updater, and the snapshot, results,
+# clock, reset, test and settings in between. The middle group holds the most
+# pins, so it reaches 60 um into the neighbouring bands.
+set wgt_low [expr {$core_ury - 2 * $bank_height - $lane_band + 60}]
+set cov_high [expr {$core_lly + 2 * $cov_height + $updater_band - 60}]
+set_io_pin_constraint -region left:$wgt_low-$core_ury -pin_names [ports_with_prefix wgt_]
+set_io_pin_constraint -region left:$core_lly-$cov_high -pin_names [ports_with_prefix cov_ upd_]
+set_io_pin_constraint -region left:$cov_high-$wgt_low \
+  -pin_names [ports_with_prefix snap_ res_ clk rst_n test_mode scan_ cfg_ mbist_]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks \
+  -exclude top:* -exclude right:* -exclude bottom:*
+
+# One tie cell for each constant pin, in place of synthesis's single tie cells
+foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+  set library [get_name [get_property [lindex [get_lib_cells */[file dirname $tie]] 0] library]]
+  repair_tie_fanout $library/$tie
+}
+
+write_stage 1_floorplan

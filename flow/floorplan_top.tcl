@@ -1,0 +1,140 @@
+# Top floorplan: two columns of partitions around the spine, the east strip,
+# the top macros and the pins
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+
+set_thread_count $max_threads
+read_physical_views
+read_timing_views
+read_verilog $build_dir/synth.v
+link_design $level
+
+# Scan flops go in before the power grid, and before sizing
+replace_scan_flops
+
+# Outline from the partition's own size. The channel and the strip are 30 um as
+# planned. The spine is at least the planned 309.6 um and wide enough that the
+# top's cells, with 20% more for repair and the tree, fill 56% of the spine,
+# channels and strip outside the top macros. Every width is whole sites and
+# rows, so the mirrored partitions stay on the grid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set part_master [[ord::get_db] findMaster stap_part]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+
+set margin_x 4.80
+set margin_y 3.78
+set channel_height 30.24
+set strip_width 30.24
+set core_height [expr {2 * $part_height + $channel_height}]
+
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] * 1e-6}]
+  if {[$master getName] eq "stap_part"} continue
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set free_area [expr {$cell_area * 1.20 / 0.56 + $sram_area}]
+set outside_spine [expr {2 * $part_width * $channel_height + $strip_width * $core_height}]
+set spine_width [expr {max(309.60, 0.48 * ceil(($free_area - $outside_spine) / $core_height / 0.48))}]
+set die_width [expr {2 * $margin_x + 2 * $part_width + $spine_width + $strip_width}]
+set die_height [expr {2 * $margin_y + $core_height}]
+puts [format "top outline %.2f x %.2f um, spine %.2f um, for %.0f um2 of cells" $die_width $die_height $spine_width $cell_area]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Tracks on the cells' grid
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+
+# Partitions. Each copy turns its spine edge to the spine and its channel edge
+# to the channel between the two copies of its column.
+set west_x $margin_x
+set east_x [expr {$margin_x + $part_width + $spine_width}]
+set south_y $margin_y
+set north_y [expr {$margin_y + $part_height + $channel_height}]
+place_at [find_macro u_part0] $west_x $north_y MY
+place_at [find_macro u_part1] $west_x $south_y R180
+place_at [find_macro u_part2] $east_x $north_y R0
+place_at [find_macro u_part3] $east_x $south_y MX
+
+set spine_x0 [expr {$west_x + $part_width}]
+set spine_x1 $east_x
+set channel_y0 [expr {$south_y + $part_height}]
+set channel_y1 $north_y
+set strip_x0 [expr {$east_x + $part_width}]
+set core_ury [expr {$die_height - $margin_y}]
+
+# Top macros stand upright against the spine sides with their pins facing its
+# interior: the workspace on the west side at the north end (R90 turns the pins
+# east), the steering memory on the east side above the ring and test logic
+# (R270 turns them west). A 20 um gap to each partition lets the wires to the
+# partition pins behind the macro drop from Metal5 and TopMetal1.
+set partition_gap 20.0
+set south_end 150.0
+set work [find_macro u_work.*]
+set steer [find_macro u_steer.*]
+set work_length [expr {[[$work getMaster] getWidth] / double($dbu)}]
+set steer_thickness [expr {[[$steer getMaster] getHeight] / double($dbu)}]
+place_at $work [expr {$spine_x0 + $partition_gap}] [expr {$core_ury - $work_length}] R90
+place_at $steer [expr {$spine_x1 - $partition_gap - $steer_thickness}] [expr {$margin_y + $south_end}] R270
+
+# Rows. The gaps beside the top macros stay empty as routing corridors, which
+# also keeps cells out of strips that no power strap reaches.
+cut_rows -halo_width_x [dict get $macro_halo $level] -halo_width_y [dict get $macro_halo $level]
+foreach macro [list $work $steer] {
+  set box [$macro getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box dx] <= $partition_gap * $dbu && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+
+# Pins. Samples enter at the west channel mouth and despread beats at the east
+# one. Streams 0 to 7 leave along the strip north of the mouth and 8 to 15
+# south of it. Ring, clocks, resets and test pins sit at the south end of the spine.
+
+proc stream_ports {first last} {
+  set names {}
+  foreach port [get_ports {bf_valid[*] bf_data[*]}] {
+    set name [get_name $port]
+    regexp {^bf_(valid|data)\[(\d+)\]$} $name -> kind index
+    set stream [expr {$kind eq "valid" ? $index : $index / 20}]
+    if {$stream >= $first && $stream <= $last} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+set_io_pin_constraint -region left:$channel_y0-$channel_y1 -pin_names [ports_with_prefix sample_]
+set_io_pin_constraint -region right:$channel_y0-$channel_y1 -pin_names [ports_with_prefix dsnap_]
+set_io_pin_constraint -region right:$channel_y1-$core_ury -pin_names [stream_ports 0 7]
+set_io_pin_constraint -region right:$margin_y-$channel_y0 -pin_names [stream_ports 8 15]
+set_io_pin_constraint -region bottom:$spine_x0-$spine_x1 \
+  -pin_names [ports_with_prefix ring_ clk rst_n scan_ test_mode mbist_]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# One tie cell for each constant pin
+foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+  set library [get_name [get_property [lindex [get_lib_cells */[file dirname $tie]] 0] library]]
+  repair_tie_fanout $library/$tie
+}
+
+write_stage 1_floorplan
