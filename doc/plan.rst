@@ -431,3 +431,130 @@ Memory BIST runs March C- through the macros' BIST ports at speed. Each macro
 has its own engine, so all 18 finish together in about 10 x 256 cycles. The top
 sequencer starts the four partitions and its own two engines and combines done
 and fail.
+
+Floorplan
+---------
+
+Partition
+^^^^^^^^^
+
+The partition's outline is sized from its synthesized cell area so that the
+standard cells fill 56% of the core less the macros once scan, the clock tree,
+repair and hold cells have added about 20%, in the proportions of the planned
+980 by 888 um. Utilization here means standard-cell area (decap and fill
+excluded) over the core area less the macros, measured on the placed database
+by ``scripts/check_floorplan.tcl``. Sign-off's ``utilisation_pct`` counts the
+macros too and is a different figure.
+
+=================================== ============================================
+Quantity                            Value (run R03)
+=================================== ============================================
+cells after synthesis               18,751 logic cells, 300,356 um2 with scan flops
+macros                              242,678 um2 (two 64x64, two 256x48)
+core                                (300,356 x 1.2 / 0.56) + 242,678 = 886,000 um2
+outline                             994.08 x 899.64 um
+=================================== ============================================
+
+In R0 the spine edge is west, the channel edge south and the outer edge north.
+The two weight banks (784 by 64 um) stand along the north edge as a facing pair,
+bank 0 in R0 and bank 1 in MX, with the lane band (about 250 um) between them,
+so each lane reads its weight word across a short distance and the hold cells
+at the macro inputs have room. The covariance macros (596 by 119 um) stand along
+the south edge as a second facing pair with the updater between them. All four
+are pushed to the east, away from the spine, and every pin edge faces the logic
+of its band. The port registers, tap line, result register, covariance read
+port and BIST engines fill the west side next to the pins. Every partition pin,
+scan ports included, is on the spine edge.
+
+The partition routes signals on Metal1 to Metal5. Its grid is the Metal1 rails
+joined straight to TopMetal1 straps, which carry its supply pins. Metal5 runs
+horizontally like Metal1, so its straps are placed only over the SRAMs, where
+they cross the macros' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``).
+
+Top
+^^^
+
+The die holds two columns of partitions either side of a vertical spine, a
+30 um channel between the two partitions of each column, and a 30 um strip
+along the east edge for the output bank. The channels and the strip hold only
+the top's pipeline registers, repeaters and port registers.
+
+========== ============ ============
+Instance   Place        Orientation
+========== ============ ============
+u_part0    north-west   MY
+u_part1    south-west   R180
+u_part2    north-east   R0
+u_part3    south-east   MX
+========== ============ ============
+
+Each copy turns its spine edge to the spine and its channel edge to the channel
+of its column. The spine is as wide as the top's cells need at 56%, and never
+narrower than the planned 310 um. It holds, from north to south, the workspace
+macro and the solver, the broadcast and result registers and the serializer at
+the die centre between the two channel mouths, the despread demultiplexer and
+epoch sequencer, the steering macro, the register block, the ring node, the
+reset synchronizers and the test pins at the south end. Both top macros stand
+upright against a side of the spine (``u_work`` in R90, ``u_steer`` in R270),
+with their pins facing the spine's interior and a 20 um gap to the partition
+behind them for the wires to its pins.
+
+The top's size follows the solver. In the first top placement (R04), with the
+four-multiplier solver, the top held about 634,000 um2 of cells, so the spine
+grew to 858 um and the die to 2,886 by 1,837 um against the planned 2,310 by
+1,816 um. The two-multiplier solver is meant to bring it back towards the plan.
+
+Channels
+^^^^^^^^
+
+Metal3 and Metal5 give about 140 horizontal tracks across a 30 um channel. The
+west channel carries the 66 sample wires and, for the mouth registers, clock,
+reset, ``scan_en``, ``test_mode`` and one scan chain, about 72 wires (51%). The
+east channel carries the 43-wire result bus (40 data, two stream valids and the
+first beat), the 36 despread wires, and clock, reset, test and two chains for
+the strip, about 87 wires (62%).
+
+Partition port budget
+^^^^^^^^^^^^^^^^^^^^^
+
+Every partition port is registered inside the partition and again on the top's
+side, so a boundary path runs from a register through the partition's own
+buffering, the channel wire and the top's buffering into a register. We allow
+0.7 ns for the wire (about 1 mm of buffered Metal4 and Metal5 at the slow
+corner, from the spine registers to the farthest pin). Each side then gets half
+of what is left, (7.142 - 0.7) / 2 = 3.22 ns, with the setup uncertainty
+counted in each side's own check. The partition's SDC therefore sets input and
+output delays of 7.142 - 3.22 = 3.92 ns against the mean clock arrival, and
+0 ns for hold. In shift mode the same rule gives 25.35 ns. A port register needs
+about 0.8 ns (clock to output and a pin buffer, or pin to register setup), so
+each side keeps more than 2 ns of margin.
+
+Power
+-----
+
+Power enters on TopMetal2 at five taps per rail on the north edge and five on
+the south edge. The top's TopMetal2 straps run across the whole die and join
+every partition's TopMetal1 straps. The requirement is 2% of static drop at
+1.25 times the sustained workload's power. Sign-off measures at 1.0 times, so
+the allowance is 1.6%, shared as 0.8% in the partition and 0.8% at the top,
+because the two levels' drops add.
+
+Clock tree
+----------
+
+``clk`` enters at the south end of the spine. A trunk runs up the spine with
+branches to the four partition clock pins, the two channels, the west mouth
+and the strip. Each partition builds its own tree, and the top balances to the
+insertion delay in the partition's timing views. Liberty's fanout limit of 8
+binds the tree on this kit.
+
+Decap and spares
+----------------
+
+Decap of at least 3% of each level's standard-cell area is placed before
+detailed routing. Spare groups (NAND2, NOR2, two inverters, MUX2 and a scan
+flop, inputs tied) are placed by region so that every instance lies within
+200 um of one: in the partition on a grid of about 250 um moved off the
+macros, at the top in two columns in the spine, a line in each channel and one
+in the strip, at most 250 um apart along each.

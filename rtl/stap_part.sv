@@ -284,8 +284,12 @@ module stap_part
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < MAC_LANES; lane++) begin
-      if (lane_valid[lane]) begin
-        res_data[20*(LANE_CHANNELS*lane + int'(lane_chan[lane])) +: 20] <= lane_result[lane];
+      // One constant field at a time: Yosys mishandles a variable indexed
+      // part-select on the left of a register assignment.
+      for (int chan = 0; chan < LANE_CHANNELS; chan++) begin
+        if (lane_valid[lane] && lane_chan[lane] == CHAN_BITS'(chan)) begin
+          res_data[20*(LANE_CHANNELS*lane + chan) +: 20] <= lane_result[lane];
+        end
       end
     end
   end

@@ -1858,7 +1858,13 @@ module stap_solver
         wgt_exp_chan <= exp_channel[3:2];
         wgt_exp_data <= exp_gain;
         failed_channels[exp_channel] <= exp_failed;
-        weight_exp[4*exp_channel +: 4] <= exp_gain;
+        // Written one constant field at a time: Yosys drops a variable
+        // indexed part-select that is assigned in a process with a reset.
+        for (int k = 0; k < CHANNELS; k++) begin
+          if (exp_channel == 4'(k)) begin
+            weight_exp[4*k +: 4] <= exp_gain;
+          end
+        end
       end
     end
   end

@@ -22,3 +22,73 @@ sdc = ["flow/sdc/stap_top.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["flow/sdc/stap_top.sdc"]
+
+# Test pins: the tester's budget is 40% of the period on each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.857]
+output_ns = [0.0, 2.857]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.857]
+output_ns = [0.0, 2.857]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In shift mode the data ports keep their functional budgets and the test
+# pins get 40% of the 50 ns shift period.
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "dsnap_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "bf_*"
+modes = ["shift"]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
