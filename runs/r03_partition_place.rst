@@ -24,7 +24,7 @@ Figure                          Array map      Booth map
 logic cells (no buffers, ties)  18,751         17,751
 setup WNS, slow corner          -0.627 ns      -0.098 ns
 setup TNS                       -8.11 ns       -0.995 ns
-utilization (plan's definition) 53.7%          (about the same)
+utilization (plan's definition) 53.7%          54.0%
 global-route overflow           not recorded   1,093
 =============================== ============== ==============
 
