@@ -4,50 +4,139 @@ Design review
 The plan was reviewed before the RTL by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second reading of the
-plan against the requirements added three more cases (rows 13 to 15). Every fix
+plan against the requirements added three more cases (rows 13 to 15), and a
+review of the changed plan (one MAC lane, the shared updater, the new exponent
+rules) by a reviewer who had no part in it added rows 16 to 24. Every fix
 below is in the plan and the interface specification. The last column names the
 bench run (``+test=NAME`` of the top-level testbench), flow run or script that
 covers the row. A row whose cover has not run yet says so.
 
-==== ============================================================= ======== ================================================================= ===========================================================
-Row  Failing case                                                  Severity Fix                                                               Covered by
-==== ============================================================= ======== ================================================================= ===========================================================
-1    A lost despread beat shifts the z vectors of channels 4 to 15  serious  Bursts are staged in spare covariance words and applied only      bench ``errors`` (DROP, EXTRA and RESET epochs): the next
-     and is seen only at ``dsnap_last``, after twelve matrices hold          after ``dsnap_last`` on beat 191. After a core reset the port     epoch's weights must equal the model's with the bad epoch
-     a wrong term. A core reset in mid-burst does the same.                  discards beats until the next ``dsnap_epoch``.                    skipped
-2    The solver has no result for a zero or indefinite covariance  serious  A block exponent per channel keeps the stored matrix from         bench ``errors`` (zero steering vector, full-scale input,
-     or a zero steering vector, and after memory BIST every                  saturating entry by entry. A zero diagonal, a pivot that is not  zero matrix) and ``mbist`` (a solve straight after BIST)
-     covariance word is zero, so scaling divides by zero.                    positive or a small alpha is a failed solve that writes
-                                                                             s / (s^H s), or zeros, and is counted.
-3    Outputs are marked valid before their weights exist, and the  serious  The first update after a reset, BIST or an enable writes          bench ``reset_core`` and ``mbist`` (no ``bf_valid`` before
-     covariance is never initialized.                                        R = z z^H. ``bf_valid[k]`` rises only from a SWAP that installs  the first swap); gate simulation from random and all-ones
-                                                                             weights solved after channel k was enabled.                      starts; four-state simulation (not run yet)
-4    Scan shift resets the chains through the scanned reset        serious  A test-mode bypass after the synchronizer, the spine register     scan shift simulation through every chain (not run yet:
-     synchronizer and reset port registers.                                  and the partition's port register selects the reset pin.         needs the stitched netlist)
-5    A ring read after a write returns the old value from the      serious  The read-return register is cleared on collection and by an     bench ``ring`` (read, write and read of one address,
-     read-return register, and a polled status keeps its first               accepted write to its address. One fetch at a time, and a fetch  repeated status polls)
-     value.                                                                  overtaken by a write is discarded.
-6    A steering vector is half written when it is solved.          minor    Steering words go to a staging slot, and a commit copies the     bench ``steer`` (commit across ``dsnap_last``)
-                                                                             slot only while the solver is idle.
-7    A ring read of the steering memory collides with a solver     minor    Every ring access to the steering memory waits at the head of    bench ``steer`` (steering read during SOLVE)
-     read on the single port.                                                the command FIFO while UPDATE or SOLVE runs.
-8    A 130 um lane band cannot hold two MAC lanes with their       serious  The band is about 250 um, with room for the hold delay cells at  first partition placement (runs/, density and hold repair)
-     capture registers and hold delay cells.                                 every macro input.
-9    Partition scan ports off the spine edge cross the channels    serious  Every partition pin is on the spine edge, and the channel wire    CI floorplan check of pin sides; global-route congestion of
-     and fill them to 83% and 93%.                                           counts include clock, reset, test and chains.                    both channels (not run yet)
-10   A regular 280 um spare grid leaves top cells 232 um from a    serious  Spares are placed by region: two columns in the spine, a line    own spare-coverage script (not written yet)
-     spare, because the top owns only the spine and channels.                in each channel and in the strip.
-11   The plan's utilization is not sign-off's utilisation_pct,     minor    The project's script measures the plan's definition.             CI floorplan check (utilization)
-     which counts macros.
-12   Upright top macros cannot face a solver to their south.       minor    Both top macros stand against a side of the spine with their     first top placement
-                                                                             pins facing its interior and one register stage to the solver.
-13   The block exponent rises one step per update and never        serious  The exponent is derived from the largest new diagonal each        model self-test (plan's example, E' = 7); bench ``errors``
-     falls: I = Q = 16,000 on a quiet channel overflows the                  update, by as many places as needed in either direction, first   (full-scale input)
-     24-bit entries 30 times over, and after a strong signal a               updates included, with COV_SHIFT as its floor.
-     weak one truncates to zero and every solve fails.
-14   Weights that do not fit 16 bits have no rule, and clipping    serious  Each channel's set has a shared exponent G, swapped with the      solver unit vectors (strong interferer); bench ``workload``
-     them one by one breaks s^H w = 1 without a status.                      bank and undone in the output shift. A set that needs G > 15 is
-                                                                             a failed solve.
-15   A core reset during a ring read leaves a fetch outstanding    serious  A core reset also clears the ring node's fetch state and         bench ``reset_core`` (read in flight across a core reset)
-     for ever, or returns data from before the reset.                        read-return register before it stops answering BUSY.
-==== ============================================================= ======== ================================================================= ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lost despread beat shifts the z vectors of channels 4 to 15 and is seen only at ``dsnap_last``, after twelve matrices hold a wrong term. A core reset in mid-burst does the same.
+     - serious
+     - Bursts are staged in spare covariance words and applied only after ``dsnap_last`` on beat 191. After a core reset the port discards beats until the next ``dsnap_epoch``.
+     - bench ``errors`` (DROP, EXTRA and RESET epochs): the next epoch's weights must equal the model's with the bad epoch skipped
+   * - 2
+     - The solver has no result for a zero or indefinite covariance or a zero steering vector, and after memory BIST every covariance word is zero, so scaling divides by zero.
+     - serious
+     - A block exponent per channel keeps the stored matrix from saturating entry by entry. A zero diagonal, a pivot that is not positive or a small alpha is a failed solve that writes s / (s^H s), or zeros, and is counted.
+     - bench ``errors`` (zero steering vector, full-scale input, zero matrix) and ``mbist`` (a solve straight after BIST)
+   * - 3
+     - Outputs are marked valid before their weights exist, and the covariance is never initialized.
+     - serious
+     - The first update after a reset, BIST or an enable writes R = z z^H. ``bf_valid[k]`` rises only from a SWAP that installs weights solved after channel k was enabled.
+     - bench ``reset_core`` and ``mbist`` (no ``bf_valid`` before the first swap); gate simulation from random and all-ones starts; four-state simulation (not run yet)
+   * - 4
+     - Scan shift resets the chains through the scanned reset synchronizer and reset port registers.
+     - serious
+     - A test-mode bypass after the synchronizer, the spine register and the partition's port register selects the reset pin.
+     - scan shift simulation through every chain (not run yet: needs the stitched netlist)
+   * - 5
+     - A ring read after a write returns the old value from the read-return register, and a polled status keeps its first value.
+     - serious
+     - The read-return register is cleared on collection and by an     be accepted write to its address. One fetch at a time, and a fetch overtaken by a write is discarded.
+     - nch ``ring`` (read, write and read of one address, repeated status polls)
+   * - 6
+     - A steering vector is half written when it is solved.
+     - minor
+     - Steering words go to a staging slot, and a commit copies the     b slot only while the solver is idle.
+     - ench ``steer`` (commit across ``dsnap_last``)
+   * - 7
+     - A ring read of the steering memory collides with a solver read on the single port.
+     - minor
+     - Every ring access to the steering memory waits at the head of    b the command FIFO while UPDATE or SOLVE runs.
+     - ench ``steer`` (steering read during SOLVE)
+   * - 8
+     - A 130 um lane band cannot hold two MAC lanes with their capture registers and hold delay cells.
+     - serious
+     - The band is about 250 um, with room for the hold delay cells at  f every macro input.
+     - irst partition placement (runs/, density and hold repair)
+   * - 9
+     - Partition scan ports off the spine edge cross the channels and fill them to 83% and 93%.
+     - serious
+     - Every partition pin is on the spine edge, and the channel wire counts include clock, reset, test and chains.
+     - CI floorplan check of pin sides; global-route congestion of both channels (not run yet)
+   * - 10
+     - A regular 280 um spare grid leaves top cells 232 um from a spare, because the top owns only the spine and channels.
+     - serious
+     - Spares are placed by region: two columns in the spine, a line    o in each channel and in the strip.
+     - wn spare-coverage script (not written yet)
+   * - 11
+     - The plan's utilization is not sign-off's utilisation_pct, which counts macros.
+     - minor
+     - The project's script measures the plan's definition.             C
+     - I floorplan check (utilization)
+   * - 12
+     - Upright top macros cannot face a solver to their south.
+     - minor
+     - Both top macros stand against a side of the spine with their     f pins facing its interior and one register stage to the solver.
+     - irst top placement
+   * - 13
+     - The block exponent rises one step per update and never falls: I = Q = 16,000 on a quiet channel overflows the 24-bit entries 30 times over, and after a strong signal a weak one truncates to zero and every solve fails.
+     - serious
+     - The exponent is derived from the largest new diagonal each update, by as many places as needed in either direction, first updates included, with COV_SHIFT as its floor.
+     - model self-test (plan's example, E' = 7); bench ``errors`` (full-scale input)
+   * - 14
+     - Weights that do not fit 16 bits have no rule, and clipping them one by one breaks s^H w = 1 without a status.
+     - serious
+     - Each channel's set has a shared exponent G, swapped with the bank and undone in the output shift. A set that needs G > 15 is a failed solve.
+     - solver unit vectors (strong interferer); bench ``workload``
+   * - 15
+     - A core reset during a ring read leaves a fetch outstanding for ever, or returns data from before the reset.
+     - serious
+     - A core reset also clears the ring node's fetch state and         b read-return register before it stops answering BUSY.
+     - ench ``reset_core`` (read in flight across a core reset)
+   * - se
+     - rious  The despread port takes the next burst as soon as SOLVE so after a long pause in the samples the next burst is refused and the refresh passes 250 us.
+     - ends,
+     - bench ``stalls`` (samples paused across SOLVE and the next and only the next SOLVE waits for the swap. An output after a pause may still use the old set once; no output exists without samples, so the swap itself is left waiting.
+     - burst)
+   * - 17
+     - Two ring reads of different addresses evict each other's answer for ever, and an answer arriving in mid-packet can mix data bytes.
+     - serious
+     - The master must repeat a BUSY read before reading another        b address. The node decides at byte 4 and holds arriving answers until byte 8 of a packet for it has passed.
+     - ench ``ring`` (answers arriving in each byte of a read)
+   * - 18
+     - Memory BIST holds the core in reset, but the ring would not see it and could execute stale FIFO entries afterwards.
+     - serious
+     - BIST enters the core reset ahead of its synchronizer, which also holds both FIFO sides and clears the node's fetch state.
+     - bench ``mbist``
+   * - 19
+     - A reset reaches the far FIFO side one synchronizer later than a pointer jump, so an old command can run again.
+     - serious
+     - Each side's hold is asserted asynchronously by either reset and released through a synchronizer.
+     - bench ``reset_min`` (reset edge swept over a ring write's crossing)
+   * - 20
+     - The output exponent and shift switch at the OLD phase, before snapshot n is rounded.
+     - minor
+     - The partition takes the exponents and shift of the set that a frame starts with and keeps them to its rounding.
+     - partition unit bench (swap on the edge); bench ``workload``
+   * - 21
+     - The ring's reset windows are stated too early (an ACK just after ``rst_n`` falls, a packet on the third edge).
+     - minor
+     - The specification states both windows, and the master starts no packet before the fourth edge.
+     - bench ``reset_ring``
+   * - 22
+     - A staging write can overtake a pending commit.
+     - minor
+     - Steering accesses wait behind a pending or running commit.
+     - bench ``steer``
+   * - 23
+     - A counter increment that meets a clearing write has no rule.
+     - minor
+     - The increment is kept; the register reads 1.
+     - not testable from the ports (the core's cycle of the write is not visible)
+   * - 24
+     - The plan's rate and latency figures were those of two lanes.
+     - minor
+     - The plan states one lane with its 48-cycle, 2.92 MS/s and 36-cycle figures.
+     - bench ``workload`` figures

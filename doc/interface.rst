@@ -300,23 +300,23 @@ two-stage synchronizers. Each must be held low for at least 160 ns (four
 ``ring_clk`` periods) so that both synchronizers on both sides of the clock
 crossings see it.
 
-============= ===============================================================
-Reset         What it does
-============= ===============================================================
-``rst_n``     Clears every core register: settings to their reset values,
-              counters, the epoch state, the sample and despread ports, the
-              output bank and every ``bf_valid`` state. The despread port then
-              discards beats until one with ``dsnap_epoch``. The first covariance
-              update of each channel afterwards starts from z z\ :sup:`H`. Both
-              FIFOs between the ring and the core are emptied. The ring node
-              answers BUSY until the release has reached the ring domain, and
-              forgets its fetch and read-return register. Memory contents are
-              kept, but the covariance is ignored as above and no output is
-              marked valid until new weights are swapped in.
+============== ===============================================================
+Reset          What it does
+============== ===============================================================
+``rst_n``      Clears every core register: settings to their reset values,
+               counters, the epoch state, the sample and despread ports, the
+               output bank and every ``bf_valid`` state. The despread port then
+               discards beats until one with ``dsnap_epoch``. The first covariance
+               update of each channel afterwards starts from z z\ :sup:`H`. Both
+               FIFOs between the ring and the core are emptied. The ring node
+               answers BUSY until the release has reached the ring domain, and
+               forgets its fetch and read-return register. Memory contents are
+               kept, but the covariance is ignored as above and no output is
+               marked valid until new weights are swapped in.
 ``ring_rst_n`` Clears the ring node and both FIFOs. A command in a FIFO is
-              lost; a write that was acknowledged but not yet applied may be
-              lost. The core domain is otherwise not affected.
-============= ===============================================================
+               lost; a write that was acknowledged but not yet applied may be
+               lost. The core domain is otherwise not affected.
+============== ===============================================================
 
 After ``rst_n`` rises, ``sample_ready`` and ``dsnap_ready`` stay low for at
 least two and at most eight ``clk`` cycles. A transfer in the first cycle that

@@ -86,7 +86,7 @@ An update with forgetting factor lambda = F / 65536 (F is FORGET), least
 exponent C (COV_SHIFT) and old exponent E works as follows.
 
 1. For each diagonal entry form the exact value
-   V\ :sub:`i` = F * R[i][i] * 2^E + |z\ :sub:`i`\ |^2 * 2^16
+   V\ :sub:`i` = F * R[i][i] * 2^E + 2^16 * (z\ :sub:`i`.I\ :sup:`2` + z\ :sub:`i`.Q\ :sup:`2`)
    (at most 71 bits). On a first update R is taken as zero.
 2. The new exponent is E' = min(31, max(C, bitlen(max V\ :sub:`i`) - 38)). This
    is the least exponent at which every new diagonal entry is below 2^22, so
@@ -139,7 +139,7 @@ shifted once. Results that name a width are saturated to it.
    full scale, and never less than 2^-12, which bounds the growth of y and x
    (below 2^10 and 2^16). The loaded diagonal needs 26 bits.
 3. Factor. For column j = 0 to 11:
-   d = shr(2^22 A[j][j] - sum over k < j of |L[j][k]|^2, 22) on the I part.
+   d = shr(2^22 A[j][j] - sum over k < j of \|L[j][k]\|^2, 22) on the I part.
    If d <= 0 the solve fails. r = min(rsqrt(d), 2^32 - 1) as below. For each i > j,
    L[i][j] = sat_24(shr(shr(2^22 conj(A[j][i]) - sum over k < j of
    L[i][k] conj(L[j][k]), 22) * r, 22)). Only r, not L[j][j], is kept.
@@ -277,7 +277,7 @@ clk                in    1     core clock
 rst_n              in    1     synchronized core reset from the spine register
 scan_en            in    1     scan shift enable
 test_mode          in    1     selects ``rst_n`` directly, past the port register
-scan_in, scan_out  in/out N    ``PART_SCAN_CHAINS`` chains, stitched in layout
+scan_in, scan_out  both  N     ``PART_SCAN_CHAINS`` chains, stitched in layout
 snap_valid         in    1     a broadcast snapshot; starts a frame
 snap_data          in    64    the snapshot, as ``sample_data``
 res_valid          out   1     the four local results of one snapshot

@@ -12,7 +12,6 @@ hold and DRC are not measured yet.
 Run   Level     Stage reached    WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cell area     Record
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ======================
 R01   both      synthesis        n/a       n/a       n/a    n/a       n/a   430,340 um2   r01_first_synthesis
-                                                                            (part, 1 lane)
 R02   stap_part synthesis        n/a       n/a       n/a    n/a       n/a   256,907 um2   r02_updater_shared
 R03a  stap_part placement        -0.627    -8.11     n/a    n/a       n/a   345,057 um2   r03_partition_place
 R03b  stap_part placement        -0.098    -0.995    n/a    1,093     n/a   337,584 um2   r03_partition_place
@@ -20,4 +19,4 @@ R04   stap_top  placement        -0.255    -0.677    n/a    31,960    n/a   832,
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ======================
 
 Cell area is standard cells after placement without decap and fill, except in
-R01 and R02, where it is the synthesized area.
+R01 and R02, where it is the synthesized area of the partition at one lane.

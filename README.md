@@ -1,0 +1,99 @@
+# mangawhai-stap
+
+mangawhai-stap is the space-time multipath canceller of a GNSS reference
+receiver. It takes the four elements of an L1/E1 antenna array and forms sixteen
+beamformed satellite channels, each a minimum-variance distortionless
+beamformer over three taps per element, steered to its satellite. The weights
+are solved once per 1 ms epoch from covariance matrices built from despread
+snapshots. The block is implemented on IHP SG13G2 at 140 MHz as one partition,
+`stap_part`, placed four times, and a top level, `stap_top`, with 18 SRAM
+macros.
+
+![placed partition](runs/stap_part_place.png)
+
+**Status: not signed off.** The design is complete at full size and placed at
+both levels (the trial netlist). Clock trees, routing, GDS and the sign-off
+runs of the layout have not been done yet, and the top is much larger than
+planned because of the weight solver (see Open items).
+
+## Targets and results
+
+Bench figures are from the workload run of the top-level testbench
+(`signoff run signoff/stap_top.toml --only design,bench`), flow figures from
+the runs in `runs/runs.rst`, all at commit `FIGURES_COMMIT`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Snapshot rate (cycles x lanes) | at most 48 | 48 (48 cycles, 1 lane) | bench `workload` |
+| Latency over the snapshot period | at most 14 cycles | -12 (36 cycles against 48) | bench `workload` |
+| Latency spread over channels and copies | 0 | 0 | bench `workload` |
+| Refresh after the epoch mark | at most 35,000 cycles | 17,873 | bench `workload` |
+| MAC lanes | 1 or 2 | 1 | `stap_pkg` |
+| Partition cells after synthesis | at most 54,000 (planned 18,000) | 17,751 | R03b |
+| Top cells after synthesis | at most 45,000 (planned 15,000) | 43,244 | R04 |
+| Placed setup WNS, slow corner | at least -0.36 ns at placement | -0.098 (part), -0.255 (top) | R03b, R04 |
+| Partition utilization (plan's definition) | 56% | 54.0% | R03b |
+| Partition outline | about 980 x 888 um | 994 x 900 um | R03b |
+| Die | about 2,310 x 1,816 um | 2,901 x 1,837 um | R04 |
+| Global-route overflow at placement | 0 before routing | 1,093 (part), 31,960 (top) | R03b, R04 |
+| Mutants caught (top) | 26 of 30 and 14 of 20 | 25 of 30 and 16 of 20 | `signoff --only mutants` |
+| Static IR drop at 1x | 0.8% at each level | not run | |
+| Decap share | at least 3% at each level | not run | |
+| Spare coverage | every instance within 200 um | not run | |
+| Setup and hold, every mode and corner | no violation | not run | |
+| DRC, LVS and antennas on the filled GDS | clean | not run | |
+
+## Layout
+
+`doc/plan.rst` is the specification, with the number formats, the schedule,
+the floorplan and the clocking. `doc/interface.rst` specifies everything seen
+at the ports and registers. `doc/design_review.rst` keeps the review table.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `stap_pkg.sv` holds the sizes |
+| `tb/` | top-level testbench (`stap_tb.sv`, `stap_ring_master.sv`) and unit benches in `tb/unit/` |
+| `model/` | bit-exact reference model and the case generator |
+| `tests/cases/` | generated test cases (do not edit; `model/gen_cases.py` writes them) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the SDC by level and mode |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations and the specification's locked limits |
+| `runs/` | run table, run records, layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6d), which is the
+project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
+`read_slang`, OpenROAD with `sta`, KLayout, Verilator, Icarus Verilog, Python
+3.11 and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the CI: model self-test, `signoff run --only lock,design,bench` on both levels, the partition through global placement, `signoff run --early` on both levels and the floorplan check |
+| `make part-place`, `make top-place` | the flow of one level through placement |
+| `make ci-flow` | the partition through global placement with the CI failure rules |
+| `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
+
+`build/` holds every result and is not committed. Every result can be rebuilt
+from a clean checkout by `make`.
+
+## Open items
+
+- The weight solver uses four 25x26 multipliers and is about 31,000 cells, so
+  the spine is 873 um wide instead of 310 um and the die is 26% larger than
+  planned. A two-multiplier solver (about 1,700 cycles a channel, still inside
+  the refresh limit) is the next change.
+- The top's global-route estimate overflows (31,960), and the partition's by
+  1,093 along the macros' pin edges. Neither level may go to detailed routing
+  before this is cleared.
+- Mutants: 25 of 30 caught over all modules at the top, one short of the bar;
+  the survivors are listed in `signoff/pending`.
+- Not started: clock trees, decap and spares, routing, GDS, the hand-off views,
+  the sign-off runs of the layout, gate simulation, coverage, the scan shift
+  simulation, the four-state simulation, flat timing and the IR, decap, spare
+  and clock scripts.
+
+`signoff/pending` lists every sign-off item that is not met, with its figure,
+and `runs/runs.rst` lists the runs.
