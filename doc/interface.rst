@@ -178,7 +178,8 @@ Register map
 ------------
 
 Registers are 32 bits wide and addressed by word. Settings take effect at the
-next epoch mark (see `Epoch sequence`_); they read back the value written.
+next epoch mark (see `Epoch sequence`_). They keep only their defined fields,
+so they read back the value written in those fields and zero elsewhere.
 Unlisted addresses read as zero and ignore writes. Reset values apply after a
 core reset.
 
@@ -239,6 +240,8 @@ One epoch runs through four states, shown in STATUS:
    the same frame in every partition. Channel enables and the output shift
    take effect here. The output of snapshot n uses the new set if the OLD phase
    that followed snapshot n-1 began after the swap, and the old set otherwise.
+   The first snapshot after a reset therefore never uses a set swapped in after
+   the reset, and the second can.
    With no snapshots arriving the swap waits. The despread port accepts the
    next burst as soon as SOLVE has ended, and the next SOLVE waits until the
    swap has taken effect. Note that after a pause in the samples the first

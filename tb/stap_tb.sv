@@ -224,6 +224,8 @@ module stap_tb;
   logic        burst_gaps = 1'b0;
   logic        steering_checks = 1'b0;
   int          pause_epoch = -1;
+  logic        failing_epochs = 1'b0;
+  logic        watch_failed = 1'b0;
   int          tail_snapshots = 20;
 
   task automatic bench_fail(input string message);
@@ -833,6 +835,39 @@ module stap_tb;
     end
   endtask
 
+  // FAILED_CHANNELS is polled while the epoch solves. A bit may move only
+  // if its channel is in the working set, and the channels go in order, so
+  // a bit that has taken its new value means that every lower one has.
+  task automatic watch_failed_channels(input int epoch);
+    logic [15:0] final_value;
+    logic [15:0] moving;
+    logic [15:0] moved;
+    logic [31:0] data;
+    int          start;
+    int          polls;
+    final_value = expected_failed;
+    for (int channel = 0; channel < channel_count; channel++)
+      if (setting(epoch, 1)[channel]) final_value[channel] = channel_status(epoch, channel)[4];
+    moving = final_value ^ expected_failed;
+    start = cycle;
+    polls = 0;
+    while (!rise_seen) begin
+      u_ring.read(REG_FAILED_CHANNELS, data);
+      polls++;
+      moved = data[15:0] ^ expected_failed;
+      if ((moved & ~moving) != 0)
+        bench_fail($sformatf("FAILED_CHANNELS reads %04h during the solve of epoch %0d, only %04h may change from %04h",
+                             data[15:0], epoch, moving, expected_failed));
+      for (int channel = 1; channel < channel_count; channel++)
+        if (moved[channel] && (moving & ~moved & ((16'h1 << channel) - 1)) != 0)
+          bench_fail($sformatf("FAILED_CHANNELS reads %04h during the solve of epoch %0d, channel %0d before a lower one",
+                               data[15:0], epoch, channel));
+      if (cycle - start > RISE_TIMEOUT)
+        bench_fail($sformatf("dsnap_ready did not rise again after the burst of epoch %0d", epoch));
+    end
+    $display("epoch %0d: FAILED_CHANNELS polled %0d times during the solve", epoch, polls);
+  endtask
+
   task automatic finish_epoch(input int epoch, input logic check_registers);
     logic [31:0] flags;
     logic [31:0] status;
@@ -840,7 +875,8 @@ module stap_tb;
     if (flags[FLAG_RESET] || flags[FLAG_DROP] || flags[FLAG_EXTRA]) begin
       wait_cycles(20);
     end else begin
-      wait_rise(epoch);
+      if (watch_failed && swap_expected(epoch)) watch_failed_channels(epoch);
+      else wait_rise(epoch);
       $display("epoch %0d: dsnap_ready rose %0d cycles after the epoch mark", epoch, rise_edge - ended_burst_epoch_edge);
       if (swap_expected(epoch)) begin
         // The first snapshot taken after SOLVE ended has its OLD phase after
@@ -964,6 +1000,37 @@ module stap_tb;
     $display("case %s: epochs 1 and 2 added for the pause", case_name);
   endtask
 
+  // Two epochs appended to the errors case. A zero steering vector makes a
+  // solve fail with zero weights whatever the covariance, so the results are
+  // known without the model. Epoch 10 solves channel 5 alone, and epoch 11
+  // channels 5 and 14 with the vector of 14 cleared.
+  task automatic add_failing_epochs();
+    int base;
+    int last;
+    last = epochs - 1;
+    for (int index = 0; index < DIM; index++)
+      if (steering(last, DIM * 5 + index) != 0) bench_fail("the failing epochs need a zero vector on channel 5");
+    if (!swap_expected(last) || setting(last, 0) != 1)
+      bench_fail("the failing epochs need a solved epoch before them");
+
+    for (int epoch = epochs; epoch < epochs + 2; epoch++) begin
+      base = 1 + epoch * EPOCH_WORDS;
+      for (int index = 0; index < EPOCH_WORDS; index++) case_words[base + index] = case_words[1 + last * EPOCH_WORDS + index];
+      case_words[base + 1] = epoch == epochs ? 32'h0000_0020 : 32'h0000_4020;
+      case_words[base + 7] = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int index = 0; index < DIM; index++) begin
+          if (channel == 14 && epoch > epochs) case_words[base + OFFSET_STEERING + DIM * channel + index] = 0;
+          if (case_words[base + 1][channel]) case_words[base + OFFSET_EXPECTED + 13 * channel + index] = 0;
+        end
+        case_words[base + OFFSET_EXPECTED + 13 * channel + 12] = case_words[base + 1][channel] ? 32'h30 : 32'h0;
+      end
+    end
+    epochs += 2;
+    case_words[0] = epochs;
+    $display("case %s: epochs %0d and %0d added with failing solves", case_name, epochs - 2, epochs - 1);
+  endtask
+
   // Samples stop before SOLVE ends, so the swap waits for a snapshot. The
   // next burst must be taken meanwhile, and its SOLVE must wait for the swap.
   task automatic swap_without_samples(input int epoch);
@@ -1001,6 +1068,7 @@ module stap_tb;
     int          replace_epoch;
     load_case(case_name);
     if (pause_epoch >= 0) add_pause_epochs();
+    if (failing_epochs) add_failing_epochs();
     first_sent = 1'b0;
     settings_done = 1'b0;
     replace_epoch = -1;
@@ -1191,7 +1259,104 @@ module stap_tb;
     u_ring.write(REG_CHAN_EN, 32'h0000_00A5);
     u_ring.expect_read(REG_CHAN_EN, '1, 32'h0000_00A5, "CHAN_EN");
 
+    register_patterns();
+    stale_answer();
+    framing_error_flood();
     read_meets_answer();
+  endtask
+
+  // Every stored bit is written and read back both ways, so each data bit of
+  // the read-return path carries a one and a zero. Steering words are 32 bits
+  // wide, and the settings keep only their fields.
+  task automatic register_patterns();
+    logic [31:0] patterns [4];
+    logic [31:0] field [7];
+    int          channel;
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    field = '{32'h0000_0001, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_001F, 32'h0000_001F, 32'h0000_FFFF};
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int index = 0; index < 7; index++) u_ring.write(REG_CTRL + index, patterns[pass]);
+      for (int index = 0; index < DIM; index++)
+        u_ring.write(REG_STEER_STAGE + index, {patterns[pass], patterns[pass]} >> index);
+      for (int index = 0; index < 7; index++)
+        u_ring.expect_read(REG_CTRL + index, field[index], patterns[pass], $sformatf("setting %04h", REG_CTRL + index));
+      for (int index = 0; index < DIM; index++)
+        u_ring.expect_read(REG_STEER_STAGE + index, '1, {patterns[pass], patterns[pass]} >> index,
+                           $sformatf("staging word %0d", index));
+
+      // the same words through the steering memory
+      channel = (5 * pass + 3) % CHANNELS;
+      u_ring.write(REG_STEER_COMMIT, channel);
+      wait_commit_done();
+      for (int index = 0; index < DIM; index++) committed[DIM * channel + index] = {patterns[pass], patterns[pass]} >> index;
+      check_vector(channel);
+    end
+    for (int index = 0; index < 7; index++) u_ring.write(REG_CTRL + index, reset_values[REG_CTRL + index]);
+    check_settings_in_force();
+  endtask
+
+  // The read-return register holds the answer for staging word 3 while a
+  // fetch of word 7 waits behind UPDATE. A write to word 7 makes that fetch
+  // stale, so its answer is dropped and word 3 is still collected with ACK.
+  task automatic stale_answer();
+    logic [31:0] patterns [4];
+    logic [31:0] data;
+    int          status;
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    u_ring.write(REG_CHAN_EN, 32'h0000_FFFF);
+    for (int pass = 0; pass < 4; pass++) begin
+      u_ring.write(REG_STEER_STAGE + 3, patterns[pass]);
+      u_ring.write(REG_STEER_STAGE + 7, ~patterns[pass]);
+      u_ring.attempt(RING_CMD_READ, REG_STEER_STAGE + 3, 0, status, data);
+      if (status != RING_STATUS_BUSY) bench_fail("a first read of staging word 3 was not answered BUSY");
+      wait_ring_cycles(12);
+
+      for (int index = 0; index < BURST_BEATS; index++)
+        send_beat(random_word(), index == 0, index == BURST_BEATS - 1);
+      end_beats();
+      u_ring.attempt(RING_CMD_READ, REG_STEER_STAGE + 7, 0, status, data);
+      if (status != RING_STATUS_BUSY) bench_fail("a read of staging word 7 during UPDATE was not answered BUSY");
+      u_ring.write(REG_STEER_STAGE + 7, patterns[pass]);
+      wait_cycles(3000);
+
+      u_ring.attempt(RING_CMD_READ, REG_STEER_STAGE + 3, 0, status, data);
+      if (status != RING_STATUS_ACK || data != patterns[pass])
+        bench_fail($sformatf("staging word 3 answered %0d with %08h after a stale fetch, expected ACK with %08h",
+                             status, data, patterns[pass]));
+      u_ring.expect_read(REG_STEER_STAGE + 7, '1, patterns[pass], "staging word 7 after a write over its fetch");
+    end
+    u_ring.write(REG_CHAN_EN, 32'h0);
+  endtask
+
+  // Epoch marks back to back, each ending the one-beat burst before it, and
+  // a closing dsnap_last. FRAMING_ERRORS is taken across bit 12 and then to
+  // its saturation.
+  task automatic framing_error_flood();
+    int base;
+    int marks;
+    int total;
+    u_ring.write(REG_FRAMING_ERRORS, 32'h0);
+    total = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      marks = pass == 0 ? 4096 : 65536 - 4096 + 3;
+      base = beats_accepted;
+      @(negedge clk);
+      dsnap_valid <= 1'b1;
+      dsnap_epoch <= 1'b1;
+      dsnap_last <= 1'b0;
+      while (beats_accepted - base < marks) @(negedge clk);
+      dsnap_epoch <= 1'b0;
+      dsnap_last <= 1'b1;
+      while (beats_accepted - base < marks + 1) @(negedge clk);
+      dsnap_valid <= 1'b0;
+      dsnap_last <= 1'b0;
+      total += marks;
+      u_ring.expect_read(REG_FRAMING_ERRORS, '1, total > 65535 ? 65535 : total,
+                         $sformatf("FRAMING_ERRORS after %0d framing errors", total));
+      u_ring.expect_read(REG_STATUS, 32'h2, 0, "STATUS receive bit after the flood");
+    end
+    u_ring.write(REG_FRAMING_ERRORS, 32'h0);
+    u_ring.expect_read(REG_FRAMING_ERRORS, '1, 0, "FRAMING_ERRORS cleared after saturation");
   endtask
 
   // A fetch of a staging word waits in the FIFO while UPDATE runs, and reads
@@ -1338,40 +1503,86 @@ module stap_tb;
     u_ring.write(REG_ALPHA_FLOOR, RESET_ALPHA_FLOOR);
   endtask
 
-  task automatic test_mbist();
-    int waited;
-    u_ring.write(REG_CHAN_EN, 32'h0000_FFFF);
-    u_ring.write(REG_OUT_SHIFT, 32'h0000_0003);
-    if (mbist_done !== 1'b0) bench_fail("mbist_done high before memory BIST");
-
-    // the ports stay closed while the test runs
+  // One memory BIST, with a snapshot and an epoch mark offered throughout.
+  // A length below zero runs it to the end, else mbist_run falls after that
+  // many cycles. The ready checks of the clock process cover the ports.
+  task automatic run_mbist(input int length, output int cycles);
     @(negedge clk);
     mbist_run = 1'b1;
     expect_register_reset();
     dsnap_valid <= 1'b1;
     dsnap_data <= random_word();
     dsnap_epoch <= 1'b1;
-    waited = 0;
-    while (mbist_done !== 1'b1) begin
+    cycles = 0;
+    while (length < 0 ? mbist_done !== 1'b1 : cycles < length) begin
       @(posedge clk);
-      waited++;
-      if (waited > MBIST_TIMEOUT) bench_fail("mbist_done did not rise");
+      cycles++;
+      if (mbist_done !== 1'b0 && length >= 0)
+        bench_fail($sformatf("mbist_done high %0d cycles into a BIST that was cut short", cycles));
+      if (cycles > MBIST_TIMEOUT) bench_fail("mbist_done did not rise");
     end
-    $display("memory BIST took %0d cycles", waited);
-    if (mbist_fail !== 1'b0) bench_fail("mbist_fail is high");
-    wait_cycles(10);
-    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail changed while mbist_run is high");
+    if (length < 0) begin
+      if (mbist_fail !== 1'b0) bench_fail("mbist_fail is high");
+      wait_cycles(10);
+      if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail changed while mbist_run is high");
+    end
     end_beats();
     @(negedge clk);
     mbist_run = 1'b0;
     wait_cycles(8);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail still high after mbist_run fell");
+
+    // steering memory all zero after a whole test, unknown after a cut one
+    for (int index = 0; index < 192; index++) committed[index] = '0;
+    committed_valid = length < 0 ? '1 : '0;
+  endtask
+
+  task automatic test_mbist();
+    int first;
+    int cycles;
+    int channel;
+    u_ring.write(REG_CHAN_EN, 32'h0000_FFFF);
+    u_ring.write(REG_OUT_SHIFT, 32'h0000_0003);
+    if (mbist_done !== 1'b0) bench_fail("mbist_done high before memory BIST");
+    run_mbist(-1, first);
+    $display("memory BIST took %0d cycles", first);
+    if (first > 12 * 256) bench_fail($sformatf("memory BIST took %0d cycles, expected about 10 x 256", first));
+    check_register_reset_values();
+
+    // cut short, then run again over fresh contents
+    run_mbist(100 + random_below(first - 200), cycles);
+    check_register_reset_values();
+    channel = random_below(CHANNELS);
+    for (int index = 0; index < DIM; index++) u_ring.write(REG_STEER_STAGE + index, random_word() | 32'h1);
+    u_ring.write(REG_STEER_COMMIT, channel);
+    wait_commit_done();
+    run_mbist(-1, cycles);
+    if (cycles != first) bench_fail($sformatf("a second memory BIST took %0d cycles, the first %0d", cycles, first));
     check_register_reset_values();
 
     // steering memory and staging slot cleared
-    check_vector(random_below(CHANNELS));
+    check_vector(channel);
+    check_vector((channel + 1 + random_below(CHANNELS - 1)) % CHANNELS);
     for (int index = 0; index < DIM; index++)
       u_ring.expect_read(REG_STEER_STAGE + index, '1, 0, "staging word after memory BIST");
+  endtask
+
+  // BIST in the middle of traffic stops every stream, like a core reset, and
+  // the epoch solved again afterwards gives the same weights.
+  task automatic after_mbist();
+    int cycles;
+    if (set_mask(current_set) == 0) bench_fail("no stream runs before the second memory BIST");
+    wait_snapshots(1 + random_below(3));
+    wait_cycles(random_below(FRAME_CYCLES));
+    run_mbist(-1, cycles);
+    check_register_reset_values();
+    wait_snapshots(5);
+    program_settings(0);
+    program_steering(0);
+    send_burst(0, 1'b0, 1'b0);
+    finish_epoch(0, 1'b1);
+    wait_snapshots(20);
+    if (pending.size() > 0 || current_set != 0) bench_fail("outputs do not follow the set of epoch 0 after memory BIST");
   endtask
 
   task automatic after_reset_core();
@@ -1415,6 +1626,46 @@ module stap_tb;
     wait_snapshots(20);
     if (pending.size() > 0) bench_fail("the weights after the core reset were never seen");
     if (current_set != 0) bench_fail("outputs do not follow the set of epoch 0 after the core reset");
+
+    for (int beat = 0; beat < 8; beat++) reset_during_output(beat);
+  endtask
+
+  // The core reset lands while the result of the last snapshot is being
+  // serialized, in the cycle of the given beat, and the samples stop with
+  // that snapshot. The epoch is solved again with no snapshot since the
+  // reset, so the swap waits for the first one, whose output is still not
+  // valid, and the second uses the new set.
+  task automatic reset_during_output(input int beat);
+    int target;
+    int accepted;
+    if (set_mask(current_set) == 0) bench_fail("no stream runs before the reset during the output");
+    target = snapshot_count + 1 + random_below(3);
+
+    // stop the source before it offers the next snapshot
+    while (snapshot_count < target) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.1);
+    end
+    accepted = last_accept_edge;
+    sample_stream_on = 1'b0;
+    while (cycle < accepted + latency - 9 + beat) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.1);
+    end
+    #(clk_period_ns * (0.1 + 0.6 * random_below(1000) / 1000.0));
+    core_reset(RESET_NS);
+    wait_cycles(3 * FRAME_CYCLES);
+    if (snapshot_count != target) bench_fail("a snapshot was taken with the samples stopped");
+
+    program_settings(0);
+    send_burst(0, 1'b0, 1'b0);
+    finish_epoch(0, 1'b0);
+    if (pending.size() == 0 || pending[0].held != snapshot_count)
+      bench_fail("the first snapshot after the reset is not marked to use the old set");
+    sample_stream_on = 1'b1;
+    wait_snapshots(4);
+    if (pending.size() > 0 || current_set != 0)
+      bench_fail($sformatf("outputs do not follow the set of epoch 0 after a reset at serializer beat %0d", beat));
   endtask
 
   task automatic after_reset_ring();
@@ -1503,6 +1754,8 @@ module stap_tb;
       "errors", "steer": begin
         case_name = test_name;
         steering_checks = test_name == "steer";
+        failing_epochs = test_name == "errors";
+        watch_failed = test_name == "errors";
       end
       "reset_core", "reset_ring", "reset_min", "mbist": case_name = "smoke";
       "ring": case_name = "";
@@ -1520,6 +1773,7 @@ module stap_tb;
     case (test_name)
       "workload": report_workload();
       "reset_core": after_reset_core();
+      "mbist": after_mbist();
       "reset_ring": after_reset_ring();
       default: ;
     endcase
