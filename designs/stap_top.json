@@ -30,7 +30,6 @@
     "rtl/stap_solver_cov.sv",
     "rtl/stap_solver_lane.sv",
     "rtl/stap_solver_mac.sv",
-    "rtl/stap_solver_rf.sv",
     "rtl/stap_spine.sv",
     "rtl/stap_sram_256x32.sv",
     "rtl/stap_sram_256x48.sv",

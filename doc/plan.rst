@@ -366,20 +366,29 @@ the diagonal entry to choose the new exponent, and 78 entry items read z and
 the old entry and write the new one. A channel therefore takes 270 cycles and
 four channels about 1,100. The four partitions work in parallel.
 
-The solver then treats the enabled channels in turn within 1,200 cycles each:
+The solver then treats the enabled channels in turn. Its two multipliers take
+two cycles for each pass, and a channel takes 1,723 cycles when all sixteen are
+enabled. The steps below are per channel from that run.
 
 ============================= ============ ========================================
 Step                          Cycles       Notes
 ============================= ============ ========================================
-copy and find dmax            about 90     78 reads through the spine, 6 cycles deep
-factor                        about 500    286 complex MACs, rsqrt overlapped
-forward and back solve        about 200    132 complex MACs and 24 scalings
-alpha, normalize, write       about 110    12 MACs, one rsqrt, 12 masked writes
+copy and find dmax            3            12 diagonal reads during the channel
+                                           before (25 cycles for the first), then
+                                           the 78 entries stream in with the factor
+factor                        858          286 complex MACs, 66 scalings of L and
+                                           12 of y, rsqrt overlapped
+forward and back solve        688          132 complex MACs by two chunks and 12
+                                           scalings of x
+alpha, normalize, write       174          12 MACs by two chunks, one rsqrt, 12
+                                           masked writes
 ============================= ============ ========================================
 
-For a burst offered without gaps the refresh takes 192 + 1,100 + 16 x 1,200 +
-the swap (at most one frame) = about 20,500 cycles, against the limit of 35,000
-(250 us). The bench measures it in the workload run (``refresh_cycles``).
+A solve that fails at the alpha floor and writes the quiescent set takes 1,754
+cycles. For a burst offered without gaps the refresh takes 192 + 1,100 +
+16 x 1,723 + the swap (at most one frame) = about 28,900 cycles, against the
+limit of 35,000 (250 us). The bench measures it in the workload run
+(``refresh_cycles``).
 
 Clocks, resets and modes
 ------------------------

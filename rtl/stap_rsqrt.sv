@@ -1,8 +1,11 @@
 // Reciprocal square root of the solver. The cycle after start splits the
 // value into a mantissa m in [2^22, 2^24) and an exponent q, and the next
-// reads the seed from m[23:20]. Three Newton steps follow on one Booth lane,
-// two cycles per product, so u is out 21 cycles after start, and u * u / 2^23
-// two cycles later when asked for. early rises three cycles before done.
+// reads the seed from m[23:20]. The Newton products run on a small
+// sequential multiplier that takes four Booth digits of the multiplier per
+// cycle and keeps the running sum shifted right by eight, so each product
+// takes three cycles and t3 one more. u is out 33 cycles after start, and
+// u * u / 2^23 three cycles later when asked for. early rises three cycles
+// before done.
 module stap_rsqrt
   import stap_solver_pkg::*;
 (
@@ -21,15 +24,7 @@ module stap_rsqrt
   output logic [22:0]       square
 );
 
-  localparam int LANE_WIDTH = 52;
-  localparam int SUM_WIDTH = 50;
-  localparam logic [127:0] OFFSET = booth_offset(25, 26);
-  // 3 * 2^45 - P rounded down after the shift by 22 equals 3 * 2^23 - (P >> 22)
-  // rounded the other way, hence the 2^22 - 1
-  localparam logic [SUM_WIDTH-1:0] NEWTON_BIAS = SUM_WIDTH'(3) << 45;
-  localparam logic [SUM_WIDTH-1:0] NEWTON_CONSTANT = NEWTON_BIAS + SUM_WIDTH'(2)
-                                                      + (SUM_WIDTH'(1) << 22) - SUM_WIDTH'(1)
-                                                      - OFFSET[SUM_WIDTH-1:0];
+  localparam int SUM_WIDTH = 35;
 
   // split and seed
   logic [23:0]       m_q;
@@ -92,161 +87,215 @@ module stap_rsqrt
     endcase
   end
 
-  // sequence: step 1 splits, step 2 reads the seed, product k multiplies in
-  // step 2k + 3 and adds in step 2k + 4, and the add step loads the operands
-  // of the next product, so the lane is fed straight from registers
-  logic [4:0] step;
+  // Sequence: step 1 splits and step 2 reads the seed. Each Newton step
+  // then takes ten cycles: u * u (positions 0 to 2), m * t1 (3 to 5), t3
+  // (6) and u * t3 (7 to 9). The square, when asked for, takes three more.
+  logic [5:0] step;
   logic       running;
   logic       square_wanted;
-  logic [3:0] product;
+  logic       newton_phase;
+  logic [3:0] position;
+  logic [1:0] newton;
   logic       split_step;
   logic       seed_step;
+  logic       t3_step;
   logic       multiply_step;
-  logic       add_step;
+  logic       first_cycle;
+  logic       last_cycle;
+  logic [1:0] product;
   logic       last_step;
 
-  assign product = 4'((step - 5'd3) >> 1);
-  assign split_step = running && (step == 5'd1);
-  assign seed_step = running && (step == 5'd2);
-  assign multiply_step = running && step[0] && (step != 5'd1);
-  assign add_step = running && !step[0] && (step != 5'd2);
-  assign last_step = step == (square_wanted ? 5'd22 : 5'd20);
+  assign split_step = running && (step == 6'd1);
+  assign seed_step = running && (step == 6'd2);
+  assign t3_step = newton_phase && (position == 4'd6);
+  assign multiply_step = newton_phase && (position != 4'd6);
+  assign first_cycle = (position == 4'd0) || (position == 4'd3) || (position == 4'd7);
+  assign last_cycle = (position == 4'd2) || (position == 4'd5) || (position == 4'd9);
+  assign last_step = step == (square_wanted ? 6'd35 : 6'd32);
+
+  // 0 u * u, 1 m * t1, 2 u * t3, 3 the square
+  always_comb begin
+    if (newton == 2'd3) begin
+      product = 2'd3;
+    end else if (position <= 4'd2) begin
+      product = 2'd0;
+    end else if (position <= 4'd5) begin
+      product = 2'd1;
+    end else begin
+      product = 2'd2;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       running <= 1'b0;
       square_wanted <= 1'b0;
+      newton_phase <= 1'b0;
+      position <= '0;
+      newton <= '0;
       done <= 1'b0;
       early <= 1'b0;
     end else begin
       done <= running && last_step;
-      early <= running && (step == (square_wanted ? 5'd19 : 5'd17));
+      early <= running && (step == (square_wanted ? 6'd32 : 6'd29));
       if (start) begin
-        step <= 5'd1;
+        step <= 6'd1;
         running <= 1'b1;
         square_wanted <= want_square;
+        newton_phase <= 1'b0;
       end else if (running) begin
-        step <= step + 5'd1;
+        step <= step + 6'd1;
         if (last_step) begin
           running <= 1'b0;
+          newton_phase <= 1'b0;
+        end else if (seed_step) begin
+          newton_phase <= 1'b1;
+        end
+      end
+      if (seed_step) begin
+        position <= '0;
+        newton <= '0;
+      end else if (newton_phase) begin
+        if (position == 4'd9) begin
+          position <= '0;
+          newton <= newton + 2'd1;
+        end else begin
+          position <= position + 4'd1;
         end
       end
     end
   end
 
-  // products in turn: (u, u), (m, t1), (u, t3), and (u, u) again for the square
-  logic [23:0]        operand_a;
-  logic [38:0]        operand_b;
-  logic [1:0]         phase;
-  logic [1:0]         phase_q;
-  logic [3:0]         product_q;
-  // products stay below 2^48, so the top lane bits are not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANE_WIDTH-1:0] lane_sum;
-  logic [LANE_WIDTH-1:0] lane_carry;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [SUM_WIDTH-1:0]  sum_q;
-  logic [SUM_WIDTH-1:0]  carry_q;
-  logic                  lane_gclk;
+  // Multiplier. Each cycle adds a times four Booth digits of b to the running
+  // sum shifted right by eight. b_rest keeps the bits of b not yet encoded,
+  // from the top bit of the last window up.
+  logic [24:0]          a_q;
+  logic [16:0]          b_rest;
+  logic [11:0]          code_q;
+  logic [SUM_WIDTH-1:0] sum_q;
+  logic [SUM_WIDTH-1:0] row [4];
+  logic [SUM_WIDTH-1:0] low_bits;
+  logic [SUM_WIDTH-1:0] running_sum;
+  logic [SUM_WIDTH-1:0] result;
+  logic [25:0]          a_ext;
+
+  // radix-4 digit of three bits: negative, one times, two times
+  function automatic logic [2:0] digit(logic [2:0] bits);
+    return {bits[2], bits[1] ^ bits[0], !(bits[1] ^ bits[0]) && (bits[2] ^ bits[1])};
+  endfunction
+
+  function automatic logic [11:0] window_code(logic [8:0] bits);
+    return {digit(bits[8:6]), digit(bits[6:4]), digit(bits[4:2]), digit(bits[2:0])};
+  endfunction
+
+  assign a_ext = {1'b0, a_q};
+
+  // partial products, each negated row completed by a one at its lowest bit
+  for (genvar g = 0; g < 4; g++) begin : partial
+    logic        negative;
+    logic [26:0] magnitude;
+
+    assign negative = code_q[3*g+2];
+    assign magnitude = ({27{code_q[3*g+1]}} & {a_ext[25], a_ext}) | ({27{code_q[3*g]}} & {a_ext, 1'b0});
+    assign row[g] = SUM_WIDTH'($signed(magnitude ^ {27{negative}})) << (2 * g);
+    assign low_bits[2*g] = negative;
+    assign low_bits[2*g+1] = 1'b0;
+  end
+  assign low_bits[SUM_WIDTH-1:8] = '0;
+
+  // the running sum, or for t3 the complement of t2 with 3 * 2^23 + 1 in
+  // place of the digit corrections
+  logic [SUM_WIDTH-1:0] level1_sum;
+  logic [SUM_WIDTH-1:0] level1_carry;
+  logic [SUM_WIDTH-1:0] level2_sum;
+  logic [SUM_WIDTH-1:0] level2_carry;
+  logic [SUM_WIDTH-1:0] level3_sum;
+  logic [SUM_WIDTH-1:0] level3_carry;
+  logic [SUM_WIDTH-1:0] level4_sum;
+  logic [SUM_WIDTH-1:0] level4_carry;
+  logic [SUM_WIDTH-1:0] extra;
 
   always_comb begin
-    case (product)
-      4'd1, 4'd4, 4'd7: phase = 2'd1;
-      4'd2, 4'd5, 4'd8: phase = 2'd2;
-      default: phase = 2'd0;
-    endcase
+    if (t3_step) begin
+      running_sum = ~SUM_WIDTH'($signed(sum_q) >>> 6);
+      extra = SUM_WIDTH'(3) * (SUM_WIDTH'(1) << 23) + SUM_WIDTH'(1);
+    end else begin
+      running_sum = first_cycle ? '0 : SUM_WIDTH'($signed(sum_q) >>> 8);
+      extra = low_bits;
+    end
   end
 
-  stap_solver_lane #(
-    .A_WIDTH(25),
-    .B_WIDTH(26)
-  ) u_lane (
-    .a     ($signed({1'b0, operand_a})),
-    .b_code(operand_b),
-    .sum   (lane_sum),
-    .carry (lane_carry)
-  );
-
-  stap_clock_gate u_lane_gate (
-    .clk    (clk),
-    .enable (multiply_step),
-    .scan_en(scan_en),
-    .gclk   (lane_gclk)
-  );
-
-  always_ff @(posedge lane_gclk) begin
-    sum_q <= lane_sum[SUM_WIDTH-1:0];
-    carry_q <= lane_carry[SUM_WIDTH-1:0];
-    phase_q <= phase;
-    product_q <= product;
-  end
-
-  // resolve the product, or 3 * 2^45 + 2^22 - 1 minus it for t3
-  logic                 newton;
-  logic [SUM_WIDTH-1:0] x;
-  logic [SUM_WIDTH-1:0] y;
-  logic [SUM_WIDTH-1:0] z;
-  logic [SUM_WIDTH-1:0] csa_sum;
-  logic [SUM_WIDTH-1:0] csa_carry;
-  // the low sum bits only carry into the bits that are kept
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SUM_WIDTH-1:0] resolved;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign newton = phase_q == 2'd1;
-  assign x = sum_q ^ {SUM_WIDTH{newton}};
-  assign y = carry_q ^ {SUM_WIDTH{newton}};
-  assign z = newton ? NEWTON_CONSTANT : OFFSET[SUM_WIDTH-1:0];
-  assign csa_sum = x ^ y ^ z;
-  assign csa_carry = ((x & y) | (x & z) | (y & z)) << 1;
+  assign level1_sum = row[0] ^ row[1] ^ row[2];
+  assign level1_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+  assign level2_sum = row[3] ^ extra ^ running_sum;
+  assign level2_carry = ((row[3] & extra) | (row[3] & running_sum) | (extra & running_sum)) << 1;
+  assign level3_sum = level1_sum ^ level1_carry ^ level2_sum;
+  assign level3_carry = ((level1_sum & level1_carry) | (level1_sum & level2_sum) | (level1_carry & level2_sum)) << 1;
+  assign level4_sum = level3_sum ^ level3_carry ^ level2_carry;
+  assign level4_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry)
+                         | (level3_carry & level2_carry)) << 1;
 
   stap_solver_adder #(
     .WIDTH(SUM_WIDTH),
     .FAST (1'b1)
   ) u_adder (
-    .a       (csa_sum),
-    .b       (csa_carry),
+    .a       (level4_sum),
+    .b       (level4_carry),
     .carry_in(1'b0),
-    .sum     (resolved)
+    .sum     (result)
   );
 
-  // state registers
-  logic state_gclk;
+  // operand and result registers
+  logic        work_gclk;
+  logic [24:0] b_load;
 
-  stap_clock_gate u_state_gate (
+  stap_clock_gate u_work_gate (
     .clk    (clk),
-    .enable (split_step || seed_step || add_step),
+    .enable (split_step || seed_step || t3_step || multiply_step),
     .scan_en(scan_en),
-    .gclk   (state_gclk)
+    .gclk   (work_gclk)
   );
 
-  always_ff @(posedge state_gclk) begin
+  always_comb begin
+    b_load = '0;
+    if (seed_step) begin
+      b_load = {1'b0, seed, 1'b0};
+    end else if (t3_step) begin
+      b_load = {1'b0, u_q, 1'b0};
+    end else if (last_cycle) begin
+      case (product)
+        2'd0: b_load = {1'b0, result[29:7], 1'b0};
+        2'd1: b_load = '0;
+        2'd2: b_load = {1'b0, result[30:8], 1'b0};
+        default: b_load = '0;
+      endcase
+    end else begin
+      b_load = {8'd0, b_rest};
+    end
+  end
+
+  always_ff @(posedge work_gclk) begin
     if (split_step) begin
       m_q <= split_mantissa;
       exponent <= split_exponent;
-    end else if (seed_step) begin
-      u_q <= seed;
-      operand_a <= {1'b0, seed};
-      operand_b <= booth_encode({3'b0, seed});
-    end else if (product_q == 4'd9) begin
-      square <= resolved[45:23];
     end else begin
-      case (phase_q)
-        2'd0: begin
-          operand_a <= m_q;
-          operand_b <= booth_encode({3'b0, resolved[45:23]});
-        end
-        2'd1: begin
-          operand_a <= {1'b0, u_q};
-          operand_b <= booth_encode({1'b0, resolved[46:22]});
-        end
-        default: begin
-          u_q <= resolved[46:24];
-          operand_a <= {1'b0, resolved[46:24]};
-          operand_b <= booth_encode({3'b0, resolved[46:24]});
-        end
-      endcase
+      b_rest <= b_load[24:8];
+      code_q <= window_code(b_load[8:0]);
+      sum_q <= result;
+      if (seed_step) begin
+        u_q <= seed;
+        a_q <= {2'b0, seed};
+      end else if (t3_step) begin
+        a_q <= result[24:0];
+      end else if (last_cycle && (product == 2'd0)) begin
+        a_q <= {1'b0, m_q};
+      end else if (last_cycle && (product == 2'd2)) begin
+        u_q <= result[30:8];
+        a_q <= {2'b0, result[30:8]};
+      end else if (last_cycle && (product == 2'd3)) begin
+        square <= result[29:7];
+      end
     end
   end
 

@@ -2,10 +2,12 @@
 // partition, factors it by Cholesky one column at a time with the forward
 // solve as an extra row, then runs the back solve, alpha and the
 // normalization and writes the quantized set, or the quiescent one after a
-// failure. Every pass takes the same pipeline: issue in cycle S (memory reads
-// start), operands in S + 4, lanes, combine and accumulator in S + 5 to S + 7,
-// and the result is written at the end of S + 9. Column j's reciprocal square
-// root runs while its off-diagonal sums are formed, which wait in rf2 for r.
+// failure. A pass is issued in cycle S, reads its operands in S + 4, keeps
+// the two-lane multiplier for two cycles and has its result at the end of
+// S + 9, so passes go out every other cycle and the workspace read of a
+// second operand fits in the cycle between. Column j's reciprocal square
+// root runs while its off-diagonal sums are formed, which wait in the
+// workspace for r.
 module stap_solver
   import stap_pkg::*;
   import stap_solver_pkg::*;
@@ -56,16 +58,18 @@ module stap_solver
   output logic [3:0]   wgt_exp_data
 );
 
-  // workspace map: L[i][k] at i(i-1)/2 + k, y[j] at 66 + 2j (low and high
-  // chunk), r[j] at 90 + j
+  // Workspace map: L[i][k] at i(i-1)/2 + k, y[j] at 66 + 2j (low and high
+  // chunk), r[j] at 90 + j and x[j] at 102 + 2j. While the factor runs, the
+  // sum t of row i waits at 102 + 2i with its top bits in t_wide.
   localparam logic [7:0] Y_BASE = 8'd66;
   localparam logic [7:0] R_BASE = 8'd90;
+  localparam logic [7:0] X_BASE = 8'd102;
 
   // operand sources
   localparam logic [2:0] A_ZERO = 3'd0;
   localparam logic [2:0] A_WORK = 3'd1;
-  localparam logic [2:0] A_RF1 = 3'd2;
-  localparam logic [2:0] A_RF2 = 3'd3;
+  localparam logic [2:0] A_T_WORK = 3'd2;
+  localparam logic [2:0] A_L_FIRST = 3'd3;
   localparam logic [2:0] A_TREG = 3'd4;
   localparam logic [2:0] A_STEER = 3'd5;
   localparam logic [2:0] A_XPAIR = 3'd6;
@@ -73,8 +77,8 @@ module stap_solver
 
   localparam logic [2:0] B_ZERO = 3'd0;
   localparam logic [2:0] B_WORK = 3'd1;
-  localparam logic [2:0] B_RF1 = 3'd2;
-  localparam logic [2:0] B_RF2 = 3'd3;
+  localparam logic [2:0] B_HOLD = 3'd2;
+  localparam logic [2:0] B_L_FIRST = 3'd3;
   localparam logic [2:0] B_STEER = 3'd4;
   localparam logic [2:0] B_RECIP = 3'd5;
   localparam logic [2:0] B_CONST = 3'd6;
@@ -100,6 +104,7 @@ module stap_solver
   localparam logic [3:0] K_QALPHA = 4'd10;
   localparam logic [3:0] K_NORM1 = 4'd11;
   localparam logic [3:0] K_NORM2 = 4'd12;
+  localparam logic [3:0] K_L24_FIRST = 4'd13;
 
   typedef struct packed {
     logic       mac;
@@ -111,10 +116,10 @@ module stap_solver
     logic       acc_b;
     logic       clear;
     logic       init;
-    logic [3:0] rf1_index;
-    logic [3:0] rf2_index;
-    logic       rf1_write;
+    logic [3:0] index;
+    logic       hold_load;
     logic       rload;
+    logic       single;
   } op_t;
 
   typedef struct packed {
@@ -122,7 +127,6 @@ module stap_solver
     logic       acc_b;
     logic [3:0] kind;
     logic [3:0] index;
-    logic [7:0] address;
   } result_t;
 
   typedef enum logic [4:0] {
@@ -136,7 +140,6 @@ module stap_solver
     S_NORM_WAIT,
     S_NORM1,
     S_NORM_B,
-    S_NORM_L,
     S_NORM_G,
     S_NORM_K,
     S_NORM2,
@@ -167,24 +170,22 @@ module stap_solver
     B_LAST
   } back_t;
 
-  function automatic logic writes_rf1(logic [3:0] kind);
-    return kind == K_X40;
-  endfunction
-
-  function automatic logic writes_rf2(logic [3:0] kind);
-    return (kind == K_T25) || (kind == K_L24) || (kind == K_X40);
+  function automatic logic is_l(logic [3:0] kind);
+    return (kind == K_L24) || (kind == K_L24_FIRST);
   endfunction
 
   function automatic logic writes_treg(logic [3:0] kind);
-    return (kind == K_T35) || (kind == K_Y34) || (kind == K_T41);
+    return (kind == K_T35) || (kind == K_Y34) || (kind == K_T41) || (kind == K_X40);
   endfunction
 
   function automatic logic writes_work(logic [3:0] kind);
-    return (kind == K_L24) || (kind == K_Y34) || (kind == K_STORE_R);
+    return (kind == K_L24) || (kind == K_L24_FIRST) || (kind == K_Y34) || (kind == K_STORE_R) || (kind == K_X40)
+           || (kind == K_T25);
   endfunction
 
   function automatic logic reads_acc_b(logic [3:0] kind);
-    return (kind == K_L24) || (kind == K_Y34) || (kind == K_X40) || (kind == K_NORM1) || (kind == K_NORM2);
+    return (kind == K_L24) || (kind == K_L24_FIRST) || (kind == K_Y34) || (kind == K_X40) || (kind == K_NORM1)
+           || (kind == K_NORM2);
   endfunction
 
   // first word of row i of L
@@ -200,9 +201,9 @@ module stap_solver
     int h;
     int e;
     int t;
+    per_lane = 4 / MAC_LANES;
     // Widened by concatenation: with int'() casts here Verilator 5.046 gave
     // wrong addresses for elements 8 to 11.
-    per_lane = 4 / MAC_LANES;
     h = {30'd0, local_chan} % per_lane;
     e = {28'd0, element} / 3;
     t = {28'd0, element} % 3;
@@ -277,7 +278,6 @@ module stap_solver
   logic       dfinal_pending;
   logic       store_pending;
   logic       norm_quiescent;
-  logic       norm_toggle;
   logic       prefetched;
   logic       scale_active;
   logic       failed;
@@ -294,8 +294,9 @@ module stap_solver
   op_t        op_pipe [1:4];
   result_t    result_pipe [1:9];
   logic [2:0] mac_tail;
-  logic       y_high_pending;
-  logic       write_pending;
+  logic       high_pending;
+  logic       wbuf_valid;
+  logic       wbuf_conflict;
   logic       weight_q_pending;
   logic       pipe_busy;
 
@@ -343,16 +344,12 @@ module stap_solver
   // --------------------------------------------------------------------
   // pass selection
 
-  // Entries written by passes issued in the last five cycles, kept as
-  // registered masks so that issue only has to look one of them up. A result
-  // lands at the end of S + 9 and operands are read in S + 4.
-  logic [11:0] rf1_busy;
-  logic [11:0] rf2_busy;
+  // results on their way to the t register, the first L, or the workspace
   logic        treg_busy;
-  logic        hazard_dfinal;
-
-  // the last term of d reads L[j][j-1] from rf2 once its scale has landed
-  assign hazard_dfinal = rf2_busy[col];
+  logic        l_first_busy;
+  logic        t_busy;
+  logic        l_busy;
+  logic        x_busy;
 
   op_t        pass;
   result_t    pass_result;
@@ -362,8 +359,14 @@ module stap_solver
   logic       steer_read;
   logic [7:0] steer_addr;
   logic       needs_fifo;
-  logic       reads_rf1;
-  logic       reads_rf2;
+  logic       hold_wanted;
+  logic       hold_release;
+  logic [7:0] hold_addr;
+  logic       x_read;
+  logic       t_read;
+  logic       l_read;
+  logic       held;
+  logic       reads_l_first;
   logic       reads_treg;
   logic [7:0] steer_base;
 
@@ -379,6 +382,12 @@ module stap_solver
     steer_read = 1'b0;
     steer_addr = '0;
     needs_fifo = 1'b0;
+    hold_wanted = 1'b0;
+    hold_release = 1'b0;
+    hold_addr = '0;
+    x_read = 1'b0;
+    t_read = 1'b0;
+    l_read = 1'b0;
 
     case (state)
       S_COLUMN: begin
@@ -406,8 +415,6 @@ module stap_solver
               pass.clear = term == 4'd0;
               pass.init = term == 4'd0;
               needs_fifo = term == 4'd0;
-              pass.rf1_write = 1'b1;
-              pass.rf1_index = term;
             end
           end
 
@@ -417,26 +424,22 @@ module stap_solver
             if (r_ready || scale_active) begin
               if ((row == col) && (col <= 4'd11)) begin
                 want = 1'b1;
-              end else if (dfinal_pending && !hazard_dfinal) begin
-                // last term of d: |L[j][j-1]|^2, with L from rf2
+              end else if (dfinal_pending && !l_first_busy) begin
+                // last term of d: |L[j][j-1]|^2, with L from its own register
                 want = 1'b1;
                 pass.mac = 1'b1;
-                pass.a_src = A_RF2;
-                pass.b_src = B_RF2;
+                pass.a_src = A_L_FIRST;
+                pass.b_src = B_L_FIRST;
                 pass.op = OP_CONJ_SUB;
-                pass.rf2_index = col;
                 pass.clear = col == 4'd1;
                 pass.init = col == 4'd1;
                 needs_fifo = col == 4'd1;
-                pass.rf1_write = 1'b1;
-                pass.rf1_index = col - 4'd1;
                 pass_result.valid = 1'b1;
                 pass_result.kind = K_DIAG;
               end else if (store_pending) begin
                 want = 1'b1;
                 pass_result.valid = 1'b1;
                 pass_result.kind = K_STORE_R;
-                pass_result.address = R_BASE + 8'(col) - 8'd1;
               end else if (row <= 4'd11) begin
                 want = 1'b1;
               end else if (!dfinal_pending) begin
@@ -452,22 +455,24 @@ module stap_solver
                 if (chunk) begin
                   pass_result.valid = 1'b1;
                   pass_result.kind = K_Y34;
-                  pass_result.address = Y_BASE + 8'({col - 4'd1, 1'b0});
                 end
               end
               if (want && !pass.mac && !pass_result.valid) begin
-                // scale of row i of column j - 1
+                // scale of row i of column j - 1, the first one also into
+                // the L register
                 pass.mac = 1'b1;
-                pass.a_src = A_RF2;
-                pass.rf2_index = row;
+                pass.a_src = A_T_WORK;
+                pass.index = row;
+                work_read = 1'b1;
+                work_read_addr = X_BASE + 8'({row, 1'b0});
+                t_read = 1'b1;
                 pass.b_src = B_RECIP;
                 pass.op = OP_REAL;
                 pass.acc_b = 1'b1;
                 pass.clear = 1'b1;
                 pass_result.valid = 1'b1;
-                pass_result.kind = K_L24;
+                pass_result.kind = (row == col) ? K_L24_FIRST : K_L24;
                 pass_result.index = row;
-                pass_result.address = row_base(row) + 8'(col) - 8'd1;
               end
             end
           end
@@ -484,19 +489,23 @@ module stap_solver
               pass_result.kind = K_T25;
               pass_result.index = row;
             end else begin
-              pass.b_src = B_RF1;
-              pass.rf1_index = term;
+              pass.a_src = A_WORK;
+              work_read = 1'b1;
+              work_read_addr = row_base(row) + 8'(term);
               if (term == col - 4'd1) begin
-                // L[i][j-1] is still in rf2 from the scale before
-                pass.a_src = A_RF2;
-                pass.rf2_index = row;
+                // L[i][j-1] has only just been written, and L[j][j-1] is
+                // in its own register
+                pass.b_src = B_L_FIRST;
+                l_read = 1'b1;
                 pass_result.valid = 1'b1;
                 pass_result.kind = K_T25;
                 pass_result.index = row;
-              end else begin
-                pass.a_src = A_WORK;
-                work_read = 1'b1;
-                work_read_addr = row_base(row) + 8'(term);
+                end else begin
+                // L[j][k] from the hold register, read in the cycle before
+                pass.b_src = B_HOLD;
+                hold_wanted = 1'b1;
+                hold_release = 1'b1;
+                hold_addr = row_base(col) + 8'(term);
               end
             end
           end
@@ -517,8 +526,14 @@ module stap_solver
                 pass_result.kind = K_T35;
               end
             end else begin
-              pass.b_src = B_RF1;
-              pass.rf1_index = term;
+              if (term == col - 4'd1) begin
+                pass.b_src = B_L_FIRST;
+              end else begin
+                pass.b_src = B_HOLD;
+                hold_wanted = 1'b1;
+                hold_release = chunk;
+                hold_addr = row_base(col) + 8'(term);
+              end
               pass.op = OP_MUL_SUB;
               pass.chunk = chunk;
               if (term == col - 4'd1) begin
@@ -565,16 +580,23 @@ module stap_solver
             end
           end
           B_MAC, B_FINAL: begin
-            // - conj(L[i][j]) x[i] by chunks of x
-            work_read = 1'b1;
-            work_read_addr = row_base(term) + 8'(row);
+            // - conj(L[i][j]) x[i] by chunks of x. x[j+1] has only just
+            // been scaled, so it comes from the t register.
+            hold_wanted = 1'b1;
+            hold_release = chunk;
+            hold_addr = row_base(term) + 8'(row);
             pass.mac = 1'b1;
-            pass.a_src = chunk ? A_RF2 : A_RF1;
+            if (back == B_FINAL) begin
+              pass.a_src = A_TREG;
+            end else begin
+              pass.a_src = A_WORK;
+              work_read = 1'b1;
+              work_read_addr = X_BASE + 8'({term, chunk});
+              x_read = 1'b1;
+            end
             pass.a_unsigned = !chunk;
-            pass.rf1_index = term;
-            pass.rf2_index = term;
             pass.chunk = chunk;
-            pass.b_src = B_WORK;
+            pass.b_src = B_HOLD;
             pass.op = OP_CONJ_SUB;
             if ((back == B_FINAL) && chunk) begin
               pass_result.valid = 1'b1;
@@ -620,10 +642,11 @@ module stap_solver
             pass_result.kind = K_QALPHA;
           end
         end else begin
-          pass.a_src = chunk ? A_RF2 : A_RF1;
+          pass.a_src = A_WORK;
+          work_read = 1'b1;
+          work_read_addr = X_BASE + 8'({row, chunk});
+          x_read = 1'b1;
           pass.a_unsigned = !chunk;
-          pass.rf1_index = row;
-          pass.rf2_index = row;
           pass.chunk = chunk;
           if ((row == 4'd0) && chunk) begin
             pass_result.valid = 1'b1;
@@ -633,16 +656,21 @@ module stap_solver
       end
 
       S_NORM1, S_NORM2: begin
-        want = (state == S_NORM1) || !norm_toggle;
+        want = 1'b1;
         pass.mac = 1'b1;
         if (norm_quiescent) begin
           pass.a_src = A_SPAIR;
           steer_read = 1'b1;
           steer_addr = steer_base + 8'(row);
         end else begin
+          // the low chunks come through the hold register
           pass.a_src = A_XPAIR;
-          pass.rf1_index = row;
-          pass.rf2_index = row;
+          hold_wanted = 1'b1;
+          hold_release = 1'b1;
+          hold_addr = X_BASE + 8'({row, 1'b0});
+          work_read = 1'b1;
+          work_read_addr = X_BASE + 8'({row, 1'b1});
+          x_read = 1'b1;
         end
         pass.b_src = B_SQUARE;
         pass.op = OP_REAL;
@@ -656,6 +684,24 @@ module stap_solver
       default: begin
       end
     endcase
+
+    // a constant multiplier has no high half, so a pass that only adds into
+    // a running sum leaves the lanes after one cycle
+    pass.single = (pass.b_src == B_CONST) && !pass_result.valid;
+
+    // A pass that takes b from the hold register is preceded by the read
+    // that fills it, in the free port cycle between two passes.
+    if (hold_wanted && !held) begin
+      pass = '0;
+      pass.hold_load = 1'b1;
+      pass_result = '0;
+      work_read = 1'b1;
+      work_read_addr = hold_addr;
+      steer_read = 1'b0;
+      needs_fifo = 1'b0;
+      t_read = 1'b0;
+      l_read = 1'b0;
+    end
   end
 
   // register hazards against the busy masks
@@ -663,38 +709,51 @@ module stap_solver
   logic       port_busy;
   logic       fifo_short;
   logic       issue;
+  logic       advance;
+  logic       mac_recent;
   logic [2:0] pending_pops;
 
-  assign reads_rf1 = (pass.a_src == A_RF1) || (pass.a_src == A_XPAIR) || (pass.b_src == B_RF1);
-  assign reads_rf2 = (pass.a_src == A_RF2) || (pass.a_src == A_XPAIR) || (pass.b_src == B_RF2);
+  assign reads_l_first = (pass.a_src == A_L_FIRST) || (pass.b_src == B_L_FIRST);
   assign reads_treg = pass.a_src == A_TREG;
-  assign hazard = pass.mac && ((reads_rf1 && rf1_busy[pass.rf1_index]) || (reads_rf2 && rf2_busy[pass.rf2_index])
-                               || (reads_treg && treg_busy));
+  assign hazard = ((pass.mac || pass.hold_load)
+                   && ((reads_l_first && l_first_busy) || (reads_treg && treg_busy) || (x_read && x_busy)
+                       || (t_read && t_busy) || (l_read && l_busy)))
+                  || wbuf_conflict;
 
+  // Registers are read at S + 4 and written at the end of S + 9, so a
+  // reader waits for writers issued in the last five cycles. Workspace
+  // results land at the end of S + 10, so readers of t, L and x there wait
+  // for writers issued in the last nine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rf1_busy <= '0;
-      rf2_busy <= '0;
       treg_busy <= 1'b0;
+      l_first_busy <= 1'b0;
+      t_busy <= 1'b0;
+      l_busy <= 1'b0;
+      x_busy <= 1'b0;
     end else begin
-      rf1_busy <= '0;
-      rf2_busy <= '0;
       treg_busy <= issue && pass_result.valid && writes_treg(pass_result.kind);
-      if (issue && pass_result.valid && writes_rf1(pass_result.kind)) begin
-        rf1_busy[pass_result.index] <= 1'b1;
-      end
-      if (issue && pass_result.valid && writes_rf2(pass_result.kind)) begin
-        rf2_busy[pass_result.index] <= 1'b1;
-      end
-      for (int d = 1; d <= 4; d++) begin
-        if (result_pipe[d].valid && writes_rf1(result_pipe[d].kind)) begin
-          rf1_busy[result_pipe[d].index] <= 1'b1;
-        end
-        if (result_pipe[d].valid && writes_rf2(result_pipe[d].kind)) begin
-          rf2_busy[result_pipe[d].index] <= 1'b1;
-        end
-        if (result_pipe[d].valid && writes_treg(result_pipe[d].kind)) begin
-          treg_busy <= 1'b1;
+      l_first_busy <= issue && pass_result.valid && (pass_result.kind == K_L24_FIRST);
+      t_busy <= issue && pass_result.valid && (pass_result.kind == K_T25);
+      l_busy <= issue && pass_result.valid && is_l(pass_result.kind);
+      x_busy <= issue && pass_result.valid && (pass_result.kind == K_X40);
+      for (int d = 1; d <= 8; d++) begin
+        if (result_pipe[d].valid) begin
+          if ((d <= 4) && writes_treg(result_pipe[d].kind)) begin
+            treg_busy <= 1'b1;
+          end
+          if ((d <= 4) && (result_pipe[d].kind == K_L24_FIRST)) begin
+            l_first_busy <= 1'b1;
+          end
+          if (result_pipe[d].kind == K_T25) begin
+            t_busy <= 1'b1;
+          end
+          if (is_l(result_pipe[d].kind)) begin
+            l_busy <= 1'b1;
+          end
+          if (result_pipe[d].kind == K_X40) begin
+            x_busy <= 1'b1;
+          end
         end
       end
     end
@@ -709,9 +768,29 @@ module stap_solver
     end
   end
 
-  assign port_busy = write_pending || y_high_pending;
   assign fifo_short = needs_fifo && (fifo_count <= pending_pops);
-  assign issue = want && !hazard && !(work_read && port_busy) && !fifo_short && !(pivot_fail && (state == S_COLUMN));
+  assign issue = want && !hazard && !(work_read && port_busy) && !fifo_short && !(pivot_fail && (state == S_COLUMN))
+                 && !(pass.mac && mac_recent);
+
+  // a hold read does not move the sequencer on
+  assign advance = issue && !pass.hold_load;
+
+  // a pass holds the lanes for two cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_recent <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      mac_recent <= issue && pass.mac && !pass.single;
+      if ((state == S_START) || (state == S_DRAIN)) begin
+        held <= 1'b0;
+      end else if (issue && pass.hold_load) begin
+        held <= 1'b1;
+      end else if (issue && hold_release) begin
+        held <= 1'b0;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------
   // sequencer
@@ -744,7 +823,6 @@ module stap_solver
       dfinal_pending <= 1'b0;
       store_pending <= 1'b0;
       norm_quiescent <= 1'b0;
-      norm_toggle <= 1'b0;
       prefetched <= 1'b0;
       scale_active <= 1'b0;
       failed <= 1'b0;
@@ -792,6 +870,8 @@ module stap_solver
         S_START: begin
           failed <= 1'b0;
           gain <= '0;
+          // a pivot failure can leave the scale segment open
+          scale_active <= 1'b0;
           if (prefetched && (cov_channel == channel)) begin
             // a request in flight still shows the previous scan
             if (!cov_request && cov_scan_valid && (cov_current == channel)) begin
@@ -823,30 +903,30 @@ module stap_solver
             case (segment)
               SEG_DIAG: begin
                 if (col == 4'd0) begin
-                  if (issue) begin
+                  if (advance) begin
                     segment <= SEG_OFFD;
                     row <= 4'd1;
                     term <= '0;
                   end
-                end else if (col == 4'd1 || col == 4'd12 || (issue && (term == col - 4'd2))) begin
+                end else if (col == 4'd1 || col == 4'd12 || (advance && (term == col - 4'd2))) begin
                   segment <= SEG_SCALE;
                   row <= col;
                   chunk <= 1'b0;
                   dfinal_pending <= col <= 4'd11;
                   store_pending <= 1'b1;
-                end else if (issue) begin
+                end else if (advance) begin
                   term <= term + 4'd1;
                 end
               end
 
               SEG_SCALE: begin
-                if (issue) begin
+                if (advance) begin
                   scale_active <= 1'b1;
                   if (pass_result.kind == K_DIAG) begin
                     dfinal_pending <= 1'b0;
                   end else if (pass_result.kind == K_STORE_R) begin
                     store_pending <= 1'b0;
-                  end else if (pass_result.kind == K_L24) begin
+                  end else if (is_l(pass_result.kind)) begin
                     row <= row + 4'd1;
                   end else if (!chunk) begin
                     chunk <= 1'b1;
@@ -871,7 +951,7 @@ module stap_solver
               end
 
               SEG_OFFD: begin
-                if (issue) begin
+                if (advance) begin
                   if (col == 4'd0 || term == col - 4'd1) begin
                     term <= '0;
                     if (row == 4'd11) begin
@@ -888,7 +968,7 @@ module stap_solver
               end
 
               default: begin
-                if (issue) begin
+                if (advance) begin
                   if (!first_done) begin
                     first_done <= 1'b1;
                     term <= '0;
@@ -911,7 +991,7 @@ module stap_solver
         end
 
         S_BACK: begin
-          if (issue) begin
+          if (advance) begin
             case (back)
               B_ROW11: begin
                 chunk <= !chunk;
@@ -974,7 +1054,7 @@ module stap_solver
         end
 
         S_ALPHA: begin
-          if (issue) begin
+          if (advance) begin
             first_done <= 1'b1;
             chunk <= !chunk;
             if (chunk) begin
@@ -1002,7 +1082,7 @@ module stap_solver
         end
 
         S_QALPHA: begin
-          if (issue) begin
+          if (advance) begin
             first_done <= 1'b1;
             row <= row + 4'd1;
             if (row == 4'd11) begin
@@ -1031,7 +1111,7 @@ module stap_solver
         end
 
         S_NORM1: begin
-          if (issue) begin
+          if (advance) begin
             row <= row + 4'd1;
             if (row == 4'd11) begin
               state <= S_NORM_B;
@@ -1041,12 +1121,8 @@ module stap_solver
 
         S_NORM_B: begin
           if (!pipe_busy) begin
-            state <= S_NORM_L;
+            state <= S_NORM_G;
           end
-        end
-
-        S_NORM_L: begin
-          state <= S_NORM_G;
         end
 
         S_NORM_G: begin
@@ -1068,13 +1144,11 @@ module stap_solver
             gain <= (gain_raw < 0) ? 4'd0 : gain_raw[3:0];
             state <= S_NORM2;
             row <= '0;
-            norm_toggle <= 1'b0;
           end
         end
 
         S_NORM2: begin
-          norm_toggle <= !norm_toggle;
-          if (issue) begin
+          if (advance) begin
             row <= row + 4'd1;
             if (row == 4'd11) begin
               state <= S_EXP;
@@ -1158,7 +1232,7 @@ module stap_solver
       op_pipe[1] <= pass;
       op_pipe[1].mac <= issue && pass.mac;
       op_pipe[1].rload <= issue && pass.rload;
-      op_pipe[1].rf1_write <= issue && pass.rf1_write;
+      op_pipe[1].hold_load <= issue && pass.hold_load;
       op_pipe[1].init <= issue && pass.init;
       for (int d = 2; d <= 4; d++) begin
         op_pipe[d] <= op_pipe[d-1];
@@ -1175,7 +1249,7 @@ module stap_solver
   end
 
   always_comb begin
-    pipe_busy = write_pending || y_high_pending || weight_q_pending || (mac_tail != '0);
+    pipe_busy = high_pending || wbuf_valid || weight_q_pending || (mac_tail != '0);
     for (int d = 1; d <= 4; d++) begin
       if (op_pipe[d].mac || op_pipe[d].rload) begin
         pipe_busy = 1'b1;
@@ -1186,52 +1260,6 @@ module stap_solver
         pipe_busy = 1'b1;
       end
     end
-  end
-
-  // workspace port: reads from the issue stage, writes from the result stage
-  logic        result_write;
-  logic [7:0]  result_write_addr;
-  logic [47:0] result_write_data;
-  logic [7:0]  y_high_addr;
-  logic        write_high;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      work_men <= 1'b0;
-      work_wen <= 1'b0;
-      work_ren <= 1'b0;
-      work_addr <= '0;
-      steer_rd_en <= 1'b0;
-      steer_rd_addr <= '0;
-    end else begin
-      work_men <= result_write || (issue && work_read);
-      work_wen <= result_write;
-      work_ren <= !result_write && issue && work_read;
-      // the addresses follow the candidate pass and only the enables wait
-      // for issue, which keeps issue off the address paths
-      if (result_write) begin
-        work_addr <= result_write_addr;
-      end else if (work_read) begin
-        work_addr <= work_read_addr;
-      end
-      steer_rd_en <= issue && steer_read;
-      if (steer_read) begin
-        steer_rd_addr <= steer_addr;
-      end
-    end
-  end
-
-  logic din_gclk;
-
-  stap_clock_gate u_din_gate (
-    .clk    (clk),
-    .enable (result_write),
-    .scan_en(scan_en),
-    .gclk   (din_gclk)
-  );
-
-  always_ff @(posedge din_gclk) begin
-    work_din <= result_write_data;
   end
 
   // read data, registered once on its way from the macros
@@ -1258,8 +1286,10 @@ module stap_solver
   /* verilator lint_off UNUSEDSIGNAL */
   op_t                o;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [47:0]        rf1_data;
-  logic [49:0]        rf2_data;
+  logic [47:0]        b_hold;
+  logic [47:0]        l_first;
+  logic [1:0]         t_wide [12];
+  logic [1:0]         t_top;
   logic [81:0]        t_q;
   logic [31:0]        r_q;
   logic signed [24:0] a_re;
@@ -1271,7 +1301,7 @@ module stap_solver
   logic signed [24:0] x_im_low;
   logic signed [24:0] x_im_high;
   logic signed [24:0] lane_a [4];
-  logic signed [25:0] lane_b [4];
+  logic signed [25:0] b_second;
   logic [3:0]         lane_negate;
   logic [1:0]         lane_shift;
   logic signed [23:0] steer_re;
@@ -1289,12 +1319,15 @@ module stap_solver
       b_pick <= '0;
     end else begin
       a_pick <= {op_pipe[3].a_src == A_SPAIR, op_pipe[3].a_src == A_STEER, op_pipe[3].a_src == A_TREG,
-                 op_pipe[3].a_src == A_RF2, op_pipe[3].a_src == A_RF1, op_pipe[3].a_src == A_WORK};
+                 op_pipe[3].a_src == A_L_FIRST, op_pipe[3].a_src == A_T_WORK, op_pipe[3].a_src == A_WORK};
       b_pick <= {op_pipe[3].b_src == B_SQUARE, op_pipe[3].b_src == B_CONST, op_pipe[3].b_src == B_RECIP,
-                 op_pipe[3].b_src == B_STEER, op_pipe[3].b_src == B_RF2, op_pipe[3].b_src == B_RF1,
+                 op_pipe[3].b_src == B_STEER, op_pipe[3].b_src == B_L_FIRST, op_pipe[3].b_src == B_HOLD,
                  op_pipe[3].b_src == B_WORK};
     end
   end
+
+  // bit 24 of a t part differs from bit 23 where its flag is set
+  assign t_top = t_wide[o.index] ^ {work_q[47], work_q[23]};
   assign steer_re = {steer_q[15:0], 8'd0};
   assign steer_im = {steer_q[31:16], 8'd0};
 
@@ -1304,39 +1337,40 @@ module stap_solver
 
   always_comb begin
     a_re = ({25{a_pick[0]}} & part24(work_q[23:0], o.a_unsigned))
-           | ({25{a_pick[1]}} & part24(rf1_data[23:0], o.a_unsigned))
-           | ({25{a_pick[2]}} & rf2_data[24:0])
+           | ({25{a_pick[1]}} & {t_top[0], work_q[23:0]})
+           | ({25{a_pick[2]}} & 25'($signed(l_first[23:0])))
            | ({25{a_pick[3]}} & (o.chunk ? 25'($signed(t_q[40:24])) : {1'b0, t_q[23:0]}))
            | ({25{a_pick[4]}} & 25'(steer_re));
     a_im = ({25{a_pick[0]}} & part24(work_q[47:24], o.a_unsigned))
-           | ({25{a_pick[1]}} & part24(rf1_data[47:24], o.a_unsigned))
-           | ({25{a_pick[2]}} & rf2_data[49:25])
+           | ({25{a_pick[1]}} & {t_top[1], work_q[47:24]})
+           | ({25{a_pick[2]}} & 25'($signed(l_first[47:24])))
            | ({25{a_pick[3]}} & (o.chunk ? 25'($signed(t_q[81:65])) : {1'b0, t_q[64:41]}))
            | ({25{a_pick[4]}} & 25'(steer_im));
 
-    // chunk pairs of x for the normalization
+    // chunk pairs of x for the normalization: the low chunks from the hold
+    // register, the high ones straight from the workspace
     if (a_pick[5]) begin
       x_re_low = $signed({1'b0, steer_re});
       x_re_high = {25{steer_re[23]}};
       x_im_low = $signed({1'b0, steer_im});
       x_im_high = {25{steer_im[23]}};
     end else begin
-      x_re_low = $signed({1'b0, rf1_data[23:0]});
-      x_re_high = $signed(rf2_data[24:0]);
-      x_im_low = $signed({1'b0, rf1_data[47:24]});
-      x_im_high = $signed(rf2_data[49:25]);
+      x_re_low = $signed({1'b0, b_hold[23:0]});
+      x_re_high = 25'($signed(work_q[23:0]));
+      x_im_low = $signed({1'b0, b_hold[47:24]});
+      x_im_high = 25'($signed(work_q[47:24]));
     end
 
     b_re = ({26{b_pick[0]}} & 26'($signed(work_q[23:0])))
-           | ({26{b_pick[1]}} & 26'($signed(rf1_data[23:0])))
-           | ({26{b_pick[2]}} & 26'($signed(rf2_data[24:0])))
+           | ({26{b_pick[1]}} & 26'($signed(b_hold[23:0])))
+           | ({26{b_pick[2]}} & 26'($signed(l_first[23:0])))
            | ({26{b_pick[3]}} & 26'($signed(steer_q[15:0])))
            | ({26{b_pick[4]}} & {2'b0, r_q[23:0]})
            | ({26{b_pick[5]}} & 26'd4194304)
            | ({26{b_pick[6]}} & {3'b0, rsqrt_square});
     b_im = ({26{b_pick[0]}} & 26'($signed(work_q[47:24])))
-           | ({26{b_pick[1]}} & 26'($signed(rf1_data[47:24])))
-           | ({26{b_pick[2]}} & 26'($signed(rf2_data[49:25])))
+           | ({26{b_pick[1]}} & 26'($signed(b_hold[47:24])))
+           | ({26{b_pick[2]}} & 26'($signed(l_first[47:24])))
            | ({26{b_pick[3]}} & 26'($signed(steer_q[31:16])))
            | ({26{b_pick[4]}} & {18'b0, r_q[31:24]})
            | ({26{b_pick[6]}} & {3'b0, rsqrt_square});
@@ -1345,17 +1379,17 @@ module stap_solver
     // the 32-bit b (a bL, a bH per part), or real by chunks of a
     if (b_pick[6]) begin
       lane_a = '{x_re_low, x_re_high, x_im_low, x_im_high};
-      lane_b = '{b_re, b_re, b_re, b_re};
+      b_second = b_re;
       lane_negate = 4'b0000;
       lane_shift = 2'd2;
     end else if (b_pick[4] || b_pick[5]) begin
       lane_a = '{a_re, a_re, a_im, a_im};
-      lane_b = '{b_re, b_im, b_re, b_im};
+      b_second = b_im;
       lane_negate = 4'b0000;
       lane_shift = o.chunk ? 2'd3 : 2'd2;
     end else begin
       lane_a = '{a_re, a_im, a_im, a_re};
-      lane_b = '{b_re, b_im, b_re, b_im};
+      b_second = b_im;
       case (o.op)
         OP_CONJ_SUB: lane_negate = 4'b0111;
         OP_CONJ_ADD: lane_negate = 4'b1000;
@@ -1363,6 +1397,20 @@ module stap_solver
       endcase
       lane_shift = o.chunk ? 2'd1 : 2'd0;
     end
+  end
+
+  // b of the next pass, or the low chunks of x, read a cycle ahead of it
+  logic hold_gclk;
+
+  stap_clock_gate u_hold_gate (
+    .clk    (clk),
+    .enable (o.hold_load),
+    .scan_en(scan_en),
+    .gclk   (hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    b_hold <= work_q;
   end
 
   // r: a 32-bit reciprocal from the workspace or from the unit
@@ -1406,22 +1454,24 @@ module stap_solver
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .op_load  (o.mac),
-    .op_a     (lane_a),
-    .op_b     (lane_b),
-    .op_negate(lane_negate),
-    .op_shift (lane_shift),
-    .op_acc_b (o.acc_b),
-    .op_clear (o.clear),
-    .op_init  (o.init),
-    .op_conj  (1'b1),
-    .init_i   (head_i),
-    .init_q   (head_q),
-    .init_pop (fifo_pop),
-    .acc_a_i  (acc_a_i),
-    .acc_a_q  (acc_a_q),
-    .acc_b_i  (acc_b_i),
-    .acc_b_q  (acc_b_q)
+    .op_load    (o.mac),
+    .op_a       (lane_a),
+    .op_b_first (b_re),
+    .op_b_second(b_second),
+    .op_negate  (lane_negate),
+    .op_shift   (lane_shift),
+    .op_acc_b   (o.acc_b),
+    .op_clear   (o.clear),
+    .op_init    (o.init),
+    .op_conj    (1'b1),
+    .op_single  (o.single),
+    .init_i     (head_i),
+    .init_q     (head_q),
+    .init_pop   (fifo_pop),
+    .acc_a_i    (acc_a_i),
+    .acc_a_q    (acc_a_q),
+    .acc_b_i    (acc_b_i),
+    .acc_b_q    (acc_b_q)
   );
 
   // --------------------------------------------------------------------
@@ -1433,10 +1483,6 @@ module stap_solver
   logic [51:0] shifted_q;
   logic [40:0] sat_i;
   logic [40:0] sat_q;
-  logic        rf1_result_write;
-  logic [47:0] rf1_write_data;
-  logic        rf2_write;
-  logic [49:0] rf2_write_data;
   logic        treg_write;
   logic [81:0] treg_data;
   logic [25:0] pivot;
@@ -1444,7 +1490,6 @@ module stap_solver
 
   // first result stage: hold the accumulator that the pass filled
   logic value_gclk;
-
 
   stap_clock_gate u_value_gate (
     .clk    (clk),
@@ -1467,7 +1512,18 @@ module stap_solver
   assign res_valid = result_pipe[9].valid;
   assign res_kind = result_pipe[9].kind;
   assign res_index = result_pipe[9].index;
-  assign res_address = result_pipe[9].address;
+
+  // The workspace address follows from the kind, the index and the column.
+  // The column cannot have moved on since the pass was issued, because a
+  // scale segment is followed by at least nine cycles of other passes.
+  always_comb begin
+    case (res_kind)
+      K_L24, K_L24_FIRST: res_address = row_base(res_index) + 8'(col) - 8'd1;
+      K_Y34: res_address = Y_BASE + 8'({col - 4'd1, 1'b0});
+      K_STORE_R: res_address = R_BASE + 8'(col) - 8'd1;
+      default: res_address = X_BASE + 8'({res_index, 1'b0});
+    endcase
+  end
   assign shifted_i = value_i[73:22];
   assign shifted_q = value_q[73:22];
 
@@ -1483,7 +1539,7 @@ module stap_solver
         sat_i = clamp(shifted_i[51], shifted_i[39:0], fits_i[1], 25);
         sat_q = clamp(shifted_q[51], shifted_q[39:0], fits_q[1], 25);
       end
-      K_L24: begin
+      K_L24, K_L24_FIRST: begin
         sat_i = clamp(shifted_i[51], shifted_i[39:0], fits_i[0], 24);
         sat_q = clamp(shifted_q[51], shifted_q[39:0], fits_q[0], 24);
       end
@@ -1510,61 +1566,135 @@ module stap_solver
   assign pivot = shifted_i[25:0];
   assign pivot_good = !shifted_i[51] && (shifted_i[50:0] != '0);
 
-  assign rf1_result_write = res_valid && (res_kind == K_X40);
-  assign rf1_write_data = o.rf1_write ? {a_im[23:0], a_re[23:0]} : {sat_q[23:0], sat_i[23:0]};
-  assign rf2_write = res_valid && writes_rf2(res_kind);
-  assign rf2_write_data = (res_kind == K_X40) ? {25'($signed(sat_q[39:24])), 25'($signed(sat_i[39:24]))}
-                                              : {sat_q[24:0], sat_i[24:0]};
   assign treg_write = res_valid && writes_treg(res_kind);
   assign treg_data = {sat_q, sat_i};
 
-  // Workspace writes wait one cycle in their own register, off the
-  // saturation path. The high chunk of y follows its low chunk a cycle later,
-  // from the t register. No other workspace result can be due then, because
-  // y is always the last pass of its scale segment.
-  logic [7:0]  write_addr;
-  logic [47:0] write_data;
-  logic        write_gclk;
+  // Workspace port. Reads go out from the issue stage. A result, or the high
+  // chunk of y or x a cycle after it, is written in its own cycle if the
+  // candidate pass leaves the port free, and otherwise waits in the write
+  // buffer for the next free cycle. A second write forces the buffer out.
+  // No other workspace result can follow a high chunk, because y is always
+  // the last pass of its scale segment and the passes after x write no
+  // workspace result.
+  logic        work_write;
+  logic        new_write;
+  logic [7:0]  new_addr;
+  logic [47:0] new_data;
+  logic [7:0]  high_addr;
+  logic        port_free;
+  logic        flush;
+  logic        direct;
+  logic        write_now;
+  logic [7:0]  wbuf_addr;
+  logic [47:0] wbuf_data;
 
-  stap_clock_gate u_write_gate (
-    .clk    (clk),
-    .enable (res_valid && writes_work(res_kind)),
-    .scan_en(scan_en),
-    .gclk   (write_gclk)
-  );
+  assign work_write = res_valid && writes_work(res_kind);
+  assign new_write = work_write || high_pending;
+  assign new_addr = high_pending ? high_addr : res_address;
 
-  always_ff @(posedge write_gclk) begin
-    write_addr <= res_address;
-    write_data <= (res_kind == K_STORE_R) ? {16'd0, r_q} : {sat_q[23:0], sat_i[23:0]};
+  always_comb begin
+    if (high_pending) begin
+      new_data = {24'($signed(t_q[81:65])), 24'($signed(t_q[40:24]))};
+    end else if (res_kind == K_STORE_R) begin
+      new_data = {16'd0, r_q};
+    end else begin
+      new_data = {sat_q[23:0], sat_i[23:0]};
+    end
   end
 
-  assign result_write = write_pending || y_high_pending;
-  assign result_write_addr = y_high_pending ? y_high_addr : write_addr;
-  assign result_write_data = y_high_pending ? {24'($signed(t_q[81:65])), 24'($signed(t_q[40:24]))} : write_data;
+  // a read of the buffered word waits, and lets the buffer out
+  assign wbuf_conflict = wbuf_valid && work_read && (work_read_addr == wbuf_addr);
+  assign port_free = !(want && work_read) || (pass.mac && mac_recent) || wbuf_conflict;
+  assign flush = wbuf_valid && (port_free || new_write);
+  assign direct = new_write && !wbuf_valid && port_free;
+  assign write_now = flush || direct;
+  assign port_busy = wbuf_valid && new_write && !port_free;
 
-  stap_solver_rf #(
-    .WIDTH(48)
-  ) u_rf1 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write      (o.rf1_write || rf1_result_write),
-    .write_index(o.rf1_write ? o.rf1_index : res_index),
-    .write_data (rf1_write_data),
-    .read_index (o.rf1_index),
-    .read_data  (rf1_data)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_men <= 1'b0;
+      work_wen <= 1'b0;
+      work_ren <= 1'b0;
+      work_addr <= '0;
+      steer_rd_en <= 1'b0;
+      steer_rd_addr <= '0;
+      wbuf_valid <= 1'b0;
+    end else begin
+      work_men <= write_now || (issue && work_read);
+      work_wen <= write_now;
+      work_ren <= issue && work_read;
+      // the addresses follow the candidate pass and only the enables wait
+      // for issue, which keeps issue off the address paths
+      if (write_now) begin
+        work_addr <= flush ? wbuf_addr : new_addr;
+      end else if (work_read) begin
+        work_addr <= work_read_addr;
+      end
+      steer_rd_en <= issue && steer_read;
+      if (steer_read) begin
+        steer_rd_addr <= steer_addr;
+      end
+      if (new_write && !direct) begin
+        wbuf_valid <= 1'b1;
+      end else if (flush) begin
+        wbuf_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic wbuf_gclk;
+  logic din_gclk;
+
+  stap_clock_gate u_wbuf_gate (
+    .clk    (clk),
+    .enable (new_write && !direct),
+    .scan_en(scan_en),
+    .gclk   (wbuf_gclk)
   );
 
-  stap_solver_rf #(
-    .WIDTH(50)
-  ) u_rf2 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write      (rf2_write),
-    .write_index(res_index),
-    .write_data (rf2_write_data),
-    .read_index (o.rf2_index),
-    .read_data  (rf2_data)
+  always_ff @(posedge wbuf_gclk) begin
+    wbuf_addr <= new_addr;
+    wbuf_data <= new_data;
+  end
+
+  stap_clock_gate u_din_gate (
+    .clk    (clk),
+    .enable (write_now),
+    .scan_en(scan_en),
+    .gclk   (din_gclk)
   );
+
+  always_ff @(posedge din_gclk) begin
+    work_din <= flush ? wbuf_data : new_data;
+  end
+
+  // L[j][j-1], the first entry scaled in each column, and the top bits of t
+  logic l_first_gclk;
+
+  stap_clock_gate u_l_first_gate (
+    .clk    (clk),
+    .enable (res_valid && (res_kind == K_L24_FIRST)),
+    .scan_en(scan_en),
+    .gclk   (l_first_gclk)
+  );
+
+  always_ff @(posedge l_first_gclk) begin
+    l_first <= {sat_q[23:0], sat_i[23:0]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_wide <= '{default: 2'b00};
+    end else if (res_valid && (res_kind == K_T25)) begin
+      // Written one constant entry at a time: Yosys drops a write with a
+      // variable index in a process with a reset.
+      for (int k = 1; k < 12; k++) begin
+        if (res_index == 4'(k)) begin
+          t_wide[k] <= {sat_q[24] ^ sat_q[23], sat_i[24] ^ sat_i[23]};
+        end
+      end
+    end
+  end
 
   logic treg_gclk;
 
@@ -1579,28 +1709,15 @@ module stap_solver
     t_q <= treg_data;
   end
 
-  // alpha: Re(s^H x) shifted by 14 and saturated to 48 bits, checked a cycle later
+  // alpha: Re(s^H x) shifted by 14 and saturated to 48 bits
   logic [59:0] alpha_wide;
   logic [47:0] alpha_value;
-  logic [47:0] alpha_q;
-  logic        alpha_pending;
-  logic        alpha_quiescent;
-  logic        alpha_gclk;
+  logic        alpha_result;
 
   assign alpha_wide = value_i[73:14];
   assign alpha_value = ((alpha_wide[59:47] == '0) || (alpha_wide[59:47] == '1)) ? alpha_wide[47:0]
                        : (alpha_wide[59] ? 48'h800000000000 : 48'h7FFFFFFFFFFF);
-
-  stap_clock_gate u_alpha_gate (
-    .clk    (clk),
-    .enable (res_valid && ((res_kind == K_ALPHA) || (res_kind == K_QALPHA))),
-    .scan_en(scan_en),
-    .gclk   (alpha_gclk)
-  );
-
-  always_ff @(posedge alpha_gclk) begin
-    alpha_q <= alpha_value;
-  end
+  assign alpha_result = res_valid && ((res_kind == K_ALPHA) || (res_kind == K_QALPHA));
 
   // normalization: OR of the magnitudes, then the weights by the shift k
   logic [73:0] or_q;
@@ -1624,11 +1741,11 @@ module stap_solver
     or_q <= (or_first ? 74'd0 : or_q) | magnitude_i | magnitude_q;
   end
 
-  // Bit length of the OR over two cycles: a prefix OR from the top, which
-  // leaves ones from the leading one down, then the position of that one.
-  // Both registers load in every busy cycle; or_q is final when S_NORM_B
-  // ends. The prefix levels are kept, since ABC otherwise makes a chain of
-  // 73 ORs.
+  // Bit length of the OR: a prefix OR from the top, which leaves ones from
+  // the leading one down, then the position of that one. length_q loads in
+  // every busy cycle, so it is ready in S_NORM_G once or_q is final in
+  // S_NORM_B. The prefix levels are kept, since ABC otherwise makes a chain
+  // of 73 ORs.
   (* keep *) logic [73:0] spread_level [8];
 
   assign spread_level[0] = or_q;
@@ -1647,12 +1764,10 @@ module stap_solver
     return length;
   endfunction
 
-  logic [73:0] spread_q;
-  logic [6:0]  length_q;
+  logic [6:0] length_q;
 
   always_ff @(posedge read_gclk) begin
-    spread_q <= spread_level[7];
-    length_q <= top_position(spread_q);
+    length_q <= top_position(spread_level[7]);
   end
 
   // G = max(0, B - 46 - 2q) and the weight shift k = 31 + 2q + G
@@ -1682,21 +1797,17 @@ module stap_solver
       weight_q_pending <= 1'b0;
       weight_i <= '0;
       weight_index <= '0;
-      y_high_pending <= 1'b0;
-      y_high_addr <= '0;
-      write_pending <= 1'b0;
-      write_high <= 1'b0;
+      high_pending <= 1'b0;
+      high_addr <= '0;
     end else begin
       weight_q_pending <= res_valid && (res_kind == K_NORM2);
       if (res_valid && (res_kind == K_NORM2)) begin
         weight_i <= weight_part;
         weight_index <= res_index;
       end
-      write_pending <= res_valid && writes_work(res_kind);
-      y_high_pending <= write_pending && write_high;
-      write_high <= res_valid && (res_kind == K_Y34);
-      if (write_pending && write_high) begin
-        y_high_addr <= write_addr + 8'd1;
+      high_pending <= work_write && ((res_kind == K_Y34) || (res_kind == K_X40));
+      if (work_write && ((res_kind == K_Y34) || (res_kind == K_X40))) begin
+        high_addr <= res_address + 8'd1;
       end
     end
   end
@@ -1707,10 +1818,7 @@ module stap_solver
   logic        rsqrt_start;
   logic [47:0] rsqrt_value;
   logic        rsqrt_square_wanted;
-  logic        alpha_check;
   logic        alpha_good_now;
-
-  assign alpha_check = alpha_pending;
 
   always_comb begin
     rsqrt_start = 1'b0;
@@ -1718,17 +1826,17 @@ module stap_solver
     rsqrt_square_wanted = 1'b0;
     if (res_valid && (res_kind == K_DIAG) && pivot_good && (state == S_COLUMN)) begin
       rsqrt_start = 1'b1;
-    end else if (alpha_check && alpha_good_now) begin
+    end else if (alpha_result && alpha_good_now) begin
       rsqrt_start = 1'b1;
-      rsqrt_value = alpha_q;
+      rsqrt_value = alpha_value;
       rsqrt_square_wanted = 1'b1;
     end
   end
 
   // alpha > 256 ALPHA_FLOOR for a solve, alpha > 0 for the quiescent set
-  assign alpha_good_now = !alpha_q[47]
-                          && (alpha_quiescent ? (alpha_q != '0)
-                              : ((alpha_q[47:24] != '0) || (alpha_q[23:0] > {floor_q, 8'd0})));
+  assign alpha_good_now = !alpha_value[47]
+                          && ((res_kind == K_QALPHA) ? (alpha_value != '0)
+                              : ((alpha_value[47:24] != '0) || (alpha_value[23:0] > {floor_q, 8'd0})));
 
   stap_rsqrt u_rsqrt (
     .clk        (clk),
@@ -1748,8 +1856,6 @@ module stap_solver
     if (!rst_n) begin
       pivot_fail <= 1'b0;
       r_ready <= 1'b0;
-      alpha_pending <= 1'b0;
-      alpha_quiescent <= 1'b0;
       alpha_seen <= 1'b0;
       alpha_good <= 1'b0;
       rsqrt_done_seen <= 1'b0;
@@ -1770,12 +1876,8 @@ module stap_solver
         r_ready <= 1'b0;
       end
 
-      alpha_pending <= res_valid && ((res_kind == K_ALPHA) || (res_kind == K_QALPHA));
-      if (res_valid && ((res_kind == K_ALPHA) || (res_kind == K_QALPHA))) begin
-        alpha_quiescent <= res_kind == K_QALPHA;
-      end
-      alpha_seen <= alpha_pending;
-      if (alpha_pending) begin
+      alpha_seen <= alpha_result;
+      if (alpha_result) begin
         alpha_good <= alpha_good_now;
       end
 

@@ -31,7 +31,7 @@ module stap_solver_cov (
   input  logic [47:0]        cov_rd_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
   localparam int RETURN_DELAY = 7;
 
   typedef enum logic [1:0] {
@@ -210,13 +210,17 @@ module stap_solver_cov (
   logic               scaled_gclk;
   logic               data_diag;
 
+  // The part fits after the shift if none of its top n bits below the sign
+  // differs from the sign.
   function automatic logic signed [23:0] scale_part(logic signed [23:0] part, logic [4:0] n);
-    logic signed [46:0] wide;
-    wide = 47'(part) <<< n;
-    if ((wide[46:23] == '0) || (wide[46:23] == '1)) begin
-      return wide[23:0];
+    logic [22:0] differs;
+    logic [22:0] reach;
+    differs = part[22:0] ^ {23{part[23]}};
+    reach = ~(23'h7FFFFF >> n);
+    if ((differs & reach) == '0) begin
+      return part << n;
     end
-    return wide[46] ? -24'sd8388608 : 24'sd8388607;
+    return part[23] ? -24'sd8388608 : 24'sd8388607;
   endfunction
 
   stap_clock_gate u_data_gate (
@@ -276,6 +280,10 @@ module stap_solver_cov (
   );
   assign push = scaled_valid && (state != FLUSH) && !flush;
 
+  function automatic logic [1:0] next_slot(logic [1:0] slot);
+    return (slot == 2'(DEPTH - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
   for (genvar e = 0; e < DEPTH; e++) begin : slot
     logic        slot_gclk;
     logic [49:0] value;
@@ -304,8 +312,12 @@ module stap_solver_cov (
       read_pointer <= '0;
       fifo_count <= '0;
     end else begin
-      write_pointer <= write_pointer + 2'(push);
-      read_pointer <= read_pointer + 2'(pop);
+      if (push) begin
+        write_pointer <= next_slot(write_pointer);
+      end
+      if (pop) begin
+        read_pointer <= next_slot(read_pointer);
+      end
       fifo_count <= fifo_count + 3'(push) - 3'(pop);
     end
   end

@@ -1,10 +1,11 @@
-// Complex multiply-accumulate datapath of the solver: four real Booth lanes,
-// then one carry-save combine per part (lanes 0 and 1 feed I, lanes 2 and 3
-// feed Q), then a prefix adder into one of two accumulator pairs. A pass
-// loads its operands in cycle O, the lanes run in O + 1, the combine in
-// O + 2 and the sum is in the chosen accumulator from cycle O + 4. Each lane
-// product can be negated and shifted by 24 or 48 bits, which is how operand
-// chunks and 32-bit reciprocals are recombined.
+// Complex multiply-accumulate datapath of the solver. Two Booth lanes, one
+// for the I part and one for the Q part, take the four products of a pass
+// over two cycles, operand lanes 0 and 2 in the first and 1 and 3 in the
+// second. Both lanes of a cycle share one Booth-coded multiplier, and a lane
+// negates its product by flipping the digit signs. The operands are loaded
+// in cycle O, the lanes run in O + 1 and O + 2, and each product is added
+// into the chosen accumulator the cycle after, so the sum is there from
+// cycle O + 4. A pass with a constant multiplier can skip its second cycle.
 module stap_solver_mac
   import stap_solver_pkg::*;
 (
@@ -15,15 +16,17 @@ module stap_solver_mac
   // operand stage
   input  logic                        op_load,
   input  logic signed [24:0]          op_a [4],
-  input  logic signed [25:0]          op_b [4],
+  input  logic signed [25:0]          op_b_first,
+  input  logic signed [25:0]          op_b_second,
   input  logic [3:0]                  op_negate,
   input  logic [1:0]                  op_shift,
   input  logic                        op_acc_b,
   input  logic                        op_clear,
   input  logic                        op_init,
   input  logic                        op_conj,
+  input  logic                        op_single,
 
-  // covariance entry added at the accumulate stage of an initializing pass
+  // covariance entry added with the first product of an initializing pass
   input  logic signed [25:0]          init_i,
   input  logic signed [23:0]          init_q,
   output logic                        init_pop,
@@ -37,76 +40,114 @@ module stap_solver_mac
   localparam int LANE_WIDTH = 52;
   localparam logic [127:0] OFFSET = booth_offset(25, 26);
 
-  // shift codes: lane pair (even, odd) shifted by (0, 0), (24, 24), (0, 24), (24, 48)
+  // shift codes: first and second product shifted by (0, 0), (24, 24), (0, 24), (24, 48)
   localparam logic [1:0] SHIFT_NONE = 2'd0;
   localparam logic [1:0] SHIFT_HIGH = 2'd1;
   localparam logic [1:0] SHIFT_SPLIT = 2'd2;
   localparam logic [1:0] SHIFT_CHUNK = 2'd3;
 
-  // operand registers, the multipliers already in Booth digits
-  logic signed [24:0] a_q [4];
-  logic [38:0]        b_q [4];
-  logic               op_gclk;
+  // second half of the pass, held while the first is in the lanes
+  logic signed [24:0] second_a [2];
+  logic [25:0]        second_b;
+  logic [1:0]         second_negate;
+  logic               hold_gclk;
 
-  stap_clock_gate u_op_gate (
+  stap_clock_gate u_hold_gate (
     .clk    (clk),
     .enable (op_load),
     .scan_en(scan_en),
-    .gclk   (op_gclk)
+    .gclk   (hold_gclk)
   );
 
-  always_ff @(posedge op_gclk) begin
-    a_q <= op_a;
-    for (int l = 0; l < 4; l++) begin
-      b_q[l] <= booth_encode(op_b[l]);
+  always_ff @(posedge hold_gclk) begin
+    second_a <= '{op_a[1], op_a[3]};
+    second_b <= op_b_second;
+    second_negate <= {op_negate[3], op_negate[1]};
+  end
+
+  // lane operands, the multiplier already in Booth digits
+  logic               m_valid;
+  logic               m_second;
+  logic [1:0]         pass_shift;
+  logic               pass_acc_b;
+  logic               pass_clear;
+  logic               pass_init;
+  logic               pass_conj;
+  logic               pass_single;
+  logic signed [24:0] lane_a [2];
+  logic [38:0]        lane_code;
+  logic [1:0]         lane_negate;
+  logic               lane_load;
+  logic               operand_gclk;
+
+  assign lane_load = op_load || (m_valid && !m_second && !pass_single);
+
+  stap_clock_gate u_operand_gate (
+    .clk    (clk),
+    .enable (lane_load),
+    .scan_en(scan_en),
+    .gclk   (operand_gclk)
+  );
+
+  always_ff @(posedge operand_gclk) begin
+    if (op_load) begin
+      lane_a <= '{op_a[0], op_a[2]};
+      lane_code <= booth_encode(op_b_first);
+      lane_negate <= {op_negate[2], op_negate[0]};
+    end else begin
+      lane_a <= second_a;
+      lane_code <= booth_encode(second_b);
+      lane_negate <= second_negate;
     end
   end
 
-  // control of the multiply stage
-  logic       m_valid;
-  logic [3:0] m_negate;
-  logic [1:0] m_shift;
-  logic       m_acc_b;
-  logic       m_clear;
-  logic       m_init;
-  logic       m_conj;
-
+  // control of the lane stage, one product per cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
-      m_negate <= '0;
-      m_shift <= '0;
-      m_acc_b <= 1'b0;
-      m_clear <= 1'b0;
-      m_init <= 1'b0;
-      m_conj <= 1'b0;
+      m_second <= 1'b0;
+      pass_shift <= '0;
+      pass_acc_b <= 1'b0;
+      pass_clear <= 1'b0;
+      pass_init <= 1'b0;
+      pass_conj <= 1'b0;
+      pass_single <= 1'b0;
     end else begin
-      m_valid <= op_load;
+      m_valid <= lane_load;
+      m_second <= !op_load && lane_load;
       if (op_load) begin
-        m_negate <= op_negate;
-        m_shift <= op_shift;
-        m_acc_b <= op_acc_b;
-        m_clear <= op_clear;
-        m_init <= op_init;
-        m_conj <= op_conj;
+        pass_shift <= op_shift;
+        pass_acc_b <= op_acc_b;
+        pass_clear <= op_clear;
+        pass_init <= op_init;
+        pass_conj <= op_conj;
+        pass_single <= op_single;
       end
     end
   end
 
-  // lanes
-  logic [LANE_WIDTH-1:0] lane_sum [4];
-  logic [LANE_WIDTH-1:0] lane_carry [4];
-  logic [LANE_WIDTH-1:0] l_sum [4];
-  logic [LANE_WIDTH-1:0] l_carry [4];
+  // lanes: lane 0 gives the I product, lane 1 the Q product
+  logic [LANE_WIDTH-1:0] lane_sum [2];
+  logic [LANE_WIDTH-1:0] lane_carry [2];
+  logic [LANE_WIDTH-1:0] l_sum [2];
+  logic [LANE_WIDTH-1:0] l_carry [2];
   logic                  lane_gclk;
 
-  for (genvar l = 0; l < 4; l++) begin : lane
+  for (genvar l = 0; l < 2; l++) begin : lane
+    logic [38:0] code;
+
+    // a negated digit gives -a * b with the same offset
+    for (genvar g = 0; g < 13; g++) begin : digit
+      assign code[3*g+2] = lane_code[3*g+2] ^ lane_negate[l];
+      assign code[3*g+1:3*g] = lane_code[3*g+1:3*g];
+    end
+
     stap_solver_lane #(
       .A_WIDTH(25),
       .B_WIDTH(26)
     ) u_lane (
-      .a     (a_q[l]),
-      .b_code(b_q[l]),
+      .a     (lane_a[l]),
+      .b_code(code),
       .sum   (lane_sum[l]),
       .carry (lane_carry[l])
     );
@@ -124,35 +165,53 @@ module stap_solver_mac
     l_carry <= lane_carry;
   end
 
-  // control of the combine stage
-  logic       c_valid;
-  logic       c_acc_b;
-  logic       c_clear;
-  logic       c_init;
-  logic       c_conj;
+  // control of the accumulate stage
+  logic       s_valid;
+  logic       s_acc_b;
+  logic       s_init;
+  logic       s_conj;
+  logic       s_clear;
+  logic [1:0] s_code;
+  logic [2:0] s_start [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
-      c_acc_b <= 1'b0;
-      c_clear <= 1'b0;
-      c_init <= 1'b0;
-      c_conj <= 1'b0;
+      s_valid <= 1'b0;
+      s_acc_b <= 1'b0;
+      s_init <= 1'b0;
+      s_conj <= 1'b0;
+      s_clear <= 1'b0;
+      s_code <= '0;
+      s_start <= '{3'b0, 3'b0};
     end else begin
-      c_valid <= m_valid;
+      s_valid <= m_valid;
       if (m_valid) begin
-        c_acc_b <= m_acc_b;
-        c_clear <= m_clear;
-        c_init <= m_init;
-        c_conj <= m_conj;
+        s_acc_b <= pass_acc_b;
+        s_conj <= pass_conj;
+        // only the first product of a pass clears or takes the entry
+        s_clear <= pass_clear && !m_second;
+        s_init <= pass_init && !m_second;
+        if (m_second) begin
+          case (pass_shift)
+            SHIFT_NONE: s_code <= 2'd0;
+            SHIFT_HIGH, SHIFT_SPLIT: s_code <= 2'd1;
+            default: s_code <= 2'd2;
+          endcase
+        end else begin
+          s_code <= {1'b0, (pass_shift == SHIFT_HIGH) || (pass_shift == SHIFT_CHUNK)};
+        end
+        // one-hot start of each part: covariance entry, accumulator A or B
+        for (int p = 0; p < 2; p++) begin
+          s_start[p] <= {pass_clear && pass_init && !m_second, !(pass_clear && !m_second) && !pass_acc_b,
+                         !(pass_clear && !m_second) && pass_acc_b};
+        end
       end
     end
   end
 
-  // combine each lane pair into one carry-save pair
-  logic [ACC_WIDTH-1:0] part_sum [2];
-  logic [ACC_WIDTH-1:0] part_carry [2];
+  assign init_pop = s_valid && s_clear && s_init;
 
+  // accumulate: placed product, its offset and the start value
   function automatic logic [ACC_WIDTH-1:0] place(logic [LANE_WIDTH-1:0] value, logic [1:0] code);
     case (code)
       2'd0: return ACC_WIDTH'(value);
@@ -161,125 +220,15 @@ module stap_solver_mac
     endcase
   endfunction
 
-  // sum + carry + OFFSET is the product; a negated product gets the
-  // complemented pair, +2 for the two complements and -OFFSET
-  function automatic logic [ACC_WIDTH-1:0] correction(logic negate, logic [1:0] code);
-    logic [ACC_WIDTH-1:0] offset;
+  // sum + carry + OFFSET is the lane's product, placed the same way
+  function automatic logic [ACC_WIDTH-1:0] offset_at(logic [1:0] code);
     case (code)
-      2'd0: offset = OFFSET[ACC_WIDTH-1:0];
-      2'd1: offset = OFFSET[ACC_WIDTH-1:0] << 24;
-      default: offset = OFFSET[ACC_WIDTH-1:0] << 48;
+      2'd0: return OFFSET[ACC_WIDTH-1:0];
+      2'd1: return OFFSET[ACC_WIDTH-1:0] << 24;
+      default: return OFFSET[ACC_WIDTH-1:0] << 48;
     endcase
-    return negate ? ACC_WIDTH'(2) - offset : offset;
   endfunction
 
-  for (genvar p = 0; p < 2; p++) begin : part
-    logic [ACC_WIDTH-1:0] term [5];
-    logic [ACC_WIDTH-1:0] level1_sum;
-    logic [ACC_WIDTH-1:0] level1_carry;
-    logic [ACC_WIDTH-1:0] level2_sum;
-    logic [ACC_WIDTH-1:0] level2_carry;
-    logic [1:0]           even_code;
-    logic [1:0]           odd_code;
-    logic [1:0]           negate;
-    logic [ACC_WIDTH-1:0] negate_mask [4];
-
-    // each part has its own copy of the controls, to keep their fanout low
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        even_code <= '0;
-        odd_code <= '0;
-        negate <= '0;
-      end else if (m_valid) begin
-        even_code <= {1'b0, (m_shift == SHIFT_HIGH) || (m_shift == SHIFT_CHUNK)};
-        case (m_shift)
-          SHIFT_NONE: odd_code <= 2'd0;
-          SHIFT_HIGH, SHIFT_SPLIT: odd_code <= 2'd1;
-          default: odd_code <= 2'd2;
-        endcase
-        negate <= m_negate[2*p+1:2*p];
-      end
-    end
-
-    // The complement masks come from four copies of each control flop, one
-    // per quarter of the width, to spread a fanout of 74.
-    for (genvar v = 0; v < 4; v++) begin : mask
-      logic [3:0] copy;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          copy <= '0;
-        end else if (m_valid) begin
-          copy <= {4{m_negate[2*p+v/2]}};
-        end
-      end
-
-      assign negate_mask[v] = {{(ACC_WIDTH-57){copy[3]}}, {19{copy[2]}}, {19{copy[1]}}, {19{copy[0]}}};
-    end
-
-    assign term[0] = place(l_sum[2*p], even_code) ^ negate_mask[0];
-    assign term[1] = place(l_carry[2*p], even_code) ^ negate_mask[1];
-    assign term[2] = place(l_sum[2*p+1], odd_code) ^ negate_mask[2];
-    assign term[3] = place(l_carry[2*p+1], odd_code) ^ negate_mask[3];
-    assign term[4] = correction(negate[0], even_code) + correction(negate[1], odd_code);
-
-    assign level1_sum = term[0] ^ term[1] ^ term[2];
-    assign level1_carry = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
-    assign level2_sum = level1_sum ^ level1_carry ^ term[3];
-    assign level2_carry = ((level1_sum & level1_carry) | (level1_sum & term[3]) | (level1_carry & term[3])) << 1;
-    assign part_sum[p] = level2_sum ^ level2_carry ^ term[4];
-    assign part_carry[p] = ((level2_sum & level2_carry) | (level2_sum & term[4]) | (level2_carry & term[4])) << 1;
-  end
-
-  // carry-save registers and accumulate-stage control
-  logic [ACC_WIDTH-1:0] s_sum [2];
-  logic [ACC_WIDTH-1:0] s_carry [2];
-  logic                 s_valid;
-  logic                 s_acc_b;
-  logic                 s_clear;
-  logic                 s_init;
-  logic                 s_conj;
-  logic [2:0]           s_start [2];
-  logic                 cs_gclk;
-
-  stap_clock_gate u_cs_gate (
-    .clk    (clk),
-    .enable (c_valid),
-    .scan_en(scan_en),
-    .gclk   (cs_gclk)
-  );
-
-  always_ff @(posedge cs_gclk) begin
-    s_sum <= part_sum;
-    s_carry <= part_carry;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_valid <= 1'b0;
-      s_acc_b <= 1'b0;
-      s_clear <= 1'b0;
-      s_init <= 1'b0;
-      s_conj <= 1'b0;
-      s_start <= '{3'b0, 3'b0};
-    end else begin
-      s_valid <= c_valid;
-      if (c_valid) begin
-        s_acc_b <= c_acc_b;
-        s_clear <= c_clear;
-        s_init <= c_init;
-        s_conj <= c_conj;
-        // one-hot start of each part: covariance entry, accumulator A or B
-        for (int p = 0; p < 2; p++) begin
-          s_start[p] <= {c_clear && c_init, !c_clear && !c_acc_b, !c_clear && c_acc_b};
-        end
-      end
-    end
-  end
-
-  assign init_pop = s_valid && s_clear && s_init;
-
-  // accumulate
   logic [ACC_WIDTH-1:0] start_value [2];
   logic [ACC_WIDTH-1:0] next_value [2];
   logic [ACC_WIDTH-1:0] init_value_i;
@@ -296,12 +245,24 @@ module stap_solver_mac
                           | ({ACC_WIDTH{s_start[1][1]}} & acc_a_q) | ({ACC_WIDTH{s_start[1][0]}} & acc_b_q);
 
   for (genvar p = 0; p < 2; p++) begin : add
-    logic [ACC_WIDTH-1:0] csa_sum;
-    logic [ACC_WIDTH-1:0] csa_carry;
+    logic [ACC_WIDTH-1:0] product_sum;
+    logic [ACC_WIDTH-1:0] product_carry;
+    logic [ACC_WIDTH-1:0] offset;
+    logic [ACC_WIDTH-1:0] level1_sum;
+    logic [ACC_WIDTH-1:0] level1_carry;
+    logic [ACC_WIDTH-1:0] level2_sum;
+    logic [ACC_WIDTH-1:0] level2_carry;
     logic                 carry_in;
 
-    assign csa_sum = s_sum[p] ^ s_carry[p] ^ start_value[p];
-    assign csa_carry = ((s_sum[p] & s_carry[p]) | (s_sum[p] & start_value[p]) | (s_carry[p] & start_value[p])) << 1;
+    assign product_sum = place(l_sum[p], s_code);
+    assign product_carry = place(l_carry[p], s_code);
+    assign offset = offset_at(s_code);
+
+    assign level1_sum = product_sum ^ product_carry ^ offset;
+    assign level1_carry = ((product_sum & product_carry) | (product_sum & offset) | (product_carry & offset)) << 1;
+    assign level2_sum = level1_sum ^ level1_carry ^ start_value[p];
+    assign level2_carry = ((level1_sum & level1_carry) | (level1_sum & start_value[p])
+                           | (level1_carry & start_value[p])) << 1;
     // -(q << 22) is the complement of the shifted value plus one
     assign carry_in = (p == 1) && s_clear && negate_init;
 
@@ -309,8 +270,8 @@ module stap_solver_mac
       .WIDTH(ACC_WIDTH),
       .FAST (1'b1)
     ) u_adder (
-      .a       (csa_sum),
-      .b       (csa_carry),
+      .a       (level2_sum),
+      .b       (level2_carry),
       .carry_in(carry_in),
       .sum     (next_value[p])
     );

@@ -10,7 +10,7 @@ verilator --binary --timing --threads 1 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module stap_solver_tb -Mdir "$OUT/obj" \
   "$ROOT/rtl/stap_pkg.sv" "$ROOT/rtl/stap_solver_pkg.sv" "$ROOT/rtl/stap_clock_gate.sv" \
   "$ROOT/rtl/stap_solver_lane.sv" "$ROOT/rtl/stap_solver_adder.sv" "$ROOT/rtl/stap_solver_mac.sv" \
-  "$ROOT/rtl/stap_solver_rf.sv" "$ROOT/rtl/stap_solver_cov.sv" "$ROOT/rtl/stap_rsqrt.sv" \
+  "$ROOT/rtl/stap_solver_cov.sv" "$ROOT/rtl/stap_rsqrt.sv" \
   "$ROOT/rtl/stap_solver.sv" "$ROOT/rtl/stap_sram_256x48.sv" "$ROOT/rtl/stap_sram_256x32.sv" \
   "$GATE_MODEL" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
