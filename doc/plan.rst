@@ -14,8 +14,8 @@ is recorded in the runs.
 
 The block is hardened as one partition, ``stap_part``, placed four times
 (``u_part0`` to ``u_part3``), and a top level, ``stap_top``. What is seen at the
-ports and registers is specified in the interface specification (doc
-``interface.rst``); this plan covers how the block does it.
+ports and registers is specified in the interface specification, and this plan
+covers how the block does it.
 
 Partitioning
 ------------
