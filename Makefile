@@ -23,8 +23,9 @@ short = $(subst stap_,,$*)
 common := flow/common.tcl
 sdc = flow/sdc/$*.sdc
 
-.PHONY: all ci-flow check-floorplan check-cases cases clean-part clean-top
+.PHONY: all ci-flow check-floorplan check-cases cases fourstate clean-part clean-top
 .PHONY: part-synth part-floorplan part-pdn part-global-place part-place part-abstract
+.PHONY: part-cts part-route part-final part-gds
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place
 
 all: part-place top-place
@@ -36,6 +37,10 @@ part-pdn: $(BUILD)/stap_part/2_pdn.odb
 part-global-place: $(BUILD)/stap_part/3_1_global_place.odb
 part-place: $(BUILD)/stap_part/3_place.odb
 part-abstract: $(BUILD)/stap_part/stap_part.lef
+part-cts: $(BUILD)/stap_part/4_cts.odb
+part-route: $(BUILD)/stap_part/5_route.odb
+part-final: $(BUILD)/stap_part/final.odb
+part-gds: $(BUILD)/stap_part/final.gds
 
 # Top
 top-synth: $(BUILD)/stap_top/synth.v
@@ -96,6 +101,41 @@ $(BUILD)/stap_part/stap_part.lef: $(BUILD)/stap_part/3_place.odb flow/abstract.t
 	    $(call run_openroad,flow/abstract.tcl,$(BUILD)/stap_part/abstract_$$corner.log) || exit 1; \
 	done
 
+# Partition back end. These stages run on six pinned cores with six threads,
+# since the machine is shared with other runs.
+BACK_END_CPUS ?= 9-14
+part_env = LEVEL=stap_part BUILD_DIR=$(BUILD)/stap_part
+run_back_end = taskset -c $(BACK_END_CPUS) openroad -no_init -no_splash -threads 6 -exit $(1) >$(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+back_end := flow/back_end.tcl flow/sdc/stap_part.sdc $(common)
+
+$(BUILD)/stap_part/4_cts.stamp: $(BUILD)/stap_part/3_place.odb flow/cts.tcl $(back_end) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_part/4_cts.odb: $(BUILD)/stap_part/4_cts.stamp
+	$(part_env) $(call run_back_end,flow/cts.tcl,$(@D)/cts.log)
+
+$(BUILD)/stap_part/5_route.stamp: $(BUILD)/stap_part/4_cts.odb flow/route.tcl $(back_end) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_part/5_route.odb: $(BUILD)/stap_part/5_route.stamp
+	$(part_env) $(call run_back_end,flow/route.tcl,$(@D)/route.log)
+
+$(BUILD)/stap_part/final.stamp: $(BUILD)/stap_part/5_route.odb flow/final.tcl flow/image.py $(back_end) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_part/final.odb: $(BUILD)/stap_part/final.stamp
+	$(part_env) $(call run_back_end,flow/final.tcl,$(@D)/final.log)
+	klayout -b -r flow/image.py -rd def_file=$(@D)/final.def -rd png=runs/stap_part_route.png \
+	  -rd pixels=640 -rd extra=""
+
+$(BUILD)/stap_part/final.gds.stamp: $(BUILD)/stap_part/final.odb flow/gds.py FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_part/final.gds: $(BUILD)/stap_part/final.gds.stamp
+	taskset -c $(BACK_END_CPUS) klayout -b -r flow/gds.py -rd def_file=$(@D)/final.def -rd gds=$@ \
+	  >$(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
 # CI: the partition through global placement, with its failure rules in every
 # mode and the floorplan and scan targets
 ci-flow: $(BUILD)/stap_part/3_1_global_place.odb
@@ -129,6 +169,10 @@ check-cases:
 	mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py all --out $(BUILD)/cases
 	diff -r -x README.rst tests/cases $(BUILD)/cases
+
+# Four-state reset check (Icarus) on the synthesized netlists of both levels
+fourstate: $(BUILD)/stap_top/synth.v $(BUILD)/stap_part/synth.v
+	scripts/fourstate.sh $^
 
 clean-part:
 	rm -rf $(BUILD)/stap_part
