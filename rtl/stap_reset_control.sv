@@ -1,5 +1,7 @@
 // Reset synchronizers of both clock domains and their test-mode bypasses
-module stap_reset_control (
+module stap_reset_control
+  import stap_pkg::*;
+(
   input  logic clk,
   input  logic ring_clk,
   input  logic rst_n,
@@ -9,7 +11,7 @@ module stap_reset_control (
 
   output logic core_rst_n,
   output logic func_rst_n,
-  output logic part_rst_n,
+  output logic [PARTS-1:0] part_rst_n,
   output logic core_fifo_rst_n,
   output logic ring_node_rst_n,
   output logic ring_fifo_rst_n
@@ -20,7 +22,7 @@ module stap_reset_control (
   logic core_fifo_sync_n;
   logic ring_node_sync_n;
   logic ring_fifo_sync_n;
-  logic part_rst_q;
+  logic [PARTS-1:0] part_rst_q;
 
   // core domain
   stap_reset_sync u_core_sync (
@@ -41,16 +43,18 @@ module stap_reset_control (
 
   assign func_rst_n = test_mode ? rst_n : func_sync_n;
 
-  // spine reset register
+  // Spine reset registers, one for each partition, so that each can stand
+  // beside its partition's pins. A single register could not reach all four
+  // corners of the die within the partition's port budget.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      part_rst_q <= 1'b0;
+      part_rst_q <= '0;
     end else begin
-      part_rst_q <= 1'b1;
+      part_rst_q <= '1;
     end
   end
 
-  assign part_rst_n = test_mode ? rst_n : part_rst_q;
+  assign part_rst_n = test_mode ? {PARTS{rst_n}} : part_rst_q;
 
   // core side of the ring FIFOs
   stap_reset_sync u_core_fifo_sync (

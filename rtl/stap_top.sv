@@ -49,7 +49,7 @@ module stap_top
   // resets
   logic core_rst_n;
   logic func_rst_n;
-  logic part_rst_n;
+  logic [PARTS-1:0] part_rst_n;
   logic core_fifo_rst_n;
   logic ring_node_rst_n;
   // The ring side FIFO reset also tells the ring node that the core is out
@@ -282,7 +282,7 @@ module stap_top
   // partitions
   stap_part u_part0 (
     .clk          (clk),
-    .rst_n        (part_rst_n),
+    .rst_n        (part_rst_n[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[0 * PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
@@ -320,7 +320,7 @@ module stap_top
 
   stap_part u_part1 (
     .clk          (clk),
-    .rst_n        (part_rst_n),
+    .rst_n        (part_rst_n[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[1 * PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
@@ -358,7 +358,7 @@ module stap_top
 
   stap_part u_part2 (
     .clk          (clk),
-    .rst_n        (part_rst_n),
+    .rst_n        (part_rst_n[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[2 * PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
@@ -396,7 +396,7 @@ module stap_top
 
   stap_part u_part3 (
     .clk          (clk),
-    .rst_n        (part_rst_n),
+    .rst_n        (part_rst_n[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[3 * PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
