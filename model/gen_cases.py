@@ -2,6 +2,7 @@
 """Writes the test cases in tests/cases from the reference model."""
 
 import cmath
+import copy
 import math
 import random
 import sys
@@ -315,6 +316,68 @@ def gen_smoke():
     write_epochs("smoke", [(settings(chan_en=0x0021), scene.steering(), scene.burst())])
 
 
+def median_floor(block, settings_words, steering, beats):
+    """ALPHA_FLOOR at the median alpha of the channels that this epoch solves."""
+    preview = copy.deepcopy(block)
+    preview.epoch(settings_words[:6] + [0, settings_words[7]], steering, beats)
+    loading = settings_words[3]
+    alphas = []
+    for channel in range(CHANNELS):
+        if settings_words[1] >> channel & 1:
+            steer = [model.unpack16(word) for word in preview.steer[channel]]
+            solution, _ = model.unnormalized(preview.cov[channel], steer, loading)
+            if solution is not None:
+                alphas.append(solution[1])
+    alphas.sort()
+    return alphas[len(alphas) // 2] // 256
+
+
+def gen_paths():
+    rng = random.Random(505)
+    scene = Scene(rng)
+
+    # Coarse rank-one matrices with the least loading: a vector that starts
+    # at index k fails its pivot near column k + 1, and one with a single
+    # entry is diagonal and solves.
+    def starting_at(start):
+        return [0] * start + noise_z(rng, 1000)[start:]
+
+    def single(index):
+        return [0] * index + [cword(complex(3000, -3000))] + [0] * (DIM - index - 1)
+
+    coarse = [starting_at(9), single(4), starting_at(0), [0] * DIM,
+              starting_at(6), single(0), starting_at(3), starting_at(10),
+              single(11), starting_at(1), starting_at(8), [0] * DIM,
+              starting_at(5), starting_at(2), single(7), starting_at(7)]
+    coarse_burst = [word for vector in coarse for word in vector]
+
+    # steering with zeros in different places
+    steering = scene.steering()
+    steering = set_channel(steering, 5, [0] * DIM)
+    steering = set_channel(steering, 8, [0] * 11 + [pack16(8192, 0)])
+    steering = set_channel(steering, 13, [0] * 6 + steering[DIM * 13 + 6:DIM * 14])
+    steering = set_channel(steering, 2, [0] + steering[DIM * 2 + 1:DIM * 3])
+
+    block = model.Block()
+    epochs = []
+
+    def add(settings_words, beats, split_alpha=False):
+        if split_alpha:
+            settings_words[6] = median_floor(block, settings_words, steering, beats)
+        block.epoch(settings_words, steering, beats)
+        epochs.append((settings_words, steering, beats))
+
+    # The bench drives sparse probe snapshots in this case, and the small
+    # output shift lets their outputs show the low bits of the weights.
+    add(settings(loading=16, cov_shift=16, out_shift=8), coarse_burst)
+    add(settings(chan_en=0x8000, loading=0x8000, out_shift=8), scene.burst())
+    add(settings(chan_en=0x5555, loading=0x8000, out_shift=8), scene.burst(), split_alpha=True)
+    add(settings(chan_en=0xAAAA, out_shift=9), scene.burst())
+    add(settings(chan_en=0x8421, loading=16, cov_shift=16, out_shift=8), coarse_burst)
+    add(settings(loading=0x8000, out_shift=8), scene.burst(), split_alpha=True)
+    write_epochs("paths", epochs)
+
+
 def main():
     generators = {
         "solver": gen_solver,
@@ -322,6 +385,7 @@ def main():
         "errors": gen_errors,
         "steer": gen_steer,
         "smoke": gen_smoke,
+        "paths": gen_paths,
     }
     global CASE_DIR
     arguments = sys.argv[1:]

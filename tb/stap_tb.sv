@@ -162,6 +162,8 @@ module stap_tb;
   logic        sample_stream_on = 1'b0;
   logic        sample_gaps = 1'b0;
   logic        sample_noise = 1'b0;
+  logic        sample_probes = 1'b0;
+  int          probe_phase = 0;
   logic        sample_taken = 1'b0;
   int          sample_gap = 0;
   int          since_accept = -1;
@@ -589,6 +591,21 @@ module stap_tb;
     end
   end
 
+  // One snapshot in three carries a single element of random size and the
+  // rest are zero. Each output then depends on one weight per stream, and a
+  // small output shift shows that weight down to its low bits.
+  function automatic logic [63:0] probe_snapshot();
+    logic [63:0] data;
+    int          size;
+    data = '0;
+    probe_phase = (probe_phase + 1) % TAPS;
+    if (probe_phase == 0) begin
+      size = 1 << random_below(8);
+      data[16 * random_below(ELEMENTS) +: 16] = {8'(random_below(2 * size) - size), 8'(random_below(2 * size) - size)};
+    end
+    return data;
+  endfunction
+
   // sample source
   always @(negedge clk) begin
     if (sample_noise) begin
@@ -596,7 +613,7 @@ module stap_tb;
       sample_data <= {random_word(), random_word()};
     end else if (sample_taken || !sample_valid) begin
       if (sample_taken) begin
-        sample_data <= {random_word(), random_word()};
+        sample_data <= sample_probes ? probe_snapshot() : {random_word(), random_word()};
         sample_gap = (sample_gaps && random_below(3) == 0) ? random_below(2 * FRAME_CYCLES) + 1 : 0;
       end
       if (sample_gap > 0) sample_gap--;
@@ -1583,6 +1600,9 @@ module stap_tb;
     finish_epoch(0, 1'b1);
     wait_snapshots(20);
     if (pending.size() > 0 || current_set != 0) bench_fail("outputs do not follow the set of epoch 0 after memory BIST");
+
+    interrupt_epoch(1'b1, -1);
+    interrupt_epoch(1'b1, 200 + random_below(2000));
   endtask
 
   task automatic after_reset_core();
@@ -1628,6 +1648,42 @@ module stap_tb;
     if (current_set != 0) bench_fail("outputs do not follow the set of epoch 0 after the core reset");
 
     for (int beat = 0; beat < 8; beat++) reset_during_output(beat);
+    for (int pass = 0; pass < 6; pass++) interrupt_epoch(1'b0, 0);
+  endtask
+
+  // Cycles from the last beat of a burst to two frames before the end of
+  // its SOLVE, as measured in the last finished epoch.
+  function automatic int solve_window();
+    return rise_edge - ended_burst_epoch_edge - BURST_BEATS - 2 * FRAME_CYCLES;
+  endfunction
+
+  // A core reset or a memory BIST lands at a random point of UPDATE or
+  // SOLVE. The same burst, solved again as a first update, must then give
+  // the weights of epoch 0.
+  task automatic interrupt_epoch(input logic bist, input int bist_length);
+    int delay;
+    int cycles;
+    delay = random_below(solve_window());
+    send_burst(0, 1'b0, 1'b0);
+    wait_cycles(delay);
+    if (bist) begin
+      $display("memory BIST %0d cycles after the burst", delay);
+      run_mbist(bist_length, cycles);
+      check_register_reset_values();
+    end else begin
+      $display("core reset %0d cycles after the burst", delay);
+      #(clk_period_ns * (0.1 + 0.8 * random_below(1000) / 1000.0));
+      core_reset(RESET_NS);
+    end
+
+    program_settings(0);
+    program_steering(0);
+    send_burst(0, 1'b0, 1'b0);
+    finish_epoch(0, 1'b1);
+    wait_snapshots(4);
+    if (pending.size() > 0 || current_set != 0)
+      bench_fail($sformatf("outputs do not follow the set of epoch 0 after an interruption %0d cycles after the burst",
+                           delay));
   endtask
 
   // The core reset lands while the result of the last snapshot is being
@@ -1666,6 +1722,18 @@ module stap_tb;
     wait_snapshots(4);
     if (pending.size() > 0 || current_set != 0)
       bench_fail($sformatf("outputs do not follow the set of epoch 0 after a reset at serializer beat %0d", beat));
+  endtask
+
+  // paths case after a core reset
+  task automatic run_paths();
+    wait_cycles(random_below(FRAME_CYCLES));
+    #(clk_period_ns * 0.3);
+    core_reset(RESET_NS);
+    failing_epochs = 1'b0;
+    sample_probes = 1'b1;
+    tail_snapshots = 300;
+    case_name = "paths";
+    run_case();
   endtask
 
   task automatic after_reset_ring();
@@ -1773,6 +1841,7 @@ module stap_tb;
     case (test_name)
       "workload": report_workload();
       "reset_core": after_reset_core();
+      "errors": run_paths();
       "mbist": after_mbist();
       "reset_ring": after_reset_ring();
       default: ;
