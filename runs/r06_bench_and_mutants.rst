@@ -46,3 +46,15 @@ far as the bench's per-cycle trace comparison shows:
 - The solver's covariance request held low in some states makes each solve 30
   cycles slower, still inside every stated budget, so no test can fail it
   without inventing an exact solve time.
+
+After the two-multiplier solver (R07) the draw changed and caught 25 of 30 and
+13 of 20. A new case (``paths``) with pivot failures at nine columns, sparse
+steering and channel sets, and probe snapshots that show single weight bits,
+together with resets and BIST inside UPDATE and SOLVE, raised control logic to
+14 of 20. The all-modules figure stays at 25 of 30, one short of the bar, and
+stands in ``signoff/pending``. Of the new survivors, two solver interlocks
+change only the solve time (2 cycles fewer and 52 more a channel, measured
+from ``dsnap_ready``), one accumulator without reset changes nothing even with
+resets during SOLVE and an all-ones start, and the three of the first draw are
+still reached by no port. Making the solve time exact in the specification
+would catch the timing ones; we have not done that.

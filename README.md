@@ -36,7 +36,7 @@ the runs in `runs/runs.rst`, all at commit `FIGURES_COMMIT`.
 | Partition outline | about 980 x 888 um | 994 x 900 um | R03b |
 | Die | about 2,310 x 1,816 um | 2,901 x 1,837 um | R04 |
 | Global-route overflow at placement | 0 before routing | 1,093 (part), 31,960 (top) | R03b, R04 |
-| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | R06 |
+| Mutants caught (top) | 26 of 30 and 14 of 20 | 25 of 30 (pending) and 14 of 20 | R06 |
 | Static IR drop at 1x | 0.8% at each level | not run | |
 | Decap share | at least 3% at each level | not run | |
 | Spare coverage | every instance within 200 um | not run | |
@@ -88,8 +88,9 @@ from a clean checkout by `make`.
 - The top's global-route estimate overflows (31,960), and the partition's by
   1,093 along the macros' pin edges. Neither level may go to detailed routing
   before this is cleared.
-- Five mutants survive at the top (27 of 30 and 17 of 20 are caught, above the
-  bars); `runs/r06_bench_and_mutants.rst` gives the reason for each.
+- Mutants at the top: 25 of 30 over all modules, one short of the bar, after
+  the smaller solver; the survivors and their reasons are in
+  `runs/r06_bench_and_mutants.rst`, and the item stands in `signoff/pending`.
 - Not started: clock trees, decap and spares, routing, GDS, the hand-off views,
   the sign-off runs of the layout, gate simulation, coverage, the scan shift
   simulation, the four-state simulation, flat timing and the IR, decap, spare
