@@ -52,13 +52,18 @@ top-place: $(BUILD)/stap_top/3_place.odb
 # Stages, one script and one database each. A stage runs again when the
 # content of its inputs changes, not their dates: each stage hashes its inputs
 # into a stamp that is rewritten only when the hash differs.
+.PHONY: FORCE
 FORCE:
 .SECONDARY:
 
 update_stamp = sha256sum $(filter-out FORCE,$^) >$@.new; \
   if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BUILD)/%/synth.stamp: $(RTL_FILES) flow/synth.tcl $(common) FORCE
+# The partition's synthesis reads only its own files, which its design entry
+# lists, so changes elsewhere in the RTL leave it alone.
+PART_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/stap_part.json'))['files']))")
+
+$(BUILD)/%/synth.stamp: $$(if $$(filter stap_part,$$*),$$(PART_RTL),$$(RTL_FILES)) flow/synth.tcl $(common) FORCE
 	@mkdir -p $(@D)
 	@$(update_stamp)
 
@@ -121,13 +126,12 @@ $(BUILD)/stap_part/5_route.stamp: $(BUILD)/stap_part/4_cts.odb flow/route.tcl $(
 $(BUILD)/stap_part/5_route.odb: $(BUILD)/stap_part/5_route.stamp
 	$(part_env) $(call run_back_end,flow/route.tcl,$(@D)/route.log)
 
-$(BUILD)/stap_part/final.stamp: $(BUILD)/stap_part/5_route.odb flow/final.tcl flow/image.py $(back_end) FORCE
+$(BUILD)/stap_part/final.stamp: $(BUILD)/stap_part/5_route.odb flow/final.tcl flow/route_image.py $(back_end) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_part/final.odb: $(BUILD)/stap_part/final.stamp
 	$(part_env) $(call run_back_end,flow/final.tcl,$(@D)/final.log)
-	klayout -b -r flow/image.py -rd def_file=$(@D)/final.def -rd png=runs/stap_part_route.png \
-	  -rd pixels=640 -rd extra=""
+	klayout -b -r flow/route_image.py -rd def_file=$(@D)/final.def -rd png=runs/stap_part_route.png -rd pixels=640
 
 $(BUILD)/stap_part/final.gds.stamp: $(BUILD)/stap_part/final.odb flow/gds.py FORCE
 	@$(update_stamp)

@@ -45,12 +45,16 @@ module stap_reset_control
 
   // Spine reset registers, one for each partition, so that each can stand
   // beside its partition's pins. A single register could not reach all four
-  // corners of the die within the partition's port budget.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      part_rst_q <= '0;
-    end else begin
-      part_rst_q <= '1;
+  // corners of the die within the partition's port budget. They are kept
+  // apart, since synthesis would otherwise merge four equal registers.
+  for (genvar p = 0; p < PARTS; p++) begin : g_part_reset
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        part_rst_q[p] <= 1'b0;
+      end else begin
+        part_rst_q[p] <= 1'b1;
+      end
     end
   end
 
