@@ -23,7 +23,7 @@ short = $(subst stap_,,$*)
 common := flow/common.tcl
 sdc = flow/sdc/$*.sdc
 
-.PHONY: all ci-flow check-floorplan check-cases cases fourstate clean-part clean-top
+.PHONY: all ci-flow check-floorplan check-cases cases fourstate report-modes clean-part clean-top
 .PHONY: part-synth part-floorplan part-pdn part-global-place part-place part-abstract
 .PHONY: part-cts part-route part-final part-gds
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place
@@ -173,6 +173,17 @@ check-cases:
 	mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py all --out $(BUILD)/cases
 	diff -r -x README.rst tests/cases $(BUILD)/cases
+
+# Setup slack of each level's placed database in every sign-off mode
+report-modes:
+	for level in $(LEVELS); do \
+	  rm -f $(BUILD)/$$level/3_place_modes.txt; \
+	  for mode in func shift bist; do \
+	    LEVEL=$$level BUILD_DIR=$(BUILD)/$$level STAGE=3_place SIGNOFF_MODE=$$mode \
+	      $(OPENROAD) flow/report_modes.tcl >$(BUILD)/$$level/report_$$mode.log 2>&1 || exit 1; \
+	  done; \
+	  echo $$level; cat $(BUILD)/$$level/3_place_modes.txt; \
+	done
 
 # Four-state reset check (Icarus) on the synthesized netlists of both levels
 fourstate: $(BUILD)/stap_top/synth.v $(BUILD)/stap_part/synth.v

@@ -509,10 +509,10 @@ upright against a side of the spine (``u_work`` in R90, ``u_steer`` in R270),
 with their pins facing the spine's interior and a 20 um gap to the partition
 behind them for the wires to its pins.
 
-The top's size follows the solver. In the first top placement (R04), with the
-four-multiplier solver, the top held about 634,000 um2 of cells, so the spine
-grew to 858 um and the die to 2,886 by 1,837 um against the planned 2,310 by
-1,816 um. The two-multiplier solver is meant to bring it back towards the plan.
+The top's size follows the solver. With the four-multiplier solver the spine
+grew to 873 um (run R04). With the two-multiplier solver the top holds about
+510,000 um2 of cells, so the spine is 606 um and the die 2,612 by 1,822 um
+(run R09), against the planned 2,310 by 1,816 um.
 
 Channels
 ^^^^^^^^

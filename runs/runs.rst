@@ -4,19 +4,21 @@ Runs
 Each row is one flow run that decided something; the record named in the last
 column gives the tool's lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.2 ns of setup uncertainty, on
-placement parasitics with ideal clocks. Overflow is the total of the
+placement parasitics with ideal clocks, in the func mode from R09 on and in the
+flow's own mode before. Overflow is the total of the
 global-route estimate after placement. No run has reached the clock tree, so
 hold and DRC are not measured yet.
 
-===== ========= ================ ========= ========= ====== ========= ===== ============= ======================
+===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 Run   Level     Stage reached    WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cell area     Record
-===== ========= ================ ========= ========= ====== ========= ===== ============= ======================
+===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 R01   both      synthesis        n/a       n/a       n/a    n/a       n/a   430,340 um2   r01_first_synthesis
 R02   stap_part synthesis        n/a       n/a       n/a    n/a       n/a   256,907 um2   r02_updater_shared
 R03a  stap_part placement        -0.627    -8.11     n/a    n/a       n/a   345,057 um2   r03_partition_place
 R03b  stap_part placement        -0.098    -0.995    n/a    1,093     n/a   337,584 um2   r03_partition_place
 R04   stap_top  placement        -0.255    -0.677    n/a    31,960    n/a   832,634 um2   r04_top_place
-===== ========= ================ ========= ========= ====== ========= ===== ============= ======================
+R09   stap_top  placement        -0.121    -0.174    n/a    30,460    n/a   574,383 um2   r09_top_place_small_solver
+===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
 R01 and R02, where it is the synthesized area of the partition at one lane.

@@ -27,15 +27,15 @@ the runs in `runs/runs.rst`, all at commit `FIGURES_COMMIT`.
 | Snapshot rate (cycles x lanes) | at most 48 | 48 (48 cycles, 1 lane) | bench `workload` |
 | Latency over the snapshot period | at most 14 cycles | -12 (36 cycles against 48) | bench `workload` |
 | Latency spread over channels and copies | 0 | 0 | bench `workload` |
-| Refresh after the epoch mark | at most 35,000 cycles | 17,873 | bench `workload` |
+| Refresh after the epoch mark | at most 35,000 cycles | 28,927 | bench `workload` |
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
 | Partition cells after synthesis | at most 54,000 (planned 18,000) | 17,751 | R03b |
-| Top cells after synthesis | at most 45,000 (planned 15,000) | 43,244 | R04 |
-| Placed setup WNS, slow corner | at least -0.36 ns at placement | -0.098 (part), -0.255 (top) | R03b, R04 |
+| Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 | R09 |
+| Placed setup WNS, slow corner, func mode | at least -0.36 ns at placement | -0.155 (part), -0.121 (top) | R03b, R09 |
 | Partition utilization (plan's definition) | 56% | 54.0% | R03b |
 | Partition outline | about 980 x 888 um | 994 x 900 um | R03b |
-| Die | about 2,310 x 1,816 um | 2,901 x 1,837 um | R04 |
-| Global-route overflow at placement | 0 before routing | 1,093 (part), 31,960 (top) | R03b, R04 |
+| Die | about 2,310 x 1,816 um | 2,612 x 1,822 um | R09 |
+| Global-route overflow at placement | 0 before routing | 1,093 (part), 30,460 (top) | R03b, R09 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 25 of 30 (pending) and 14 of 20 | R06 |
 | Static IR drop at 1x | 0.8% at each level | not run | |
 | Decap share | at least 3% at each level | not run | |
@@ -81,13 +81,12 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- The weight solver uses four 25x26 multipliers and is about 31,000 cells, so
-  the spine is 873 um wide instead of 310 um and the die is 26% larger than
-  planned. A two-multiplier solver (about 1,700 cycles a channel, still inside
-  the refresh limit) is the next change.
-- The top's global-route estimate overflows (31,960), and the partition's by
-  1,093 along the macros' pin edges. Neither level may go to detailed routing
-  before this is cleared.
+- The weight solver, now on two multipliers (about 19,700 cells, 1,723 cycles
+  a channel), still makes the spine 606 um wide instead of 310 um, so the die
+  is 13% wider than planned (R07, R09).
+- The top's global-route estimate overflows (30,460, mostly Metal3 in the
+  spine), and the partition's by 1,093 along the macros' pin edges. Neither
+  level may go to detailed routing before this is cleared.
 - Mutants at the top: 25 of 30 over all modules, one short of the bar, after
   the smaller solver; the survivors and their reasons are in
   `runs/r06_bench_and_mutants.rst`, and the item stands in `signoff/pending`.
