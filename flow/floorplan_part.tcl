@@ -54,12 +54,8 @@ set core_ury [expr {[$core yMax] / double($dbu)}]
 
 # The weight banks face each other across the lane band along the outer (north)
 # edge, and the covariance macros face each other across the updater along the
-# channel (south) edge. All four stand flush with the east edge, away from the
-# spine, and every pin edge faces the logic between its pair. The bands grow
-# with the outline.
-set lane_band [expr {250.0 * $scale}]
-set updater_band [expr {150.0 * $scale}]
-
+# channel (south) edge. All four are pushed east, away from the spine, and
+# every pin edge faces the logic between its pair.
 set wbank0 [find_macro u_wbank0.*]
 set wbank1 [find_macro u_wbank1.*]
 set cov0 [find_macro u_cov0.*]
@@ -68,24 +64,49 @@ set cov1 [find_macro u_cov1.*]
 lassign [macro_size $wbank0] bank_width bank_height
 lassign [macro_size $cov0] cov_width cov_height
 
-set bank_x [expr {$core_urx - $bank_width}]
+# The two inner macros stand back to back, two halos apart with no rows between.
+# A macro leaves no vertical routing over it (Metal2 to Metal4 are blocked and
+# Metal5 runs horizontally), so cells in a strip between the pairs could reach
+# neither band except around the west end. The bands share the rest of the
+# height in the planned ratio of 250 to 150.
+set halo [dict get $macro_halo $level]
+set band_height [expr {$core_ury - $core_lly - 2 * $bank_height - 2 * $cov_height - 2 * $halo}]
+set lane_band [expr {$band_height * 250 / 400}]
+set updater_band [expr {$band_height * 150 / 400}]
+
+# The macros stand 20 um back from the east edge. The few nets and clock
+# branches that join the two bands cross in that column, since the global
+# router does not find the long way around the west end.
+set east_channel 20.0
+set bank_x [expr {$core_urx - $east_channel - $bank_width}]
 place_at $wbank0 $bank_x [expr {$core_ury - $bank_height}] R0
 place_at $wbank1 $bank_x [expr {$core_ury - 2 * $bank_height - $lane_band}] MX
 
-set cov_x [expr {$core_urx - $cov_width}]
+set cov_x [expr {$core_urx - $east_channel - $cov_width}]
 place_at $cov1 $cov_x $core_lly MX
 place_at $cov0 $cov_x [expr {$core_lly + $cov_height + $updater_band}] R0
 
 # Rows, with a keep-out around each macro for routing access to its pins
-set halo [dict get $macro_halo $level]
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The global router sees no track at all over a macro, so cells in the east
+# column would be reached only over the macros. Rows beside the macros are
+# removed there, and the column is left to routing.
+set channel_x [expr {round(($core_urx - $east_channel) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMin] >= $channel_x} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # Pins, all on the spine (west) edge. Weight writes enter beside the lane band,
 # covariance and despread traffic beside the updater, and the snapshot, results,
-# clock, reset, test and settings in between. The middle group holds the most
-# pins, so it reaches 60 um into the neighbouring bands.
-set wgt_low [expr {$core_ury - 2 * $bank_height - $lane_band + 60}]
-set cov_high [expr {$core_lly + 2 * $cov_height + $updater_band - 60}]
+# clock, reset, test and settings in between. The middle group holds about 210
+# pins at 0.84 um, so it reaches 115 um into each band from the inner pair.
+set pair_low [expr {$core_lly + 2 * $cov_height + $updater_band}]
+set pair_high [expr {$core_ury - 2 * $bank_height - $lane_band}]
+set wgt_low [expr {$pair_high + 115}]
+set cov_high [expr {$pair_low - 115}]
 set_io_pin_constraint -region left:$wgt_low-$core_ury -pin_names [ports_with_prefix wgt_]
 set_io_pin_constraint -region left:$core_lly-$cov_high -pin_names [ports_with_prefix cov_ upd_]
 set_io_pin_constraint -region left:$cov_high-$wgt_low \

@@ -5,9 +5,10 @@ Each row is one flow run that decided something; the record named in the last
 column gives the tool's lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.2 ns of setup uncertainty, on
 placement parasitics with ideal clocks, in the func mode from R09 on and in the
-flow's own mode before. Overflow is the total of the
-global-route estimate after placement. No run has reached the clock tree, so
-hold and DRC are not measured yet.
+flow's own mode before. A routed run gives sign-off's timing instead, on
+extracted parasitics with the built tree, and its hold column is the worst of
+all corners. Overflow is the total of the global-route estimate after
+placement, and DRC is the router's count of violations.
 
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 Run   Level     Stage reached    WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cell area     Record
@@ -17,6 +18,8 @@ R02   stap_part synthesis        n/a       n/a       n/a    n/a       n/a   256,
 R03a  stap_part placement        -0.627    -8.11     n/a    n/a       n/a   345,057 um2   r03_partition_place
 R03b  stap_part placement        -0.098    -0.995    n/a    1,093     n/a   337,584 um2   r03_partition_place
 R04   stap_top  placement        -0.255    -0.677    n/a    31,960    n/a   832,634 um2   r04_top_place
+R05a  stap_part placement        -0.155    -1.42     n/a    0         n/a   334,759 um2   r05_partition_back_end
+R05b  stap_part filled GDS       -1.621    -22.9     -0.096 0         0     367,403 um2   r05_partition_back_end
 R09   stap_top  placement        -0.121    -0.174    n/a    30,460    n/a   574,383 um2   r09_top_place_small_solver
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
