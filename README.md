@@ -12,15 +12,16 @@ macros.
 ![placed partition](runs/stap_part_place.png)
 
 **Status: not signed off.** The design is complete at full size and placed at
-both levels (the trial netlist). Clock trees, routing, GDS and the sign-off
-runs of the layout have not been done yet, and the top is much larger than
-planned because of the weight solver (see Open items).
+both levels (the trial netlist). The partition has a first routed database and
+filled GDS, whose sign-off fails on timing and two SRAM loads. The top has not
+gone past placement, and it is larger than planned because of the weight
+solver (see Open items).
 
 ## Targets and results
 
 Bench figures are from the workload run of the top-level testbench
 (`signoff run signoff/stap_top.toml --only design,bench`), flow figures from
-the runs in `runs/runs.rst`, all at commit `FIGURES_COMMIT`.
+the runs in `runs/runs.rst`, all at commit `dc45f6b` (the README's own later edits change no figure).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,13 +36,14 @@ the runs in `runs/runs.rst`, all at commit `FIGURES_COMMIT`.
 | Partition utilization (plan's definition) | 56% | 54.0% | R03b |
 | Partition outline | about 980 x 888 um | 994 x 900 um | R03b |
 | Die | about 2,310 x 1,816 um | 2,612 x 1,822 um | R09 |
-| Global-route overflow at placement | 0 before routing | 1,093 (part), 30,460 (top) | R03b, R09 |
+| Global-route overflow at placement | 0 before routing | 0 (part), 30,460 (top) | R05, R09 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 25 of 30 (pending) and 14 of 20 | R06 |
 | Static IR drop at 1x | 0.8% at each level | not run | |
-| Decap share | at least 3% at each level | not run | |
-| Spare coverage | every instance within 200 um | not run | |
-| Setup and hold, every mode and corner | no violation | not run | |
-| DRC, LVS and antennas on the filled GDS | clean | not run | |
+| Decap share | at least 3% at each level | 3.5% (part), top not run | R05 |
+| Spare coverage | every instance within 200 um | 176 um (part), top not run | R05 |
+| Setup and hold, every mode and corner | no violation | part: setup -1.621, hold -0.096 ns; top not run | R05 |
+| Router and antenna violations (part) | 0 | 0 | R05 |
+| DRC, LVS on the filled GDS | clean | not run | |
 
 ## Layout
 
@@ -85,8 +87,13 @@ from a clean checkout by `make`.
   a channel), still makes the spine 606 um wide instead of 310 um, so the die
   is 13% wider than planned (R07, R09).
 - The top's global-route estimate overflows (30,460, mostly Metal3 in the
-  spine), and the partition's by 1,093 along the macros' pin edges. Neither
-  level may go to detailed routing before this is cleared.
+  spine), so the top may not go to detailed routing yet.
+- The routed partition misses setup by 1.621 ns (the updater's multiplier is
+  split around a weight bank), hold by 0.096 ns at a weight-bank input, and two
+  SRAM output loads; its density fill leaves Metal1 to Metal5 under 35%, and
+  DRC, LVS, IR and power have not been run on it (R05). The plan's floorplan
+  text still describes facing macro pairs, while the flow now stands the inner
+  pair back to back.
 - Mutants at the top: 25 of 30 over all modules, one short of the bar, after
   the smaller solver; the survivors and their reasons are in
   `runs/r06_bench_and_mutants.rst`, and the item stands in `signoff/pending`.
