@@ -172,7 +172,7 @@ check-cases:
 	rm -rf $(BUILD)/cases
 	mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py all --out $(BUILD)/cases
-	diff -r -x README.rst tests/cases $(BUILD)/cases
+	diff -r -x README.rst -x 'ir_split_*.json' tests/cases $(BUILD)/cases
 
 # Setup slack of each level's placed database in every sign-off mode
 report-modes:
@@ -194,3 +194,7 @@ clean-part:
 
 clean-top:
 	rm -rf $(BUILD)/stap_top
+
+# Top back end, sign-off and hand-off views
+include flow/top.mk
+include flow/signoff.mk

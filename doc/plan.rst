@@ -465,15 +465,21 @@ outline                             994.08 x 899.64 um
 =================================== ============================================
 
 In R0 the spine edge is west, the channel edge south and the outer edge north.
-The two weight banks (784 by 64 um) stand along the north edge as a facing pair,
-bank 0 in R0 and bank 1 in MX, with the lane band (about 250 um) between them,
-so each lane reads its weight word across a short distance and the hold cells
-at the macro inputs have room. The covariance macros (596 by 119 um) stand along
-the south edge as a second facing pair with the updater between them. All four
-are pushed to the east, away from the spine, and every pin edge faces the logic
-of its band. The port registers, tap line, result register, covariance read
-port and BIST engines fill the west side next to the pins. Every partition pin,
-scan ports included, is on the spine edge.
+Weight bank 0 (784 by 64 um, R0) stands along the north edge and covariance
+macro 1 (596 by 119 um, MX) along the south edge. Weight bank 1 (MX) and
+covariance macro 0 (R0) stand back to back in the middle, two keep-outs apart
+with no rows between them. The lane band lies between the two weight banks and
+the updater band between the two covariance macros, sharing the remaining
+height in the ratio 250 to 150, so each lane reads its weight word across a
+short distance and every pin edge faces the logic of its band. A macro leaves
+the global router no track over it, so cells between the inner pair could
+reach neither band. The port registers, tap line, result register, covariance
+read port and BIST engines fill the west side next to the pins.
+
+All four macros stand 20 um back from the east edge. That column holds no rows
+and carries the few nets and clock branches that join the two bands, which
+would otherwise have to go round the west end of the inner pair (run R05).
+Every partition pin, scan ports included, is on the spine edge.
 
 The partition routes signals on Metal1 to Metal5. Its grid is the Metal1 rails
 joined straight to TopMetal1 straps, which carry its supply pins. Metal5 runs

@@ -92,3 +92,11 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Scan chains are stitched in layout. The RTL declares the scan ports with the
+# outputs tied low, so functional mode is compared with scan_en held low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,33 @@
+# Hand-off views of a routed level: netlist, abstract, Liberty and SDC
+
+source [file join [file dirname [info script]] common.tcl]
+
+# One corner and one mode a session. With several corners loaded, every timing
+# view gets the slow corner's clock-to-output, which hides hold misses above.
+set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
+set out_dir $::env(HANDOFF_DIR)
+set_thread_count $max_threads
+read_physical_views
+read_timing_views $corner
+read_db $build_dir/final.odb
+
+# The views are written from an SDC without a driving cell on clk, which
+# write_timing_model would otherwise add to every arc.
+set writing_timing_views 1
+read_constraints
+write_sdc -no_timestamp $out_dir/${level}_$mode.sdc
+if {$mode ne "func"} {
+  exit
+}
+
+read_spef $build_dir/final.spef
+if {$level eq "stap_part"} {
+  write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
+}
+
+if {$corner eq "slow"} {
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} \
+    $out_dir/$level.v
+  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+}

@@ -1,0 +1,72 @@
+# Sign-off of both levels, the project's own checks and the hand-off views
+
+.PHONY: signoff signoff-part signoff-top flat-timing report-routed ir-split handoff scan-shift bist-gatesim
+CHECK_CPUS ?= 8
+
+# Flat timing of the top with the four partitions' netlists and parasitics,
+# every mode, slow and fast
+flat-timing: $(BUILD)/stap_top/final.odb $(BUILD)/stap_part/final.odb \
+  scripts/flat_timing.py scripts/flat_timing.tcl flow/sdc/stap_top.sdc $(common)
+	taskset -c $(CHECK_CPUS) python3 scripts/flat_timing.py --out $(BUILD)/flat_timing
+
+# Utilization, decap, spares, clock arrival spread and insertion delay on the
+# routed databases
+report-routed: $(BUILD)/stap_part/final.odb $(BUILD)/stap_top/final.odb \
+  scripts/report_routed.py scripts/report_routed.tcl flow/back_end.tcl $(common)
+	status=0; for level in stap_part stap_top; do \
+	  taskset -c $(CHECK_CPUS) python3 scripts/report_routed.py --level $$level \
+	    --spef $(BUILD)/$$level/final.spef || status=1; \
+	done; exit $$status
+
+# Scan shift through every chain and memory BIST over all 18 macros, both on
+# the final netlists
+gate_part := $(BUILD)/stap_part/final.v
+gate_top := $(BUILD)/stap_top/final.v
+
+scan-shift: $(BUILD)/stap_part/final.odb $(BUILD)/stap_top/final.odb scripts/scan_shift.py \
+  tb/gate/stap_scan_tb.sv tb/gate/sg13g2_slgcp_1.v
+	taskset -c $(CHECK_CPUS) scripts/scan_shift.py --part $(gate_part) --out $(BUILD)/scan_shift_part
+	taskset -c $(CHECK_CPUS) scripts/scan_shift.py --part $(gate_part) --top $(gate_top) --out $(BUILD)/scan_shift_top
+
+bist-gatesim: $(BUILD)/stap_part/final.odb $(BUILD)/stap_top/final.odb scripts/bist_gatesim.py \
+  tb/gate/stap_bist_tb.sv tb/gate/sg13g2_slgcp_1.v
+	taskset -c $(CHECK_CPUS) scripts/bist_gatesim.py --part $(gate_part) --top $(gate_top) --out $(BUILD)/bist_gatesim
+
+# Static drop of both levels against the plan's 0.8% + 0.8% split
+ir-split: scripts/ir_split.py
+	python3 scripts/ir_split.py --part $(BUILD)/signoff/stap_part/report.json \
+	  --top $(BUILD)/signoff/stap_top/report.json
+
+# Sign-off runs. The partition goes first, since the top's levels check reads
+# its run.
+signoff-part: $(BUILD)/stap_part/final.gds
+	signoff run signoff/stap_part.toml -j $(CHECK_CPUS)
+
+signoff-top: $(BUILD)/stap_top/final.gds
+	signoff run signoff/stap_top.toml -j $(CHECK_CPUS)
+
+# Every level from the sources to GDS, both sign-off runs and the project's own
+# checks. Each step runs even when an earlier one fails, and the target fails
+# if any did.
+SIGNOFF_STEPS := signoff-part signoff-top fourstate scan-shift bist-gatesim flat-timing report-routed ir-split
+signoff:
+	failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all steps passed"
+
+# Hand-off views of each routed level: GDS, abstract LEF, Liberty for each
+# corner, netlist, SPEF and the SDC of each mode
+handoff: $(BUILD)/handoff/stap_part/stap_part.gds $(BUILD)/handoff/stap_top/stap_top.gds
+
+$(BUILD)/handoff/%.gds: $(BUILD)/$$(notdir $$*)/final.gds flow/handoff.tcl $(common)
+	mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  for mode in func shift bist; do \
+	    [ $$corner = slow ] || [ $$mode = func ] || continue; \
+	    LEVEL=$(notdir $*) BUILD_DIR=$(BUILD)/$(notdir $*) HANDOFF_DIR=$(@D) CORNER=$$corner SIGNOFF_MODE=$$mode \
+	      $(call run_openroad,flow/handoff.tcl,$(@D)/handoff_$${corner}_$$mode.log) || exit 1; \
+	  done; \
+	done
+	cp $(BUILD)/$(notdir $*)/final.spef $(@D)/$(notdir $*).spef
+	cp $< $@

@@ -1,0 +1,1 @@
+# Top clock tree, routing, final stages and GDS

@@ -1,0 +1,87 @@
+# Utilization, decap, spare coverage and clock arrivals of one level's database
+# at one corner (openroad)
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source $flow_dir/back_end.tcl
+
+set corner $::env(CORNER)
+set odb $::env(ODB)
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set result_file $::env(RESULT_FILE)
+
+set_thread_count 1
+read_timing_views $corner
+read_db $odb
+set clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Parasitics: the given SPEF, else extracted when routed, else the placement
+# estimate
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "spef $spef"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+set channel [open $result_file w]
+puts $channel "parasitics $parasitics"
+
+# Plan figures
+dict for {name value} [plan_utilization] {
+  puts $channel "$name $value"
+}
+lassign [decap_share] decap share
+puts $channel "decap_um2 $decap"
+puts $channel "decap_pct $share"
+lassign [spare_coverage] groups farthest cell
+puts $channel "spare_groups $groups"
+puts $channel "spare_farthest_um $farthest"
+puts $channel "spare_farthest_cell $cell"
+
+# Clock arrival at the registers, midway between early and late, on each
+# clock's active edge
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} continue
+      lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+    }
+  }
+  if {![llength $arrivals]} {
+    puts $channel "clock_${name}_registers 0"
+    continue
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + [lindex $arrival 0]}]
+  }
+  lassign [lindex $arrivals 0] first first_pin
+  lassign [lindex $arrivals end] last last_pin
+  puts $channel "clock_${name}_registers [llength $arrivals]"
+  puts $channel "clock_${name}_mean_ns [expr {$sum / [llength $arrivals]}]"
+  puts $channel "clock_${name}_max_ns $last"
+  puts $channel "clock_${name}_min_ns $first"
+  puts $channel "clock_${name}_spread_ns [expr {$last - $first}]"
+  puts $channel "clock_${name}_latest $last_pin"
+  puts $channel "clock_${name}_earliest $first_pin"
+}
+close $channel
