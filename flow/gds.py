@@ -46,7 +46,6 @@ if errors:
 # Fill follows the kit's own fill rules, inside the partition's outline less
 # 1 um, so that no fill shape comes near the top's wiring outside it. Activ and
 # GatPoly fill stay off every cell, and metal below Metal5 stays off the SRAMs.
-# TopMetal2 belongs to the top, which carries power on it across the partition.
 um = lambda value: int(round(value / layout.dbu))
 
 
@@ -62,14 +61,15 @@ def ring(region, distance):
     return region.sized(um(distance)) - region.sized(-um(distance))
 
 
-def fill(name, number, width, height, pitch_x, pitch_y, area):
+def fill(name, number, width, height, pitch_x, pitch_y, area, origin=pya.Point(0, 0)):
     cell = layout.create_cell(name)
     box = pya.Box(0, 0, um(width), um(height))
     cell.shapes(layout.layer(number, 22)).insert(box)
     left = pya.Region()
+    untouched = pya.Region()
     top.fill_region(area, cell.cell_index(), box, pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
-                    pya.Point(0, 0), left, pya.Vector(um(pitch_x - width), um(pitch_y - height)))
-    return left
+                    origin, left, pya.Vector(um(pitch_x - width), um(pitch_y - height)), untouched)
+    return left + untouched
 
 
 outline = pya.Region(top.bbox()).sized(-um(1.0))
@@ -95,22 +95,54 @@ poly_keepout = (cells | grown(flat(1) | flat(1, 22) | flat(5) | flat(6) | flat(1
                 | grown(trans, 1.1) | ring(nwell, 1.1) | flat(5, 23))
 fill("GATPOLY_FILL", 5, 5.0, 1.4, 10.0, 2.5, outline - poly_keepout)
 
-metals = (("METAL1", 8), ("METAL2", 10), ("METAL3", 30), ("METAL4", 50), ("METAL5", 67))
-for name, number in metals:
+# Metal fill is the free area cut into squares 0.5 um apart and opened to the
+# 1 um minimum width, with square corners (sizing mode 5). Metal4 and Metal5
+# get smaller squares, because their free area would take them over the 60%
+# maximum.
+def squares(size, pitch):
+    grid = pya.Region()
+    box = top.bbox()
+    for x in range(box.left, box.right, um(pitch)):
+        for y in range(box.bottom, box.top, um(pitch)):
+            grid.insert(pya.Box(x, y, x + um(size), y + um(size)))
+    return grid
+
+
+metals = (("METAL1", 8, 5.0), ("METAL2", 10, 5.0), ("METAL3", 30, 5.0), ("METAL4", 50, 4.0), ("METAL5", 67, 4.0))
+for name, number, size in metals:
     keepout = (grown(flat(number) | flat(number, 2), 0.42) | grown(trans, 1.0) | flat(number, 23)
                | flat(number, 24) | no_metal_fill)
     if number != 67:
         keepout |= macros
-    left = fill(name + "_FILL", number, 4.0, 4.0, 6.0, 6.0, outline - keepout)
-    fill(name + "_FILL_SMALL", number, 1.0, 1.0, 3.0, 3.0, left)
+    pieces = (outline - keepout) & squares(size, size + 0.5)
+    pieces = pieces.sized(-um(0.5), -um(0.5), 5).sized(um(0.5), um(0.5), 5)
+    top.shapes(layout.layer(number, 22)).insert(pieces)
 
 keepout = (grown(flat(126) | flat(126, 2), 3.0) | grown(trans, 4.9) | flat(126, 23) | flat(126, 24)
            | no_metal_fill)
 fill("TOPMETAL1_FILL", 126, 5.0, 10.0, 8.05, 13.05, outline - keepout)
 
+# TopMetal2 fill stays clear of the top's strap pairs, which follow the top's
+# TopMetal2 grid from the channel below every copy in all four orientations.
+strap_pair_pitch = 59.4
+strap_pair_first = -15.12
+strap_pair_half = 12.0
+topmetal2_fill_space = 3.0
+die = top.bbox()
+bands = pya.Region()
+centre = strap_pair_first
+while centre - strap_pair_half - topmetal2_fill_space < die.height() * layout.dbu:
+    reach = strap_pair_half + topmetal2_fill_space
+    bands.insert(pya.Box(die.left, die.bottom + um(centre - reach), die.right, die.bottom + um(centre + reach)))
+    centre += strap_pair_pitch
+keepout = (grown(flat(134) | flat(134, 2), 3.0) | grown(trans, 4.9) | flat(134, 23) | flat(134, 24)
+           | no_metal_fill | bands)
+fill("TOPMETAL2_FILL", 134, 10.0, 7.7, 13.05, 10.75, outline - keepout, None)
+
 # Densities over the outline, drawn and fill together
 area = top.bbox().area()
-for name, number in (("Activ", 1), ("GatPoly", 5)) + metals + (("TopMetal1", 126),):
+for name, number in ((("Activ", 1), ("GatPoly", 5)) + tuple(metal[:2] for metal in metals)
+                     + (("TopMetal1", 126), ("TopMetal2", 134))):
     covered = (flat(number) | flat(number, 22)).area()
     print("density %s %.1f%%" % (name, 100.0 * covered / area))
 

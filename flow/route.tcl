@@ -14,6 +14,61 @@ set_dont_use $dont_use_cells
 set_routing_resources
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
+# Repair on global-route parasitics
+#
+# Placement sees no wall at the inner macro pair, but the routes go round its
+# west end, which costs the updater's multiplier path about 1.3 ns, so setup
+# is repaired again here. The rebuffer-chain removal of the tree stage crashed
+# at this point (signal 11), so only the second repair pass skips buffering.
+estimate_parasitics -global_routing
+puts [format "after global route: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
+  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_buffering
+
+# SRAM outputs over their load limit get a buffer beside the pin that drives
+# every load of the net, since repair_design leaves macro outputs alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [dict get $macro_halo $level]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+  set loads {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      lappend loads [$other getName]
+    }
+  }
+  lassign [$iterm getAvgXY] ok x y
+  if {[[$iterm getInst] getOrient] eq "MX"} {
+    set y [expr {$y / double($dbu) + $halo + 1}]
+  } else {
+    set y [expr {$y / double($dbu) - $halo - 3.78 - 1}]
+  }
+  puts "buffering $pin for [llength $loads] loads"
+  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name pin_load -net_name pin_load \
+    -load_pins [get_pins $loads] -location [list [expr {$x / double($dbu)}] $y]
+}
+
+# Hold after repair, with room for what detailed routing moves (up to 0.17 ns
+# at the weight-bank data inputs in R05)
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.12
+set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts [format "after repair: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
+  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+
 # Antennas. The diode is kept from synthesis and repair, but not from here.
 unset_dont_use sg13g2_antennanp
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
