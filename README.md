@@ -9,19 +9,23 @@ snapshots. The block is implemented on IHP SG13G2 at 140 MHz as one partition,
 `stap_part`, placed four times, and a top level, `stap_top`, with 18 SRAM
 macros.
 
-![placed partition](runs/stap_part_place.png)
+![routed partition](runs/stap_part_route.png)
 
-**Status: not signed off.** The design is complete at full size and placed at
-both levels (the trial netlist). The partition has a first routed database and
-filled GDS, whose sign-off fails on timing and two SRAM loads. The top has not
-gone past placement, and it is larger than planned because of the weight
-solver (see Open items).
+**Status: not signed off.** The design is complete at full size. The
+partition is routed with a filled GDS and passes every sign-off group but
+setup (-1.007 ns on the updater's multiplier), two SRAM output loads, the rtl
+comparison of its BIST engines, DRC (fill markers) and the record check, which
+needs a recorded run. The top has not gone past placement, it is larger than
+planned because of the weight solver, and RTL freeze is not declared (see Open
+items).
 
 ## Targets and results
 
 Bench figures are from the workload run of the top-level testbench
-(`signoff run signoff/stap_top.toml --only design,bench`), flow figures from
-the runs in `runs/runs.rst`, all at commit `dc45f6b` (the README's own later edits change no figure).
+(`signoff run signoff/stap_top.toml --only design,bench`). Partition figures
+are from sign-off run R13 and the project's own scripts on its routed
+database, top figures from R09. The flow and the figures are those of commit
+`ebc665f` (the README's own later edits change no figure).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,18 +36,32 @@ the runs in `runs/runs.rst`, all at commit `dc45f6b` (the README's own later edi
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
 | Partition cells after synthesis | at most 54,000 (planned 18,000) | 17,751 | R03b |
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 | R09 |
-| Placed setup WNS, slow corner, func mode | at least -0.36 ns at placement | -0.155 (part), -0.121 (top) | R03b, R09 |
-| Partition utilization (plan's definition) | 56% | 54.0% | R03b |
+| Placed setup WNS, slow corner, func mode | at least -0.36 ns at placement | -0.155 (part), -0.121 (top) | R05a, R09 |
+| Partition utilization (plan's definition) | 56% | 60.2% routed | R13 |
 | Partition outline | about 980 x 888 um | 994 x 900 um | R03b |
-| Die | about 2,310 x 1,816 um | 2,612 x 1,822 um | R09 |
-| Global-route overflow at placement | 0 before routing | 0 (part), 30,460 (top) | R05, R09 |
+| Die | about 2,310 x 1,816 um | 2,612 x 1,822 um (placed) | R09 |
+| Global-route overflow | 0 before routing | 0 (part), 30,460 (top) | R13, R09 |
+| Coverage, lines and branches | at least 90% | 98.0% and 95.7% (top bench) | R06 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 25 of 30 (pending) and 14 of 20 | R06 |
-| Static IR drop at 1x | 0.8% at each level | not run | |
-| Decap share | at least 3% at each level | 3.5% (part), top not run | R05 |
-| Spare coverage | every instance within 200 um | 176 um (part), top not run | R05 |
-| Setup and hold, every mode and corner | no violation | part: setup -1.621, hold -0.096 ns; top not run | R05 |
-| Router and antenna violations (part) | 0 | 0 | R05 |
-| DRC, LVS on the filled GDS | clean | not run | |
+| Setup and hold, every mode and corner (part) | no violation | setup -1.007 ns (func, bist), hold met | R13 |
+| Slew, capacitance, fanout (part) | Liberty's limits | two SRAM outputs at 72.3 and 70.1 fF against 64 | R13 |
+| Static IR drop at 1x (part) | 0.8% | 0.052% VDD, 0.033% VSS (partition's own share, ideal supplies on its TopMetal1 pins) | R13 |
+| Power, workload at typical (part) | reported | 25.34 mW | R13 |
+| Decap share (part) | at least 3% | 3.41% | R13 |
+| Spare coverage (part) | every instance within 200 um | 177 um | R13 |
+| Clock arrival spread at the registers (part) | reported | 0.333 ns slow, 0.167 ns fast | R13 |
+| Clock insertion delay (part) | reported | 2.290 ns mean slow, 1.009 ns fast | R13 |
+| Router and antenna violations (part) | 0 | 0 | R13 |
+| LVS (part) | clean | clean | R13 |
+| DRC (part) | clean | 1,340 fill width and space markers; density passes | R13 |
+| Scan shift through every chain (part) | every chain as reported | 12 chains of 196 to 197 flops | R13 |
+| Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R13 |
+| Top: clock tree, routing, GDS, sign-off | | not run | |
+
+The scan and BIST scripts also passed on a netlist written from the top's
+placed database (80 chains, 18 macros), which has no clock tree. Their runs
+on the top's final netlist, flat timing and the IR split need the routed top
+and have not run.
 
 ## Layout
 
@@ -76,6 +94,11 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `bash .ci/run` | the CI: model self-test, `signoff run --only lock,design,bench` on both levels, the partition through global placement, `signoff run --early` on both levels and the floorplan check |
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
+| `make part-gds` | the partition from its sources to the filled GDS |
+| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails. The top's back-end stages do not exist yet, so it fails there |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of each routed level, in `build/handoff/` |
+| `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
+| `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics, the routed-database figures, and the IR split between the levels |
 | `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
 
 `build/` holds every result and is not committed. Every result can be rebuilt
@@ -83,24 +106,33 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- The weight solver, now on two multipliers (about 19,700 cells, 1,723 cycles
-  a channel), still makes the spine 606 um wide instead of 310 um, so the die
-  is 13% wider than planned (R07, R09).
-- The top's global-route estimate overflows (30,460, mostly Metal3 in the
-  spine), so the top may not go to detailed routing yet.
-- The routed partition misses setup by 1.621 ns (the updater's multiplier is
-  split around a weight bank), hold by 0.096 ns at a weight-bank input, and two
-  SRAM output loads; its density fill leaves Metal1 to Metal5 under 35%, and
-  DRC, LVS, IR and power have not been run on it (R05). The plan's floorplan
-  text still describes facing macro pairs, while the flow now stands the inner
-  pair back to back.
-- Mutants at the top: 25 of 30 over all modules, one short of the bar, after
-  the smaller solver; the survivors and their reasons are in
-  `runs/r06_bench_and_mutants.rst`, and the item stands in `signoff/pending`.
-- Not started: clock trees, decap and spares, routing, GDS, the hand-off views,
-  the sign-off runs of the layout, gate simulation, coverage, the scan shift
-  simulation, the four-state simulation, flat timing and the IR, decap, spare
-  and clock scripts.
+- The top has not gone past placement. Its global-route estimate overflows by
+  30,460, spilling over the east partitions, whose abstract leaves no track
+  below TopMetal2. R11 traced the cause to the output bank laid out at random
+  along the east strip, stream pins in no order and scan links from the spine
+  into the strip. Its fences made things worse and were not kept, and R11
+  names the next run. The top's clock tree, decap, spares, routing, GDS and
+  sign-off runs, its hand-off views, flat timing and the IR split all wait on
+  it.
+- The weight solver (about 19,700 cells, 1,723 cycles a channel) makes the
+  spine 606 um wide instead of 310 um, so the die is 13% wider than planned
+  (R07, R09).
+- The routed partition misses setup by 1.007 ns in func and bist on the
+  updater's multiplier, which stays split around the inner weight bank (R10,
+  R13). Repair cannot close it. The next change is a third pipeline stage in
+  the updater's multiply, or a floorplan that keeps its datapath on one side,
+  so RTL freeze is not declared yet and coverage has not joined CI.
+- Two weight-bank outputs carry 72.3 and 70.1 fF against 64 fF (R13).
+- The rtl check finds the BIST engines' registers and the SRAM BIST inputs
+  different from the RTL in its random runs, while equiv proves the final
+  netlist equal to the synthesized one and the BIST passes on both netlists.
+  Not diagnosed (R12).
+- DRC of the partition fails on 1,340 fill width and space markers on Metal1
+  to Metal5, whose cause was not found; every density rule passes (R13).
+- Mutants at the top: 25 of 30 over all modules, one short of the bar; the
+  survivors and their reasons are in `runs/r06_bench_and_mutants.rst`.
+- Sign-off's record check needs `runs/signoff.csv`, which only a run with
+  `--record` writes. None has been made while the partition is open.
 
 `signoff/pending` lists every sign-off item that is not met, with its figure,
 and `runs/runs.rst` lists the runs.
