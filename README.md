@@ -42,7 +42,7 @@ database, top figures from R09. The flow and the figures are those of commit
 | Die | about 2,310 x 1,816 um | 2,612 x 1,822 um (placed) | R09 |
 | Global-route overflow | 0 before routing | 0 (part), 30,460 (top) | R13, R09 |
 | Coverage, lines and branches | at least 90% | 98.0% and 95.7% (top bench) | R06 |
-| Mutants caught (top) | 26 of 30 and 14 of 20 | 25 of 30 (pending) and 14 of 20 | R06 |
+| Mutants caught (top) | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 (this draw) | CI at 19595cc and later |
 | Setup and hold, every mode and corner (part) | no violation | setup -1.007 ns (func, bist), hold met | R13 |
 | Slew, capacitance, fanout (part) | Liberty's limits | two SRAM outputs at 72.3 and 70.1 fF against 64 | R13 |
 | Static IR drop at 1x (part) | 0.8% | 0.052% VDD, 0.033% VSS (partition's own share, ideal supplies on its TopMetal1 pins) | R13 |
@@ -129,8 +129,12 @@ from a clean checkout by `make`.
   Not diagnosed (R12).
 - DRC of the partition fails on 1,340 fill width and space markers on Metal1
   to Metal5, whose cause was not found; every density rule passes (R13).
-- Mutants at the top: 25 of 30 over all modules, one short of the bar; the
-  survivors and their reasons are in `runs/r06_bench_and_mutants.rst`.
+- Mutants at the top: the scan entry added to the configuration gave a new
+  draw, in which 26 of 30 are caught over all modules and 14 of 20 in the
+  control logic, so the bar is met. Its four survivors over all modules (a
+  solver interlock, the BIST sequencer's fail output, a frame sequencer
+  constant and a solver accumulator without reset) have no better test yet.
+  The earlier draw's survivors are discussed in R06.
 - Sign-off's record check needs `runs/signoff.csv`, which only a run with
   `--record` writes. None has been made while the partition is open.
 
