@@ -25,7 +25,7 @@ sdc = flow/sdc/$*.sdc
 
 .PHONY: all ci-flow check-floorplan check-cases cases fourstate report-modes clean-part clean-top
 .PHONY: part-synth part-floorplan part-pdn part-global-place part-place part-abstract
-.PHONY: part-cts part-route part-final part-gds
+.PHONY: part-cts part-route part-eco part-final part-gds
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place
 
 all: part-place top-place
@@ -39,6 +39,7 @@ part-place: $(BUILD)/stap_part/3_place.odb
 part-abstract: $(BUILD)/stap_part/stap_part.lef
 part-cts: $(BUILD)/stap_part/4_cts.odb
 part-route: $(BUILD)/stap_part/5_route.odb
+part-eco: $(BUILD)/stap_part/5_1_eco.odb
 part-final: $(BUILD)/stap_part/final.odb
 part-gds: $(BUILD)/stap_part/final.gds
 
@@ -90,6 +91,24 @@ $(BUILD)/%/3_1_global_place.stamp: $(BUILD)/%/2_pdn.odb flow/global_place.tcl fl
 $(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/3_1_global_place.stamp
 	$(level_env) $(call run_openroad,flow/global_place.tcl,$(@D)/global_place.log)
 
+# The top's global placement fences the output bank and stitches its chains by
+# region.
+$(BUILD)/stap_top/3_1_global_place.stamp: $(BUILD)/stap_top/2_pdn.odb flow/global_place_top.tcl flow/scan.tcl \
+  flow/sdc/stap_top.sdc $(common) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/3_1_global_place.odb: $(BUILD)/stap_top/3_1_global_place.stamp
+	LEVEL=stap_top BUILD_DIR=$(BUILD)/stap_top $(call run_openroad,flow/global_place_top.tcl,$(@D)/global_place.log)
+
+$(BUILD)/stap_top/3_place.stamp: $(BUILD)/stap_top/3_1_global_place.odb flow/place_top.tcl flow/image.py \
+  flow/sdc/stap_top.sdc $(common) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/3_place.odb: $(BUILD)/stap_top/3_place.stamp
+	LEVEL=stap_top BUILD_DIR=$(BUILD)/stap_top $(call run_openroad,flow/place_top.tcl,$(@D)/place.log)
+	klayout -b -r flow/image.py -rd def_file=$(@D)/3_place.def -rd png=runs/stap_top_place.png \
+	  -rd pixels=800 -rd extra="$(abspath $(BUILD)/stap_part/stap_part.lef)"
+
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global_place.odb flow/place.tcl flow/image.py $$(sdc) $(common) FORCE
 	@$(update_stamp)
 
@@ -126,7 +145,13 @@ $(BUILD)/stap_part/5_route.stamp: $(BUILD)/stap_part/4_cts.odb flow/route.tcl $(
 $(BUILD)/stap_part/5_route.odb: $(BUILD)/stap_part/5_route.stamp
 	$(part_env) $(call run_back_end,flow/route.tcl,$(@D)/route.log)
 
-$(BUILD)/stap_part/final.stamp: $(BUILD)/stap_part/5_route.odb flow/final.tcl flow/route_image.py $(back_end) FORCE
+$(BUILD)/stap_part/5_1_eco.stamp: $(BUILD)/stap_part/5_route.odb flow/eco_part.tcl $(back_end) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_part/5_1_eco.odb: $(BUILD)/stap_part/5_1_eco.stamp
+	$(part_env) $(call run_back_end,flow/eco_part.tcl,$(@D)/eco.log)
+
+$(BUILD)/stap_part/final.stamp: $(BUILD)/stap_part/5_1_eco.odb flow/final.tcl flow/route_image.py $(back_end) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_part/final.odb: $(BUILD)/stap_part/final.stamp

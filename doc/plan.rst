@@ -491,9 +491,17 @@ Top
 ^^^
 
 The die holds two columns of partitions either side of a vertical spine, a
-30 um channel between the two partitions of each column, and a 30 um strip
+30 um channel between the two partitions of each column, and a 60 um strip
 along the east edge for the output bank. The channels and the strip hold only
 the top's pipeline registers, repeaters and port registers.
+
+The strip was planned at 30 um, but its vertical tracks must carry the beat
+bus, whose 40 bits each reach registers along the whole die height, besides
+the bank's clock gates and load decode. At 30 um the router spilled onto the
+east partitions (run R11), so the strip is twice as wide. The output bank is
+fenced into it, and no other logic may enter. The streams leave in order, 0 to
+7 north of the east channel and 8 to 15 south of it, so that each register
+stands beside its pin.
 
 ========== ============ ============
 Instance   Place        Orientation
@@ -517,8 +525,11 @@ behind them for the wires to its pins.
 
 The top's size follows the solver. With the four-multiplier solver the spine
 grew to 873 um (run R04). With the two-multiplier solver the top holds about
-510,000 um2 of cells, so the spine is 606 um and the die 2,612 by 1,822 um
-(run R09), against the planned 2,310 by 1,816 um.
+514,000 um2 of cells. At the planned 56% the spine would be 580 um, but its
+centre, where every partition's ports meet the result, broadcast and despread
+registers, then ran out of vertical tracks (run R14). The spine is therefore
+sized for 48% and is 681 um wide, and the die is 2,718 by 1,822 um (run R16),
+against the planned 2,310 by 1,816 um.
 
 Channels
 ^^^^^^^^

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
 
 set clock_tree_built 1
-load_corners $build_dir/5_route.odb
+load_corners $build_dir/5_1_eco.odb
 
 # Plain fill cells in every gap. Decap went in before routing, because IHP's
 # decap cells used as fill break M1.b.
@@ -35,8 +35,8 @@ report_clock_skew -hold >> $report
 
 set channel [open $report a]
 set markers 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [read [open $build_dir/route_drc.rpt]]]
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [read [open $build_dir/eco_drc.rpt]]]
 }
 puts $channel "router violations $markers"
 lassign [spare_coverage] groups farthest cell

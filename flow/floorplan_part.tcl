@@ -12,10 +12,11 @@ link_design $level
 # Scan flops go in before the power grid, and before sizing
 replace_scan_flops
 
-# Outline. The core is sized for 56% of standard cells once repair, hold cells
-# and the tree have added about 20%, in the proportions of the planned 980 by
-# 888 um (a core of 978.24 by 880.74 um). The die is a whole number of sites and
-# rows, so each mirrored copy lands on the top's grid.
+# Outline. The top is built around a fixed outline of 983.52 by 892.08 um,
+# first sized for 56% of standard cells once repair, hold cells and the tree
+# have added about 20%, in the proportions of the planned 980 by 888 um. The
+# die is a whole number of sites and rows, so each mirrored copy lands on the
+# top's grid. A netlist that no longer fits that density stops here.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -27,10 +28,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {$cell_area * 1.20 / 0.56 + $macro_area}]
-set scale [expr {sqrt($core_area / (978.24 * 880.74))}]
-set die_width [expr {0.48 * round(980.16 * $scale / 0.48)}]
-set die_height [expr {3.78 * round(888.30 * $scale / 3.78)}]
+set die_width 983.52
+set die_height 892.08
+set core_area [expr {($die_width - 1.92) * ($die_height - 7.56)}]
+set density [expr {100.0 * $cell_area * 1.20 / ($core_area - $macro_area)}]
+puts [format "planned density %.1f%%" $density]
+if {$density > 60.0} {
+  error "the cells need more than the fixed outline"
+}
 puts [format "partition outline %.2f x %.2f um for %.0f um2 of cells" $die_width $die_height $cell_area]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -13,11 +13,18 @@ link_design $level
 # Scan flops go in before the power grid, and before sizing
 replace_scan_flops
 
-# Outline from the partition's own size. The channel and the strip are 30 um as
-# planned. The spine is at least the planned 309.6 um and wide enough that the
-# top's cells, with 20% more for repair and the tree, fill 56% of the spine,
-# channels and strip outside the top macros. Every width is whole sites and
-# rows, so the mirrored partitions stay on the grid.
+# Outline from the partition's own size. The channels are 30 um as planned. The
+# strip is 60 um, twice the plan's width, because its vertical tracks must
+# carry the beat bus along the whole die height besides the bank's own wiring,
+# and at 30 um the router spilled onto the east partitions.
+#
+# The spine is at least the planned 309.6 um and wide enough that the top's
+# cells, with 20% more for repair and the tree, fill 48% of the spine, channels
+# and strip outside the top macros. At the plan's 56% the spine's centre, where
+# every partition's ports meet the result, broadcast and despread registers,
+# ran out of vertical tracks, and the router sent the wires between its north
+# and south halves across the east partitions and up the strip. Every width is
+# whole sites and rows, so the mirrored partitions stay on the grid.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set part_master [[ord::get_db] findMaster stap_part]
@@ -27,7 +34,7 @@ set part_height [expr {[$part_master getHeight] / double($dbu)}]
 set margin_x 4.80
 set margin_y 3.78
 set channel_height 30.24
-set strip_width 30.24
+set strip_width 60.48
 set core_height [expr {2 * $part_height + $channel_height}]
 
 set cell_area 0.0
@@ -42,7 +49,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set free_area [expr {$cell_area * 1.20 / 0.56 + $sram_area}]
+set free_area [expr {$cell_area * 1.20 / 0.48 + $sram_area}]
 set outside_spine [expr {2 * $part_width * $channel_height + $strip_width * $core_height}]
 set spine_width [expr {max(309.60, 0.48 * ceil(($free_area - $outside_spine) / $core_height / 0.48))}]
 set die_width [expr {2 * $margin_x + 2 * $part_width + $spine_width + $strip_width}]
@@ -94,41 +101,42 @@ place_at $work [expr {$spine_x0 + $partition_gap}] [expr {$core_ury - $work_leng
 place_at $steer [expr {$spine_x1 - $partition_gap - $steer_thickness}] [expr {$margin_y + $south_end}] R270
 
 # Rows. The gaps beside the top macros stay empty as routing corridors, which
-# also keeps cells out of strips that no power strap reaches.
+# also keeps cells out of strips that no power strap reaches. This takes every
+# row segment of the gap's width or less, those beside a macro's keep-out too.
 cut_rows -halo_width_x [dict get $macro_halo $level] -halo_width_y [dict get $macro_halo $level]
-foreach macro [list $work $steer] {
-  set box [$macro getBBox]
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box dx] <= $partition_gap * $dbu && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
-      odb::dbRow_destroy $row
-    }
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] <= $partition_gap * $dbu} {
+    odb::dbRow_destroy $row
   }
 }
 
 # Pins. Samples enter at the west channel mouth and despread beats at the east
-# one. Streams 0 to 7 leave along the strip north of the mouth and 8 to 15
-# south of it. Ring, clocks, resets and test pins sit at the south end of the spine.
-
-proc stream_ports {first last} {
-  set names {}
-  foreach port [get_ports {bf_valid[*] bf_data[*]}] {
-    set name [get_name $port]
-    regexp {^bf_(valid|data)\[(\d+)\]$} $name -> kind index
-    set stream [expr {$kind eq "valid" ? $index : $index / 20}]
-    if {$stream >= $first && $stream <= $last} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
+# one. Ring, clocks, resets and test pins sit at the south end of the spine.
 set_io_pin_constraint -region left:$channel_y0-$channel_y1 -pin_names [ports_with_prefix sample_]
 set_io_pin_constraint -region right:$channel_y0-$channel_y1 -pin_names [ports_with_prefix dsnap_]
-set_io_pin_constraint -region right:$channel_y1-$core_ury -pin_names [stream_ports 0 7]
-set_io_pin_constraint -region right:$margin_y-$channel_y0 -pin_names [stream_ports 8 15]
 set_io_pin_constraint -region bottom:$spine_x0-$spine_x1 \
   -pin_names [ports_with_prefix ring_ clk rst_n scan_ test_mode mbist_]
+
+# Streams leave along the strip in stream order, 0 to 7 north of the mouth and
+# 8 to 15 south of it, each as its valid bit and then data bits 0 to 19. Left to
+# place_pins, the order was arbitrary and every stream wire ran along the strip.
+set stream_pins 21
+set die_x [expr {[[$block getDieArea] xMax] / double($dbu)}]
+foreach {first y0 y1} [list 0 $channel_y1 $core_ury 8 $margin_y $channel_y0] {
+  set pitch [expr {($y1 - $y0) / (8 * $stream_pins)}]
+  for {set stream $first} {$stream < $first + 8} {incr stream} {
+    set names [list "bf_valid\[$stream\]"]
+    for {set bit 0} {$bit < 20} {incr bit} {
+      lappend names "bf_data\[[expr {20 * $stream + $bit}]\]"
+    }
+    set slot [expr {($stream - $first) * $stream_pins}]
+    foreach name $names {
+      set y [expr {0.42 * round(($y1 - ($slot + 0.5) * $pitch) / 0.42)}]
+      place_pin -pin_name $name -layer Metal3 -location [list $die_x $y] -pin_size {0.5 0.5}
+      incr slot
+    }
+  }
+}
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 # One tie cell for each constant pin

@@ -16,6 +16,10 @@ read_db $build_dir/final.odb
 # write_timing_model would otherwise add to every arc.
 set writing_timing_views 1
 read_constraints
+
+# The routed level's own tree is in every arc, so the level above balances to
+# its insertion delay
+set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out_dir/${level}_$mode.sdc
 if {$mode ne "func"} {
   exit

@@ -41,7 +41,14 @@ hierarchy -check -top $level
 # Generic synthesis. Booth multipliers with a compressor tree and Kogge-Stone
 # carry lookahead keep the multipliers and wide accumulators off ripple
 # chains: the plain array multiplier of the updater took 7.2 ns after placement.
-synth -top $level -flatten -booth -run :fine
+synth -top $level -flatten -booth -run :coarse
+
+# Registers that always hold the same value are not merged. A merged twin
+# leaves its RTL register without a partner in the netlist, and sign-off's
+# comparison with the RTL then reports every register that reads it (the
+# memory BIST engines' enables, R12).
+setattr -set keep 1 {t:$*dff*}
+synth -top $level -flatten -booth -run coarse:fine
 setattr -set keep 1 t:sg13g2_slgcp_1
 synth -top $level -run fine:check -extra-map +/choices/kogge-stone.v
 opt -purge

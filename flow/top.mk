@@ -1,1 +1,48 @@
 # Top clock tree, routing, final stages and GDS
+
+.PHONY: top-cts top-route top-final top-gds
+
+top-cts: $(BUILD)/stap_top/4_cts.odb
+top-route: $(BUILD)/stap_top/5_route.odb
+top-final: $(BUILD)/stap_top/final.odb
+top-gds: $(BUILD)/stap_top/final.gds
+
+# These stages run on four pinned cores of their own with four threads, beside
+# the partition's back end.
+TOP_BACK_END_CPUS ?= 4-7
+top_env = LEVEL=stap_top BUILD_DIR=$(BUILD)/stap_top
+run_top_back_end = taskset -c $(TOP_BACK_END_CPUS) openroad -no_init -no_splash -threads 4 -exit $(1) >$(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+top_back_end := flow/back_end.tcl flow/fence_top.tcl flow/sdc/stap_top.sdc $(common)
+
+# The top is timed with the routed partition's views, which the hand-off rule
+# writes beside the partition's GDS.
+top_part_views := $(BUILD)/handoff/stap_part
+top_part_libs := $(top_part_views)/stap_part_slow.lib $(top_part_views)/stap_part_fast.lib
+$(top_part_libs): $(top_part_views)/stap_part.gds ;
+
+$(BUILD)/stap_top/4_cts.stamp: $(BUILD)/stap_top/3_place.odb flow/cts_top.tcl $(top_back_end) $(top_part_libs) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/4_cts.odb: $(BUILD)/stap_top/4_cts.stamp
+	$(top_env) $(call run_top_back_end,flow/cts_top.tcl,$(@D)/cts.log)
+
+$(BUILD)/stap_top/5_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/route_top.tcl $(top_back_end) $(top_part_libs) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
+	$(top_env) $(call run_top_back_end,flow/route_top.tcl,$(@D)/route.log)
+
+$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_route.odb flow/final_top.tcl $(top_back_end) $(top_part_libs) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/final.odb: $(BUILD)/stap_top/final.stamp
+	$(top_env) $(call run_top_back_end,flow/final_top.tcl,$(@D)/final.log)
+
+# The GDS takes the partition's own layout from its hand-off views
+$(BUILD)/stap_top/final.gds.stamp: $(BUILD)/stap_top/final.odb flow/gds_top.py $(top_part_views)/stap_part.gds FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/final.gds: $(BUILD)/stap_top/final.gds.stamp
+	taskset -c $(TOP_BACK_END_CPUS) klayout -b -r flow/gds_top.py -rd def_file=$(@D)/final.def \
+	  -rd part_gds=$(top_part_views)/stap_part.gds -rd gds=$@ >$(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }

@@ -6,10 +6,12 @@ synth = "build/stap_top/synth.v"
 odb = "build/stap_top/final.odb"
 gds = "build/stap_top/final.gds"
 
+# The partition's hand-off views, written from its routed database
 [[macro]]
 name = "stap_part"
-lef = "build/stap_part/stap_part.lef"
-lib = { slow = "build/stap_part/stap_part_slow.lib", typical = "build/stap_part/stap_part_typ.lib", fast = "build/stap_part/stap_part_fast.lib" }
+lef = "build/handoff/stap_part/stap_part.lef"
+gds = "build/handoff/stap_part/stap_part.gds"
+lib = { slow = "build/handoff/stap_part/stap_part_slow.lib", typical = "build/handoff/stap_part/stap_part_typ.lib", fast = "build/handoff/stap_part/stap_part_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,178 @@
+# Top routing: antenna diodes at the partitions, global route, repair,
+# antenna repair and detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/back_end.tcl
+source $flow_dir/fence_top.tcl
+
+# The partitions are timed by the views of the routed partition, or by those
+# in PART_VIEWS
+set part_views [file dirname $build_dir]/handoff/stap_part
+if {[info exists ::env(PART_VIEWS)]} {
+  set part_views $::env(PART_VIEWS)
+}
+
+proc load_top_corners {odb} {
+  global part_views
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $part_views/stap_part_$corner.lib
+  }
+  read_db $odb
+  read_constraints
+}
+
+set clock_tree_built 1
+load_top_corners $build_dir/4_cts.odb
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [dict get $macro_halo $level]
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+
+# A point outside a macro or partition, the given distance off the edge that
+# the pin lies on
+proc beside_pin {iterm distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  lassign [box_um [$iterm getInst]] x0 y0 x1 y1
+  set edges [list [expr {$x - $x0}] west [expr {$x1 - $x}] east [expr {$y - $y0}] south [expr {$y1 - $y}] north]
+  switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+    west {return [list [expr {$x0 - $distance}] $y]}
+    east {return [list [expr {$x1 + $distance}] $y]}
+    south {return [list $x [expr {$y0 - $distance}]]}
+    north {return [list $x [expr {$y1 + $distance}]]}
+  }
+}
+
+# Antenna diodes at the partitions
+#
+# The partition's abstract has no antenna values, so the router cannot see a
+# long top wire into a partition input or from a partition output to a top
+# gate. Every partition input net gets a diode beside the pin, and every gate
+# that a partition output drives gets one beside its input.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block dbu diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master part_diode_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "stap_part"} continue
+  foreach pin [$part getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$pin isInputSignal]} {
+      add_diode $net {*}[beside_pin $pin [expr {$halo + 2}]]
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $part} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      }
+    }
+  }
+}
+puts "placed $diodes antenna diodes at the partitions"
+global_connect
+adopt_fence_cells
+detailed_placement -max_displacement {1000 500}
+check_placement -verbose
+
+# Global route. The layer adjustments of set_routing_resources keep Metal2
+# clear for pin access. Any overflow stops the stage, since the router then
+# spills onto the partitions' blocked area or fails in detailed routing.
+set_routing_resources
+
+# The partition pins stand on Metal3 every 0.84 um, every second track, so the
+# general Metal3 derate leaves a tile beside them no more tracks than pins, and
+# one more wire overflowed it (R16). The 20 um beside each spine edge keeps
+# most of its Metal3.
+lassign [box_um [find_macro u_part0]] x0 y0 spine_x0 y1
+lassign [box_um [find_macro u_part2]] spine_x1
+lassign [box_um [find_macro u_part1]] x0 core_y0
+lassign [box_um [find_macro u_part0]] x0 y0 x1 core_y1
+foreach {x0 x1} [list $spine_x0 [expr {$spine_x0 + 20}] [expr {$spine_x1 - 20}] $spine_x1] {
+  set_global_routing_region_adjustment [list $x0 $core_y0 $x1 $core_y1] -layer Metal3 -adjustment 0.2
+}
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+puts [format "after global route: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
+  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_buffering
+
+# SRAM outputs over their load limit get a buffer beside the pin that drives
+# every load of the net, since repair_design leaves macro outputs alone.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+  set loads {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      lappend loads [$other getName]
+    }
+  }
+  puts "buffering $pin for [llength $loads] loads"
+  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name pin_load -net_name pin_load \
+    -load_pins [get_pins $loads] -location [beside_pin $iterm [expr {$halo + 2}]]
+}
+
+# Hold after repair, with room for what detailed routing moves
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.12
+set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+global_route -start_incremental
+adopt_fence_cells
+detailed_placement -max_displacement {1000 500}
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts [format "after repair: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
+  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+
+# Antennas. The diode is kept from synthesis and repair, but not from here.
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/global_route_report.txt
+
+# Detailed route, with Metal1 for pin access
+set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+
+# Antenna repair reruns the router's first passes, so it is done only while
+# check_antennas still finds violations.
+set rounds 0
+while {[check_antennas -report_file $build_dir/route_antennas.rpt] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+  incr rounds
+}
+
+write_stage 5_route
