@@ -2,8 +2,9 @@
 # group, and those in the strip cannot leave it, since the nearest rows outside
 # are in a channel. Every ungrouped logic cell in the fence, east of it at the
 # pins or up to 100 um west of it over a partition, that is wired to the bank
-# or to a pin joins it before a legal placement. Passes repeat until none
-# joins, so that a buffer tree in the strip joins from its leaves up.
+# or to a pin joins it before a legal placement, and so does decap there.
+# Passes repeat until none joins, so that a buffer tree in the strip joins from
+# its leaves up.
 
 proc fence_candidate {inst fence reach} {
   if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
@@ -17,6 +18,9 @@ proc fence_candidate {inst fence reach} {
 }
 
 proc wired_to_group {inst group} {
+  if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
+    return 1
+  }
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -89,9 +89,10 @@ set core_ury [expr {$die_height - $margin_y}]
 # Top macros stand upright against the spine sides with their pins facing its
 # interior: the workspace on the west side at the north end (R90 turns the pins
 # east), the steering memory on the east side above the ring and test logic
-# (R270 turns them west). A 20 um gap to each partition lets the wires to the
-# partition pins behind the macro drop from Metal5 and TopMetal1.
-set partition_gap 20.0
+# (R270 turns them west). A 40 um gap to each partition carries the wires to
+# the partition pins behind the macro. At 20 um, global routing overflowed in
+# both gaps on the result, despread and weight buses (R19).
+set partition_gap 40.0
 set south_end 150.0
 set work [find_macro u_work.*]
 set steer [find_macro u_steer.*]
@@ -132,7 +133,7 @@ foreach {first y0 y1} [list 0 $channel_y1 $core_ury 8 $margin_y $channel_y0] {
     set slot [expr {($stream - $first) * $stream_pins}]
     foreach name $names {
       set y [expr {0.42 * round(($y1 - ($slot + 0.5) * $pitch) / 0.42)}]
-      place_pin -pin_name $name -layer Metal3 -location [list $die_x $y] -pin_size {0.5 0.5}
+      place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_x - 0.25}] $y] -pin_size {0.5 0.5}
       incr slot
     }
   }

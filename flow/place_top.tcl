@@ -90,8 +90,7 @@ dict for {name value} [plan_utilization] {
 }
 close $channel
 
-# Congestion estimate
-global_route -verbose -allow_congestion -congestion_report_file $build_dir/place_congestion.rpt
-
-# DEF for the layout picture
+# DEF for the layout picture. The congestion estimate takes 25 minutes at the
+# top, so it is a target of its own (top-congestion), and the route stage
+# stops on any overflow.
 write_def $build_dir/3_place.def

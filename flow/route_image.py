@@ -1,4 +1,5 @@
-# Layout picture of the routed partition: signal wiring by layer over the macros
+# Layout picture of a routed level: signal wiring by layer over the macros and
+# partitions
 import os
 import pya
 
@@ -9,7 +10,7 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = [platform + "/lef/sg13g2_tech.lef", platform + "/lef/sg13g2_stdcell.lef"] + [
     srams + "/" + name + ".lef"
     for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist")
-]
+] + globals().get("extra", "").split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_special_routing = False
@@ -18,7 +19,7 @@ source.read(def_file, options)
 design = source.top_cell()
 
 # A flat copy with one layer for each kind of object
-kinds = ("blocks", "Metal2", "Metal3", "Metal4", "Metal5", "outline")
+kinds = ("blocks", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "outline")
 picture = pya.Layout()
 picture.dbu = source.dbu
 top = picture.create_cell("picture")
@@ -31,13 +32,13 @@ for layer_index in source.layer_indexes():
         region = pya.Region(design.shapes(layer_index))
         top.shapes(layers[name]).insert(region)
 for instance in design.each_inst():
-    if instance.cell.name.startswith("RM_IHPSG13"):
+    if instance.cell.name.startswith("RM_IHPSG13") or instance.cell.name == "stap_part":
         top.shapes(layers["blocks"]).insert(instance.bbox())
 top.shapes(layers["outline"]).insert(design.bbox())
 
 view = pya.LayoutView()
 view.show_layout(picture, False)
-colours = {"Metal2": 0x3060c0, "Metal3": 0x30a050, "Metal4": 0xc04040, "Metal5": 0xd0a020,
+colours = {"Metal2": 0x3060c0, "Metal3": 0x30a050, "Metal4": 0xc04040, "Metal5": 0xd0a020, "TopMetal1": 0x8040a0,
            "blocks": 0xe8c890, "outline": 0x000000}
 for number, name in enumerate(kinds):
     props = pya.LayerPropertiesNode()

@@ -100,17 +100,12 @@ check_placement -verbose
 # spills onto the partitions' blocked area or fails in detailed routing.
 set_routing_resources
 
-# The partition pins stand on Metal3 every 0.84 um, every second track, so the
-# general Metal3 derate leaves a tile beside them no more tracks than pins, and
-# one more wire overflowed it (R16). The 20 um beside each spine edge keeps
-# most of its Metal3.
-lassign [box_um [find_macro u_part0]] x0 y0 spine_x0 y1
-lassign [box_um [find_macro u_part2]] spine_x1
-lassign [box_um [find_macro u_part1]] x0 core_y0
-lassign [box_um [find_macro u_part0]] x0 y0 x1 core_y1
-foreach {x0 x1} [list $spine_x0 [expr {$spine_x0 + 20}] [expr {$spine_x1 - 20}] $spine_x1] {
-  set_global_routing_region_adjustment [list $x0 $core_y0 $x1 $core_y1] -layer Metal3 -adjustment 0.2
-}
+# The partition pins stand on Metal3 every 0.84 um, every second track, so
+# the general Metal3 derate of 0.5 leaves a tile beside them no more tracks
+# than pins, and one more wire overflowed it (R16). The top has few cells for
+# its area, so its Metal3 keeps more tracks. A region adjustment beside the
+# pins instead gave Metal3 fifty times its real capacity (GRT-0053).
+set_global_routing_layer_adjustment Metal3 0.35
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
 # Repair on global-route parasitics

@@ -33,11 +33,14 @@ $(BUILD)/stap_top/5_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/route_top.tcl 
 $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 	$(top_env) $(call run_top_back_end,flow/route_top.tcl,$(@D)/route.log)
 
-$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_route.odb flow/final_top.tcl $(top_back_end) $(top_part_libs) FORCE
+$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_route.odb flow/final_top.tcl flow/route_image.py \
+  $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_top/final.odb: $(BUILD)/stap_top/final.stamp
 	$(top_env) $(call run_top_back_end,flow/final_top.tcl,$(@D)/final.log)
+	klayout -b -r flow/route_image.py -rd def_file=$(@D)/final.def -rd png=runs/stap_top_route.png -rd pixels=800 \
+	  -rd extra="$(abspath $(top_part_views))/stap_part.lef"
 
 # The GDS takes the partition's own layout from its hand-off views
 $(BUILD)/stap_top/final.gds.stamp: $(BUILD)/stap_top/final.odb flow/gds_top.py $(top_part_views)/stap_part.gds FORCE
@@ -46,3 +49,8 @@ $(BUILD)/stap_top/final.gds.stamp: $(BUILD)/stap_top/final.odb flow/gds_top.py $
 $(BUILD)/stap_top/final.gds: $(BUILD)/stap_top/final.gds.stamp
 	taskset -c $(TOP_BACK_END_CPUS) klayout -b -r flow/gds_top.py -rd def_file=$(@D)/final.def \
 	  -rd part_gds=$(top_part_views)/stap_part.gds -rd gds=$@ >$(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Global-route estimate of the placed top
+.PHONY: top-congestion
+top-congestion: $(BUILD)/stap_top/3_place.odb flow/congestion_top.tcl
+	$(top_env) $(call run_top_back_end,flow/congestion_top.tcl,$(BUILD)/stap_top/congestion.log)

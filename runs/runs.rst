@@ -25,10 +25,21 @@ R10   stap_part global route     -1.42     -97.5     n/a    0         n/a   n/a 
 R11   stap_top  placement        -2.089    -60.3     n/a    35,374    n/a   582,934 um2   r11_top_back_end
 R12   stap_part filled GDS       -1.621    -22.9     -0.096 0         0     367,403 um2   r12_partition_signoff_checks
 R13   stap_part filled GDS       -1.007    -10.13    met    0         0     376,258 um2   r13_partition_route_repair
+R14   stap_top  placement        -0.507    -3.03     n/a    11,880    n/a   597,460 um2   r14_top_strip_and_fence
+R15   stap_part filled GDS       -1.179    -11.58    met    0         0     375,058 um2   r15_partition_eco
+R16   stap_top  placement        -0.739    -3.53     n/a    73        n/a   n/a           r16_top_wider_spine
+R17   stap_part clock tree       -0.301    n/a       n/a    454       n/a   n/a           r17_partition_sliced_multiplier
+R18   stap_part filled GDS       -1.179    -11.58    met    0         0     375,058 um2   r18_partition_signoff
+R19   stap_top  clock tree       -2.003    -542      met    151       n/a   683,924 um2   r19_top_clock_tree
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
 R01 and R02, where it is the synthesized area of the partition at one lane.
 R10 gives the best of its placement trials at global route with ideal clocks.
 R11's WNS is in the flow's own mode, and its changes were not kept. R12 is
-R05's database taken through the remaining sign-off groups.
+R05's database taken through the remaining sign-off groups. R14 and R16 give
+the flow's own mode, and R16's overflow is the estimate after placement. R17's
+WNS is the tree stage's estimate after repair and its overflow that of the
+route stage, which stopped there; its change was not kept. R18 rebuilt R15's
+partition with the fixed outline and gave the same database. R19 gives the
+tree stage's figures in the flow's own mode and the route stage's overflow.

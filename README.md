@@ -12,20 +12,21 @@ macros.
 ![routed partition](runs/stap_part_route.png)
 
 **Status: not signed off.** The design is complete at full size. The
-partition is routed with a filled GDS and passes every sign-off group but
-setup (-1.007 ns on the updater's multiplier), two SRAM output loads, the rtl
-comparison of its BIST engines, DRC (fill markers) and the record check, which
-needs a recorded run. The top has not gone past placement, it is larger than
-planned because of the weight solver, and RTL freeze is not declared (see Open
-items).
+partition is routed with a filled GDS, and its sign-off run is OPEN: every
+group passes except setup (-1.179 ns in the first stage of the updater's
+multiplier) and DRC (1,378 fill width and space markers). The top is placed
+and has a clock tree; its routing, GDS and sign-off run are not finished (see
+Open items). RTL freeze is not declared.
 
 ## Targets and results
 
 Bench figures are from the workload run of the top-level testbench
 (`signoff run signoff/stap_top.toml --only design,bench`). Partition figures
-are from sign-off run R13 and the project's own scripts on its routed
-database, top figures from R09. The flow and the figures are those of commit
-`ebc665f` (the README's own later edits change no figure).
+are from sign-off run R18 (`signoff run signoff/stap_part.toml`, figures in
+`runs/signoff.csv`) and the project's own scripts on its routed database, top
+figures from R16 and R19. The partition's flow and figures are those of the
+commit that adds run record R18; the top's flow changed after R19 (see Open
+items).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,28 +35,29 @@ database, top figures from R09. The flow and the figures are those of commit
 | Latency spread over channels and copies | 0 | 0 | bench `workload` |
 | Refresh after the epoch mark | at most 35,000 cycles | 28,927 | bench `workload` |
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
-| Partition cells after synthesis | at most 54,000 (planned 18,000) | 17,751 | R03b |
+| Partition cells after synthesis | at most 54,000 (planned 18,000) | 17,621 | R18 |
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 | R09 |
-| Placed setup WNS, slow corner, func mode | at least -0.36 ns at placement | -0.155 (part), -0.121 (top) | R05a, R09 |
-| Partition utilization (plan's definition) | 56% | 60.2% routed | R13 |
-| Partition outline | about 980 x 888 um | 994 x 900 um | R03b |
-| Die | about 2,310 x 1,816 um | 2,612 x 1,822 um (placed) | R09 |
-| Global-route overflow | 0 before routing | 0 (part), 30,460 (top) | R13, R09 |
+| Placed setup WNS, slow corner, func mode | at least -0.36 ns at placement | -0.155 (part), -0.121 (top) | R05a, R09 (not measured since) |
+| Partition utilization (plan's definition) | 56% | 60.0% routed | R18 |
+| Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18 |
+| Die | about 2,310 x 1,816 um | 2,718 x 1,822 um (placed) | R16 |
+| Global-route overflow | 0 before routing | 0 (part); top 73 after placement, 151 after the tree | R18, R16, R19 |
 | Coverage, lines and branches | at least 90% | 98.0% and 95.7% (top bench) | R06 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 (this draw) | CI at 19595cc and later |
-| Setup and hold, every mode and corner (part) | no violation | setup -1.007 ns (func, bist), hold met | R13 |
-| Slew, capacitance, fanout (part) | Liberty's limits | two SRAM outputs at 72.3 and 70.1 fF against 64 | R13 |
-| Static IR drop at 1x (part) | 0.8% | 0.052% VDD, 0.033% VSS (partition's own share, ideal supplies on its TopMetal1 pins) | R13 |
-| Power, workload at typical (part) | reported | 25.34 mW | R13 |
-| Decap share (part) | at least 3% | 3.41% | R13 |
-| Spare coverage (part) | every instance within 200 um | 177 um | R13 |
-| Clock arrival spread at the registers (part) | reported | 0.333 ns slow, 0.167 ns fast | R13 |
-| Clock insertion delay (part) | reported | 2.290 ns mean slow, 1.009 ns fast | R13 |
-| Router and antenna violations (part) | 0 | 0 | R13 |
-| LVS (part) | clean | clean | R13 |
-| DRC (part) | clean | 1,340 fill width and space markers; density passes | R13 |
-| Scan shift through every chain (part) | every chain as reported | 12 chains of 196 to 197 flops | R13 |
-| Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R13 |
+| Setup and hold, every mode and corner (part) | no violation | setup -1.179 ns (func, bist), hold met | R18 |
+| Slew, capacitance, fanout (part) | Liberty's limits | met | R18 |
+| Static IR drop at 1x (part) | 0.8% | passes (partition's own share, ideal supplies on its TopMetal1 pins); 0.052% VDD, 0.033% VSS in R13 | R18, R13 |
+| Power, workload at typical (part) | reported | 25.56 mW | R18 |
+| Decap share (part) | at least 3% | 3.41% | R18 |
+| Spare coverage (part) | every instance within 200 um | 174.8 um | R18 |
+| Clock arrival spread at the registers (part) | reported | 0.346 ns slow, 0.177 ns fast | R18 |
+| Clock insertion delay (part) | reported | 2.344 ns mean slow, 1.032 ns fast | R18 |
+| Router and antenna violations (part) | 0 | 0 | R18 |
+| LVS (part) | clean | clean | R18 |
+| RTL against netlist, equivalence (part) | pass | rtl 8 of 8, equiv 6 of 6 | R18 |
+| DRC (part) | clean | 1,378 fill width and space markers; density passes | R18 |
+| Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R18 |
+| Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R18 |
 | Top: clock tree, routing, GDS, sign-off | | not run | |
 
 The scan and BIST scripts also passed on a netlist written from the top's
