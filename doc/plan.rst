@@ -520,8 +520,11 @@ the die centre between the two channel mouths, the despread demultiplexer and
 epoch sequencer, the steering macro, the register block, the ring node, the
 reset synchronizers and the test pins at the south end. Both top macros stand
 upright against a side of the spine (``u_work`` in R90, ``u_steer`` in R270),
-with their pins facing the spine's interior and a 20 um gap to the partition
-behind them for the wires to its pins.
+with their pins facing the spine's interior and a 40 um gap to the partition
+behind them for the wires to its pins. At 20 um the result, despread and
+weight buses of the partition behind each macro overflowed the gap (run R19),
+and at 40 um they still did (run R20), so this placement of the macros is not
+final.
 
 The top's size follows the solver. With the four-multiplier solver the spine
 grew to 873 um (run R04). With the two-multiplier solver the top holds about
@@ -538,8 +541,11 @@ Metal3 and Metal5 give about 140 horizontal tracks across a 30 um channel. The
 west channel carries the 66 sample wires and, for the mouth registers, clock,
 reset, ``scan_en``, ``test_mode`` and one scan chain, about 72 wires (51%). The
 east channel carries the 43-wire result bus (40 data, two stream valids and the
-first beat), the 36 despread wires, and clock, reset, test and two chains for
-the strip, about 87 wires (62%).
+first beat), the 36 despread wires, and clock, reset, test and the chains of
+the strip and the east channel, about 89 wires (64%). Scan chains are
+stitched by region (strip and east channel, west channel, spine), and with
+the flops shared out by count the east region gets three chains of 155 to 156
+flops (run R16).
 
 Partition port budget
 ^^^^^^^^^^^^^^^^^^^^^

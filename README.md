@@ -24,9 +24,8 @@ Bench figures are from the workload run of the top-level testbench
 (`signoff run signoff/stap_top.toml --only design,bench`). Partition figures
 are from sign-off run R18 (`signoff run signoff/stap_part.toml`, figures in
 `runs/signoff.csv`) and the project's own scripts on its routed database, top
-figures from R16 and R19. The partition's flow and figures are those of the
-commit that adds run record R18; the top's flow changed after R19 (see Open
-items).
+figures from R16 and R20. The flow and the figures are those of the commit
+that adds run record R20 (the README's own later edits change no figure).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +40,7 @@ items).
 | Partition utilization (plan's definition) | 56% | 60.0% routed | R18 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18 |
 | Die | about 2,310 x 1,816 um | 2,718 x 1,822 um (placed) | R16 |
-| Global-route overflow | 0 before routing | 0 (part); top 73 after placement, 151 after the tree | R18, R16, R19 |
+| Global-route overflow | 0 before routing | 0 (part); top 73 after placement (R16), 151 and 588 after the tree | R18, R16, R19, R20 |
 | Coverage, lines and branches | at least 90% | 98.0% and 95.7% (top bench) | R06 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 (this draw) | CI at 19595cc and later |
 | Setup and hold, every mode and corner (part) | no violation | setup -1.179 ns (func, bist), hold met | R18 |
@@ -58,7 +57,9 @@ items).
 | DRC (part) | clean | 1,378 fill width and space markers; density passes | R18 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R18 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R18 |
-| Top: clock tree, routing, GDS, sign-off | | not run | |
+| Top clock: top registers against partition registers | balanced to the partition views | 3.808 / 3.743 ns slow, 1.829 / 1.680 ns fast | R20 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.50%, 167.2 um | R20 |
+| Top: routing, GDS, sign-off | | not run (global routing overflows) | R19, R20 |
 
 The scan and BIST scripts also passed on a netlist written from the top's
 placed database (80 chains, 18 macros), which has no clock tree. Their runs
@@ -97,7 +98,8 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
-| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails. The top's back-end stages do not exist yet, so it fails there |
+| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails. It fails today at the top's global routing |
+| `make build/stap_top/final.gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of each routed level, in `build/handoff/` |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
 | `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics, the routed-database figures, and the IR split between the levels |
@@ -108,37 +110,38 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- The top has not gone past placement. Its global-route estimate overflows by
-  30,460, spilling over the east partitions, whose abstract leaves no track
-  below TopMetal2. R11 traced the cause to the output bank laid out at random
-  along the east strip, stream pins in no order and scan links from the spine
-  into the strip. Its fences made things worse and were not kept, and R11
-  names the next run. The top's clock tree, decap, spares, routing, GDS and
-  sign-off runs, its hand-off views, flat timing and the IR split all wait on
-  it.
-- The weight solver (about 19,700 cells, 1,723 cycles a channel) makes the
-  spine 606 um wide instead of 310 um, so the die is 13% wider than planned
-  (R07, R09).
-- The routed partition misses setup by 1.007 ns in func and bist on the
-  updater's multiplier, which stays split around the inner weight bank (R10,
-  R13). Repair cannot close it. The next change is a third pipeline stage in
-  the updater's multiply, or a floorplan that keeps its datapath on one side,
-  so RTL freeze is not declared yet and coverage has not joined CI.
-- Two weight-bank outputs carry 72.3 and 70.1 fF against 64 fF (R13).
-- The rtl check finds the BIST engines' registers and the SRAM BIST inputs
-  different from the RTL in its random runs, while equiv proves the final
-  netlist equal to the synthesized one and the BIST passes on both netlists.
-  Not diagnosed (R12).
-- DRC of the partition fails on 1,340 fill width and space markers on Metal1
-  to Metal5, whose cause was not found; every density rule passes (R13).
-- Mutants at the top: the scan entry added to the configuration gave a new
-  draw, in which 26 of 30 are caught over all modules and 14 of 20 in the
-  control logic, so the bar is met. Its four survivors over all modules (a
+- The top is placed and has a clock tree, balanced to the routed partition's
+  insertion delay (top registers at 3.808 ns slow and 1.829 ns fast against
+  the partitions' 3.743 and 1.680 ns), with 40 spare groups (farthest cell
+  167.2 um) and 3.50% decap (R20). Its global routing still overflows, so it
+  has not been routed: 151 in R19, most of it in the 20 um gaps behind the
+  two top macros, where the partition ports behind them are reached, and 588
+  in R20 with 40 um gaps, where the gaps still overflow and the west mouth
+  adds a new hot spot. The next floorplan keeps the macros off the
+  partitions' port edges and gives the west mouth rows of its own (R20). The
+  top's detailed routing, GDS (`flow/gds_top.py` was tried only on a placed
+  top), sign-off runs, hand-off views, flat timing, scan and BIST runs on its
+  final netlist and the IR split all wait on it. Only `signoff --early` ran on
+  its clock-tree database (lock, constrained, exceptions and sdc pass).
+- The die is 2,718 x 1,822 um against the planned 2,310 x 1,816 um: the weight
+  solver makes the spine wide, the plan's 56% spine density did not route, and
+  the strip had to be 60 um (R14, R16).
+- The partition misses setup by 1.179 ns in func and bist on the first stage
+  of the updater's 24 by 17 multiplier, whose cells stand on both sides of the
+  inner macro pair (R15). Repair, an ECO on the routed database and a sliced
+  multiplier with the same latency (R17, congestion at the wall) did not close
+  it. The next change is a third pipeline stage, which moves the updater's
+  schedule, or a floorplan that keeps the datapath on one side. RTL freeze is
+  therefore not declared, and coverage has not joined CI.
+- DRC of the partition fails on 1,378 fill width and space markers on Metal1
+  to Metal5, whose cause was not found; every density rule passes (R13, R18).
+- Mutants at the top: 26 of 30 are caught over all modules and 14 of 20 in the
+  control logic, so the bar is met. The four survivors over all modules (a
   solver interlock, the BIST sequencer's fail output, a frame sequencer
   constant and a solver accumulator without reset) have no better test yet.
   The earlier draw's survivors are discussed in R06.
-- Sign-off's record check needs `runs/signoff.csv`, which only a run with
-  `--record` writes. None has been made while the partition is open.
+- No limit in the lock was found to misstate the requirements, and no
+  sign-off item needed a `tool:` row.
 
 `signoff/pending` lists every sign-off item that is not met, with its figure,
 and `runs/runs.rst` lists the runs.
