@@ -32,6 +32,7 @@ R17   stap_part clock tree       -0.301    n/a       n/a    454       n/a   n/a 
 R18   stap_part filled GDS       -1.179    -11.58    met    0         0     375,058 um2   r18_partition_signoff
 R19   stap_top  clock tree       -2.003    -542      met    151       n/a   683,924 um2   r19_top_clock_tree
 R20   stap_top  clock tree       -2.912    -678      met    588       n/a   682,060 um2   r20_top_wider_gaps
+R21   stap_top  placement        -0.757    -2.85     n/a    3,732     n/a   n/a           r21_top_centred_macros
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -44,4 +45,4 @@ WNS is the tree stage's estimate after repair and its overflow that of the
 route stage, which stopped there; its change was not kept. R18 rebuilt R15's
 partition with the fixed outline and gave the same database. R19 and R20
 give the tree stage's figures in the flow's own mode and the route stage's
-overflow.
+overflow. R21 was a placement trial outside the Makefile and was not kept.

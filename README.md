@@ -117,8 +117,9 @@ from a clean checkout by `make`.
   has not been routed: 151 in R19, most of it in the 20 um gaps behind the
   two top macros, where the partition ports behind them are reached, and 588
   in R20 with 40 um gaps, where the gaps still overflow and the west mouth
-  adds a new hot spot. The next floorplan keeps the macros off the
-  partitions' port edges and gives the west mouth rows of its own (R20). The
+  adds a new hot spot. Macros on the spine's centre line were worse (3,732
+  at the placement estimate, R21), so the next floorplan must move the ports
+  or macro pins that need the gaps, and give the west mouth rows of its own. The
   top's detailed routing, GDS (`flow/gds_top.py` was tried only on a placed
   top), sign-off runs, hand-off views, flat timing, scan and BIST runs on its
   final netlist and the IR split all wait on it. Only `signoff --early` ran on
