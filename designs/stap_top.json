@@ -85,7 +85,8 @@
       "+test=ring",
       "+test=errors",
       "+test=steer",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=schedule"
     ]
   },
   "spec": "doc/plan.rst",

@@ -390,6 +390,12 @@ cycles. For a burst offered without gaps the refresh takes 192 + 1,100 +
 limit of 35,000 (250 us). The bench measures it in the workload run
 (``refresh_cycles``).
 
+The bench's schedule run holds the solver to the figure of 1,723 cycles a
+channel. It sends one burst of sixteen enabled channels with the solver off and
+the same burst again with it on. The second keeps ``dsnap_ready`` low for
+longer by the solve of sixteen channels, which must come to 16 x 1,723 cycles
+plus fewer than 16 for the start and the finish of SOLVE (5 at present).
+
 Clocks, resets and modes
 ------------------------
 

@@ -14,6 +14,7 @@ module stap_tb;
   localparam int  PAUSE_RISE_LIMIT = 10000;
   localparam int  MBIST_TIMEOUT = 400000;
   localparam int  POWER_UP_GRACE = 8;
+  localparam int  SOLVE_CHANNEL_CYCLES = 1723;
 
   // case files
   localparam int EPOCH_WORDS = 600;
@@ -180,6 +181,7 @@ module stap_tb;
   int          beats_accepted = 0;
   int          burst_epoch_edge = -1;
   int          ended_burst_epoch_edge = -1;
+  int          ended_burst_last_edge = -1;
   logic        awaiting_rise = 1'b0;
   logic        rise_seen = 1'b0;
   int          rise_edge = 0;
@@ -189,6 +191,7 @@ module stap_tb;
   int          refresh_count = 0;
   logic        measure_refresh = 1'b1;
   real         first_epoch_ns = -1.0;
+  int          busy_cycles [MAX_EPOCHS];
 
   // weight sets: an epoch of the case, or -1 for no valid weights
   int          current_set = -1;
@@ -229,9 +232,15 @@ module stap_tb;
   logic        failing_epochs = 1'b0;
   logic        watch_failed = 1'b0;
   int          tail_snapshots = 20;
+  logic        schedule_epochs = 1'b0;
+
+  // The simulator carries on to the end of the time step after $finish, and
+  // a failed run must not go on to print a pass.
+  logic        bench_failed = 1'b0;
 
   task automatic bench_fail(input string message);
     $display("BENCH FAIL %s (time %0t, cycle %0d)", message, $time, cycle);
+    bench_failed = 1'b1;
     $finish;
   endtask
 
@@ -563,6 +572,7 @@ module stap_tb;
           end
           if (dsnap_last) begin
             ended_burst_epoch_edge = burst_epoch_edge;
+            ended_burst_last_edge = cycle;
             awaiting_rise = 1'b1;
             rise_seen = 1'b0;
           end
@@ -895,6 +905,7 @@ module stap_tb;
       if (watch_failed && swap_expected(epoch)) watch_failed_channels(epoch);
       else wait_rise(epoch);
       $display("epoch %0d: dsnap_ready rose %0d cycles after the epoch mark", epoch, rise_edge - ended_burst_epoch_edge);
+      busy_cycles[epoch] = rise_edge - ended_burst_last_edge;
       if (swap_expected(epoch)) begin
         // The first snapshot taken after SOLVE ended has its OLD phase after
         // the swap request, so the one after it uses the new set. After a
@@ -1048,6 +1059,44 @@ module stap_tb;
     $display("case %s: epochs %0d and %0d added with failing solves", case_name, epochs - 2, epochs - 1);
   endtask
 
+  // Two epochs appended to the first epoch of the workload case, which
+  // solves all sixteen channels. Epoch 1 runs UPDATE alone with the solver
+  // off, and epoch 2 runs UPDATE and SOLVE again, so the two differ by the
+  // solve of sixteen channels. With FORGET at zero both repeat the first
+  // update, and epoch 2 gives the weights of epoch 0.
+  task automatic add_schedule_epochs();
+    int base;
+    if (setting(0, 0) != 1 || setting(0, 1) != 32'h0000_FFFF || setting(0, 7) != 0 || !swap_expected(0))
+      bench_fail("the schedule needs a first epoch that solves all sixteen channels");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel_status(0, channel)[4]) bench_fail($sformatf("the schedule needs channel %0d to solve without a failure", channel));
+
+    for (int epoch = 1; epoch < 3; epoch++) begin
+      base = 1 + epoch * EPOCH_WORDS;
+      for (int index = 0; index < EPOCH_WORDS; index++) case_words[base + index] = case_words[1 + index];
+      case_words[base + 2] = 32'h0;
+    end
+    base = 1 + EPOCH_WORDS;
+    case_words[base] = 32'h0;
+    case_words[base + OFFSET_EXPECTED + 12][8] = 1'b1;
+    epochs = 3;
+    case_words[0] = 3;
+    $display("case %s: epochs 1 and 2 added for the schedule", case_name);
+  endtask
+
+  // The solve of sixteen channels against the solver's schedule, which
+  // gives a whole number of cycles a channel. The few cycles of the start
+  // and the finish of SOLVE stay below one a channel.
+  task automatic check_schedule();
+    int solve_cycles;
+    solve_cycles = busy_cycles[2] - busy_cycles[1];
+    $display("SOLVE of sixteen channels took %0d cycles, %0d a channel (UPDATE alone %0d cycles)", solve_cycles,
+             solve_cycles / CHANNELS, busy_cycles[1]);
+    if (solve_cycles / CHANNELS != SOLVE_CHANNEL_CYCLES)
+      bench_fail($sformatf("SOLVE of sixteen channels took %0d cycles, %0d a channel, expected %0d a channel", solve_cycles,
+                           solve_cycles / CHANNELS, SOLVE_CHANNEL_CYCLES));
+  endtask
+
   // Samples stop before SOLVE ends, so the swap waits for a snapshot. The
   // next burst must be taken meanwhile, and its SOLVE must wait for the swap.
   task automatic swap_without_samples(input int epoch);
@@ -1086,6 +1135,7 @@ module stap_tb;
     load_case(case_name);
     if (pause_epoch >= 0) add_pause_epochs();
     if (failing_epochs) add_failing_epochs();
+    if (schedule_epochs) add_schedule_epochs();
     first_sent = 1'b0;
     settings_done = 1'b0;
     replace_epoch = -1;
@@ -1819,6 +1869,10 @@ module stap_tb;
         measure_refresh = 1'b0;
         tail_snapshots = 80;
       end
+      "schedule": begin
+        case_name = "workload";
+        schedule_epochs = 1'b1;
+      end
       "errors", "steer": begin
         case_name = test_name;
         steering_checks = test_name == "steer";
@@ -1844,12 +1898,13 @@ module stap_tb;
       "errors": run_paths();
       "mbist": after_mbist();
       "reset_ring": after_reset_ring();
+      "schedule": check_schedule();
       default: ;
     endcase
 
     $display("cycles %0d, snapshots %0d, stream outputs %0d, ring packets %0d (%0d BUSY, %0d without a whole answer)",
              cycle, snapshot_count, stream_outputs, u_ring.packets_sent, u_ring.busy_answers, u_ring.lost_replies);
-    $display("BENCH PASS");
+    if (!bench_failed) $display("BENCH PASS");
     $finish;
   end
 

@@ -45,7 +45,7 @@ README text.
 | Top utilization (plan's definition) | 48% in the spine | 46.7% placed | R22 |
 | Global-route overflow | 0 before detailed routing | 0 (part); top 0 after the tree, 7 after hold repair | R24, R22 |
 | Coverage, lines and branches | at least 90% | 98.0% and 95.7% (top bench) | R06 |
-| Mutants caught (top) | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 (this draw) | CI at 19595cc and later |
+| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
 | Setup and hold, every mode and corner (part) | no violation | setup -0.453 ns (func, bist), hold 0.052 ns | R24 |
 | Slew, capacitance, fanout (part) | Liberty's limits | met | R24 |
 | Static IR drop at 1x (part) | 0.8% | passes (partition's own share, ideal supplies on its TopMetal1 pins) | R24 |
@@ -135,11 +135,14 @@ from a clean checkout by `make`.
 - The die is 2,718 x 1,822 um against the planned 2,310 x 1,816 um: the weight
   solver makes the spine wide, the plan's 56% spine density did not route, and
   the strip had to be 60 um (R14, R16).
-- Mutants at the top: 26 of 30 are caught over all modules and 14 of 20 in the
-  control logic, so the bar is met. The four survivors over all modules (a
-  solver interlock, the BIST sequencer's fail output, a frame sequencer
-  constant and a solver accumulator without reset) have no better test yet.
-  The earlier draw's survivors are discussed in R06.
+- Mutants at the top: 27 of 30 are caught over all modules and 17 of 20 in the
+  control logic. The bench's `schedule` run holds SOLVE to the plan's 1,723
+  cycles a channel and catches the solver interlocks that change only the
+  solve time. Of the three survivors over all modules, the frame sequencer
+  constant and the solver accumulator without reset are proved equivalent to
+  the design, and the BIST sequencer's fail output stuck at 0 shows only with
+  a faulty macro, which the bench cannot make (R25). The earlier draw's
+  survivors are discussed in R06.
 - Weaknesses found and not mended: the top's legal placement may move a new
   cell up to 1,000 um; the cause in the legaliser that moved the output bank's
   registers 730 um along the strip was not found (R22), only avoided by
