@@ -95,6 +95,44 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
 print_slack "setup repaired"
 
+# Long wires left on failing paths. Sizing cannot help a gate that has no
+# larger size, such as the xnor2, when it drives a long route: the last stage
+# of each failing updater product bit took 1.0 to 1.24 ns into about 120 fF
+# (R24). Each such driver gets one sg13g2_buf_8 beside it that takes the wire.
+# A stage counts as long at 0.6 ns, on paths within 0.3 ns of failing, since
+# this view reads about 0.16 ns better than sign-off's. Flop outputs, whose
+# arrival includes the clock, and macro pins are left alone.
+set dbu [$block getDbUnitsPerMicron]
+set long_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max 0.3] {
+  set previous 0
+  foreach point [get_property $path_end points] {
+    set arrival [get_property $point arrival]
+    set delay [expr {$arrival - $previous}]
+    set previous $arrival
+    if {$delay < 0.6} continue
+    set pin [get_property $point pin]
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    dict set long_drivers [get_full_name $pin] [list $pin $delay]
+  }
+}
+dict for {name entry} $long_drivers {
+  lassign $entry pin delay
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "no loads found on $name"
+  }
+  lassign [[$block findITerm $name] getAvgXY] ok x y
+  puts [format "buffering %s (%.3f ns) for %d loads" $name $delay [llength $loads]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name long_wire_buffer -net_name long_wire_net \
+    -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "long-wire buffers: [dict size $long_drivers]"
+print_slack "long wires buffered"
+
 # SRAM outputs over their load limit get a buffer beside the pin that drives
 # every load of the net, since repair_design leaves macro outputs alone.
 set dbu [$block getDbUnitsPerMicron]
