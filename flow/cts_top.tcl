@@ -756,7 +756,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^u_sample_port\.mouth_(data.*|valid)_reg$} [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name mouth_hold -net_name mouth_hold \
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name mouth_hold_buffer -net_name mouth_hold_net \
     -load_pins [get_pins [$inst getName]/D] \
     -location [list [expr {($x + $width) / double($dbu) + 0.48}] [expr {$y / double($dbu)}]]
   incr mouth_holds
@@ -776,7 +776,7 @@ set violators [sta::redirect_string_end]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
-  insert_buffer -buffer_cell sg13g2_buf_2 -buffer_name pin_slew -net_name pin_slew \
+  insert_buffer -buffer_cell sg13g2_buf_2 -buffer_name pin_slew_buffer -net_name pin_slew_net \
     -load_pins [get_pins $pin] -location [beside_pin $iterm [expr {$halo + 2}]]
 }
 

@@ -95,9 +95,24 @@ global_connect
 legalize_new_cells $masters
 check_placement -verbose
 
+# The tree's non-default rule comes off every net. The global router drops
+# it net by net where the spine is crowded and starts its overflow loop again
+# each time, which held antenna repair for over an hour (R22).
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rule taken off $ndr_nets nets"
+
 # Global route. The layer adjustments of set_routing_resources keep Metal2
-# clear for pin access. Any overflow stops the stage, since the router then
-# spills onto the partitions' blocked area or fails in detailed routing.
+# clear for pin access. The spine's centre takes all 50 of the router's extra
+# rounds, and ended with 0 or 4 overflows in two runs of the same placement
+# (R26), so a few are left to the detailed router. The congestion report
+# lists more cells than the final overflow (87 where routing ended at 0,
+# R22), and more than 200 stops the stage.
 set_routing_resources
 
 # The partition pins stand on Metal3 every 0.84 um, every second track, so
@@ -106,73 +121,30 @@ set_routing_resources
 # its area, so its Metal3 keeps more tracks. A region adjustment beside the
 # pins instead gave Metal3 fifty times its real capacity (GRT-0053).
 set_global_routing_layer_adjustment Metal3 0.35
-global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
-
-# Repair on global-route parasitics
-estimate_parasitics -global_routing
-puts [format "after global route: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
-  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
-
-# Repair on placement parasitics. On global-route parasitics repair_design
-# ran for an hour at the top without finishing its first pass (R22), so the
-# top's setup stays as the tree stage left it.
-estimate_parasitics -placement
-set masters [placed_masters]
-repair_design
-
-# SRAM outputs over their load limit get a buffer beside the pin that drives
-# every load of the net, since repair_design leaves macro outputs alone.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set violators [sta::redirect_string_end]
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
-  set loads {}
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isInputSignal]} {
-      lappend loads [$other getName]
-    }
-  }
-  puts "buffering $pin for [llength $loads] loads"
-  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name pin_load -net_name pin_load \
-    -load_pins [get_pins $loads] -location [beside_pin $iterm [expr {$halo + 2}]]
-}
-
-# Hold after repair, with room for what detailed routing moves. This too runs
-# on placement parasitics: on global-route ones it had not finished its first
-# pass after 15 minutes (R22), since every change reroutes near congestion.
-unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.12
-set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-
-# The incremental router crashed in the legal placement here (signal 11 in
-# addDirtyNet, R22), so the top is routed globally again instead. The hold
-# cells left 7 overflows in the spine's centre (R22), which the detailed
-# router can take. The congestion report counts more than the final overflow
-# (87 entries where the first routing ended at 0), so only a report of more
-# than 200 stops the stage.
-legalize_new_cells $masters
-set report $build_dir/route_congestion_repair.rpt
-global_route -allow_congestion -congestion_report_file $report
+set report $build_dir/route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $report -verbose
 set channel [open $report]
 set overflow 0
 foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
   incr overflow $count
 }
 close $channel
-puts "global-route congestion report after repair: $overflow"
+puts "global-route congestion report: $overflow"
 if {$overflow > 200} {
-  error "global routing after repair reports $overflow overflows"
+  error "global routing reports $overflow overflows"
 }
-check_placement -verbose
+
 estimate_parasitics -global_routing
-puts [format "after repair: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
+puts [format "after global route: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
   [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+
+# Timing and load repair wait for the ECO stage on extracted parasitics.
+# Repair here ran for an hour without finishing a pass (R22), and the
+# global route after it left overflow in the spine's centre.
 
 # Antennas. The diode is kept from synthesis and repair, but not from here.
 unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing

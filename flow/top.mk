@@ -1,17 +1,18 @@
 # Top clock tree, routing, final stages and GDS
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 
 top-cts: $(BUILD)/stap_top/4_cts.odb
 top-route: $(BUILD)/stap_top/5_route.odb
+top-eco: $(BUILD)/stap_top/5_1_eco.odb
 top-final: $(BUILD)/stap_top/final.odb
 top-gds: $(BUILD)/stap_top/final.gds
 
-# These stages run on four pinned cores of their own with four threads, beside
-# the partition's back end.
-TOP_BACK_END_CPUS ?= 4-7
+# These stages run on eight pinned cores of their own with eight threads,
+# beside the partition's sign-off.
+TOP_BACK_END_CPUS ?= 3-10
 top_env = LEVEL=stap_top BUILD_DIR=$(BUILD)/stap_top
-run_top_back_end = taskset -c $(TOP_BACK_END_CPUS) openroad -no_init -no_splash -threads 4 -exit $(1) >$(2) 2>&1 \
+run_top_back_end = taskset -c $(TOP_BACK_END_CPUS) openroad -no_init -no_splash -threads 8 -exit $(1) >$(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
 top_back_end := flow/back_end.tcl flow/fence_top.tcl flow/sdc/stap_top.sdc $(common)
 
@@ -33,7 +34,15 @@ $(BUILD)/stap_top/5_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/route_top.tcl 
 $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 	$(top_env) $(call run_top_back_end,flow/route_top.tcl,$(@D)/route.log)
 
-$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_route.odb flow/final_top.tcl flow/route_image.py \
+# ECO on the routed database: timing and load repair on extracted
+# parasitics, routing patch
+$(BUILD)/stap_top/5_1_eco.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_top.tcl $(top_back_end) $(top_part_libs) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/5_1_eco.odb: $(BUILD)/stap_top/5_1_eco.stamp
+	$(top_env) $(call run_top_back_end,flow/eco_top.tcl,$(@D)/eco.log)
+
+$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_1_eco.odb flow/final_top.tcl flow/route_image.py \
   $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 

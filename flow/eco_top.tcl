@@ -1,0 +1,306 @@
+# Top ECO on the routed database: timing and load repair, routing patch
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/back_end.tcl
+
+# The partitions are timed by the views of the routed partition, or by those
+# in PART_VIEWS
+set part_views [file dirname $build_dir]/handoff/stap_part
+if {[info exists ::env(PART_VIEWS)]} {
+  set part_views $::env(PART_VIEWS)
+}
+
+proc load_top_corners {odb} {
+  global part_views
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $part_views/stap_part_$corner.lib
+  }
+  read_db $odb
+  read_constraints
+}
+
+# Extracted parasitics. The rules hold the nominal corner only, so the slow
+# and fast corners read it with capacitance scaled by 1.12 and 0.88, the max
+# and min RC that sign-off times them at.
+proc extract_to {spef} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc read_scaled {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "$scaled has no capacitance unit of $scale PF"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
+# Extraction rewrites the database's wires, which the detailed router then
+# rejects (DRT-1010), so the routed database is extracted in a session of its
+# own, which is this script started again.
+if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
+  read_db $build_dir/5_route.odb
+  extract_to $build_dir/5_1_eco_before.spef
+  exit
+}
+
+set clock_tree_built 1
+load_top_corners $build_dir/5_route.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+proc print_slack {label} {
+  puts [format "%s: setup %.3f ns (slow), %.3f ns (fast), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" \
+    $label [corner_slack slow max] [corner_slack fast max] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
+    [corner_slack slow min] [corner_slack fast min]]
+}
+
+# Pins of every net, with each instance's master, location and orientation,
+# to find the nets whose wiring the edits invalidate
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$iterm getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Routed timing
+set ::env(ECO_EXTRACT_ONLY) 1
+exec openroad -no_init -no_splash -threads 1 -exit [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT_ONLY)
+read_scaled $build_dir/5_1_eco_before.spef
+print_slack "routed"
+report_timing_summary $build_dir/eco_before_report.txt
+
+set original_pins [net_pins]
+set original_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set original_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Nets that the edits change are estimated from placement, the rest keep
+# their extracted parasitics.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_1_eco_before_$corner.spef
+}
+
+# Resizing needs the global router loaded, since its callbacks crash on an
+# empty one (signal 11).
+set_routing_resources
+global_route -start_incremental
+
+# Setup, by sizing only, then one buffer on each long wire
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+print_slack "setup repaired"
+
+# Long wires left on failing paths. The spine's crossing with the channels is
+# crowded, and the global router clears it by detours: a solver adder bit
+# 106 um from its flops drove 121 fF through an xnor2 (1.24 ns) at global
+# route. Sizing cannot help a gate without a larger size, so each such driver
+# gets one sg13g2_buf_8 beside it that takes the wire.
+# A stage counts as long at 0.6 ns, on paths within 0.3 ns of failing, since
+# this view reads about 0.16 ns better than sign-off's. Flop outputs, whose
+# arrival includes the clock, and macro pins are left alone.
+set dbu [$block getDbUnitsPerMicron]
+set long_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max 0.3] {
+  set previous 0
+  foreach point [get_property $path_end points] {
+    set arrival [get_property $point arrival]
+    set delay [expr {$arrival - $previous}]
+    set previous $arrival
+    if {$delay < 0.6} continue
+    set pin [get_property $point pin]
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    dict set long_drivers [get_full_name $pin] [list $pin $delay]
+  }
+}
+dict for {name entry} $long_drivers {
+  lassign $entry pin delay
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "no loads found on $name"
+  }
+  lassign [[$block findITerm $name] getAvgXY] ok x y
+  puts [format "buffering %s (%.3f ns) for %d loads" $name $delay [llength $loads]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name long_wire_buffer -net_name long_wire_net \
+    -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "long-wire buffers: [dict size $long_drivers]"
+print_slack "long wires buffered"
+
+# Top SRAM outputs over their load limit get a buffer beside the pin that
+# drives every load of the net, since repair_design leaves macro outputs
+# alone. Partition outputs are judged inside the partition.
+proc beside_pin {iterm distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set box [[$iterm getInst] getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
+  set edges [list [expr {$x - $x0}] west [expr {$x1 - $x}] east [expr {$y - $y0}] south [expr {$y1 - $y}] north]
+  switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+    west {return [list [expr {$x0 - $distance}] $y]}
+    east {return [list [expr {$x1 + $distance}] $y]}
+    south {return [list $x [expr {$y0 - $distance}]]}
+    north {return [list $x [expr {$y1 + $distance}]]}
+  }
+}
+
+set halo [dict get $macro_halo $level]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock] || [$master getName] eq "stap_part"} continue
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
+  puts "buffering $pin for [llength $loads] loads"
+  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name sram_load_buffer -net_name sram_load_net \
+    -load_pins $loads -location [beside_pin $iterm [expr {$halo + 2}]]
+}
+
+# Fanout, slew and capacitance of the standard cells. repair_design runs
+# only where one is over its limit, since it stops on routes that the router
+# took from the database wires (RSZ-0074) even with nothing to repair.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violators [sta::redirect_string_end]
+set cell_violators 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+    incr cell_violators
+  }
+}
+puts "standard-cell pins over a limit: $cell_violators"
+if {$cell_violators} {
+  repair_design
+}
+
+# Hold, with delay cells
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.05
+set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+print_slack "repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Legalise. Unchanged cells are locked, so only new and resized cells move.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set statuses $name [$inst getPlacementStatus]
+  if {[dict exists $original_cells $name] && [dict get $original_cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved go, so the router takes
+# the net again on new guides.
+set patched {}
+dict for {name entries} [net_pins] {
+  if {[dict exists $original_pins $name] && [dict get $original_pins $name] eq $entries} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend patched $name
+}
+puts "rerouting [llength $patched] nets"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_patch.rpt
+
+# Detailed route, with Metal1 for pin access
+set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+set rounds 0
+while {[check_antennas -report_file $build_dir/eco_antennas.rpt] && $rounds < 3} {
+  unset_dont_use sg13g2_antennanp
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  set_dont_use sg13g2_antennanp
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  incr rounds
+}
+
+# Router markers and antennas must both be zero. Nets left with markers
+# lose their wires and are routed again on their guides.
+proc drc_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {line name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      lappend nets $name
+    }
+    close $channel
+  }
+  return [lsort -unique $nets]
+}
+
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+set rounds 0
+while {[drc_markers $build_dir/eco_drc.rpt] && $rounds < 2} {
+  foreach name [drc_nets $build_dir/eco_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    puts "rerouting $name"
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  incr rounds
+}
+set markers [drc_markers $build_dir/eco_drc.rpt]
+set antennas [check_antennas]
+puts "router violations $markers, antenna violations $antennas"
+
+# The database is written before extraction, which drops the router's patches.
+write_stage 5_1_eco
+
+extract_to $build_dir/5_1_eco_after.spef
+read_scaled $build_dir/5_1_eco_after.spef
+print_slack "patched"
+report_timing_summary $build_dir/eco_after_report.txt
+
+if {$markers || $antennas} {
+  error "ECO routing left $markers router and $antennas antenna violations"
+}
