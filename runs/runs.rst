@@ -36,6 +36,8 @@ R21   stap_top  placement        -0.757    -2.85     n/a    3,732     n/a   n/a 
 R22   stap_top  global route     -0.776    -1.57     met    0         n/a   601,524 um2   r22_top_spine_ends
 R23   stap_part filled GDS       -1.179    -11.58    met    0         0     375,058 um2   r23_partition_fill
 R24   stap_part filled GDS       -0.453    -1.34     met    0         0     391,283 um2   r24_partition_setup
+R25   stap_top  mutants          n/a       n/a       n/a    n/a       n/a   n/a           r25_mutant_survivors
+R26   stap_part filled GDS       +0.102    0         met    0         0     391,613 um2   r26_partition_long_wires
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -52,4 +54,5 @@ overflow. R21 was a placement trial outside the Makefile and was not kept. R22
 gives the tree stage's setup in the flow's own mode and the route stage's
 overflow, and was built against R18's partition views. R23 is R18's database
 with the new fill. R24 is the built run of its record, whose trials are listed
-there.
+there. R25 is a sign-off mutant run, not a flow run. R24's and R26's cell area is
+sign-off's, which counts decap.
