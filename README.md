@@ -12,11 +12,15 @@ macros.
 ![routed partition](runs/stap_part_route.png)
 
 **Status: not signed off.** The design is complete at full size. The
-partition is routed with a filled GDS, and its sign-off run is OPEN: every
-group passes except setup (-0.453 ns on four endpoints of the updater's
-multiplier, R24). The top reaches detailed routing with a global route free of
-overflow (R22); its GDS and sign-off runs are not finished (see Open items).
-RTL freeze is not declared.
+partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
++0.102 ns, hold 0.051 ns). The top is being taken through detailed routing,
+its ECO and GDS for the first time; its sign-off runs are not finished (see
+Open items).
+
+**RTL freeze** is declared at commit be68440 (the despread port's late
+select). Later RTL changes need a reason from a report, a review or a failing
+test. Coverage runs in CI from the freeze on: 99.3% of lines and 98.3% of
+branches at the partition, 99.1% and 97.0% at the top.
 
 ## Targets and results
 
@@ -97,7 +101,7 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI: model self-test, `signoff run --only lock,design,bench` on both levels, the partition through global placement, `signoff run --early` on both levels and the floorplan check |
+| `bash .ci/run` | the CI: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through global placement, `signoff run --early` on both levels and the floorplan check |
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
