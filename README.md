@@ -17,10 +17,15 @@ partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
 its ECO and GDS for the first time; its sign-off runs are not finished (see
 Open items).
 
-**RTL freeze** is declared at commit be68440 (the despread port's late
-select). Later RTL changes need a reason from a report, a review or a failing
-test. Coverage runs in CI from the freeze on: 99.3% of lines and 98.3% of
-branches at the partition, 99.1% and 97.0% at the top.
+**RTL freeze** is declared at commit 064c635, whose RTL is the one both
+levels were built from. Later RTL changes need a reason from a report, a
+review or a failing test. The first is known: the despread port's next
+position worked out from the registers, with `dsnap_epoch` as a late select
+(commit be68440, proven equivalent by `equiv_induct` and taken back out in
+064c635), because the top's tree stage found 14 gates after that input
+against its 3.6 ns budget (-0.88 ns). It returns with the next top build.
+Coverage runs in CI from the freeze on: 99.3% of lines and 98.3% of branches
+at the partition, 99.1% and 97.0% at the top.
 
 ## Targets and results
 
