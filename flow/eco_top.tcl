@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
+source $flow_dir/fence_top.tcl
 
 # The partitions are timed by the views of the routed partition, or by those
 # in PART_VIEWS
@@ -87,6 +88,24 @@ unset ::env(ECO_EXTRACT_ONLY)
 read_scaled $build_dir/5_1_eco_before.spef
 print_slack "routed"
 report_timing_summary $build_dir/eco_before_report.txt
+
+# Cells that the route stage left inside the output bank's fence without
+# joining its group (antenna diodes at the strip's east end) join it now, or
+# every legal placement fails on them (DPL-0036, R27).
+set region [$block findRegion output_bank]
+set group [$block findGroup output_bank]
+set fence [lindex [$region getBoundaries] 0]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] &&
+      [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+    $group addInst $inst
+    incr joined
+  }
+}
+puts "cells joining the output bank's fence: $joined"
 
 set original_pins [net_pins]
 set original_cells [dict create]
@@ -183,27 +202,83 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLAT
     -load_pins $loads -location [beside_pin $iterm [expr {$halo + 2}]]
 }
 
-# Fanout, slew and capacitance of the standard cells. repair_design runs
-# only where one is over its limit, since it stops on routes that the router
-# took from the database wires (RSZ-0074) even with nothing to repair.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set violators [sta::redirect_string_end]
-set cell_violators 0
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $violators] {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
-    incr cell_violators
-  }
-}
-puts "standard-cell pins over a limit: $cell_violators"
-if {$cell_violators} {
-  repair_design
+# Fanout, slew and capacitance of the standard cells. repair_design stops at
+# the top on a route that the router took from the database wires (RSZ-0074,
+# R27), so the driver of each net with a pin over its limit gets one
+# sg13g2_buf_8 beside it instead, as a long wire does. Clock nets are left to
+# the tree and counted.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set violators [sta::redirect_string_end]
+  return [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $violators] {set pin}]]
 }
 
-# Hold, with delay cells
+# A partition or SRAM output gets its buffer outside the macro's halo, in
+# front of the pin. A net with more loads than the fanout limit of 8 gets a
+# buffer for each group of 8 along its width, at the group's centre.
+proc buffer_limit_nets {} {
+  global block dbu halo
+  set limit_nets [dict create]
+  set clock_nets 0
+  foreach name [limit_violators] {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} continue
+    set net [get_nets -of_objects $pins]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set driver [sta::sta_to_db_pin $drivers]
+    if {[[$driver getNet] getSigType] eq "CLOCK"} {
+      incr clock_nets
+      continue
+    }
+    dict set limit_nets [get_full_name $net] [list $net $driver]
+  }
+
+  set buffers 0
+  dict for {name entry} $limit_nets {
+    lassign $entry net driver
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+      lappend loads [list $load $x $y]
+    }
+    if {[llength $loads] > 8} {
+      set loads [lsort -integer -index 1 $loads]
+      for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer -net_name limit_net \
+          -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y]
+        incr buffers
+      }
+      continue
+    }
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set location [beside_pin $driver [expr {$halo + 2}]]
+    } else {
+      lassign [$driver getAvgXY] ok x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer -net_name limit_net \
+      -load_pins [lmap load $loads {lindex $load 0}] -location $location
+    incr buffers
+  }
+  puts "limit buffers: $buffers on [dict size $limit_nets] nets, clock nets over a limit $clock_nets"
+}
+
+buffer_limit_nets
+buffer_limit_nets
+puts "pins over a limit after buffering: [llength [limit_violators]]"
+
+# Hold, with delay cells. If repair stops on a route taken from the database
+# wires, as repair_design did, the stage goes on and the misses stay for
+# sign-off to report.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.05
+if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
+  puts "hold repair stopped: $message"
+}
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 print_slack "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -218,7 +293,22 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+# The channels and the strip hold only a few rows, so new cells there may
+# need to go further than the legaliser's default reach. New cells wired to
+# the output bank join its fence, which the rest of the strip cannot take.
+adopt_fence_cells
+set left 0
+foreach inst [$group getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] eq "LOCKED" &&
+      !([$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] &&
+        [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax])} {
+    $group removeInst $inst
+    incr left
+  }
+}
+puts "fixed cells outside the fence left out of its group: $left"
+detailed_placement -max_displacement {1000 500}
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
