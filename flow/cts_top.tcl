@@ -658,12 +658,14 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# A buffer whose chain of buffers reaches the clk port, with no clock gate
+# A buffer whose chain of buffers reaches the clk port, with no clock gate.
+# A chain that reaches another port, such as ring_clk, does not count: the
+# steering SRAM was once hung on a ring_clk leaf (R27).
 proc ungated {buffer} {
   while {1} {
     set net [[$buffer findITerm A] getNet]
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
     }
     set driver ""
     foreach pin [$net getITerms] {

@@ -23,12 +23,12 @@ def fail(message):
 
 
 def read_chains(path):
-    """Chain list of the flow: port index, clock, flops"""
+    """Chain list of the flow: port index, clock, region at the top, flops"""
     chains = {}
     for line in open(path):
         fields = line.split()
-        if len(fields) == 3:
-            chains[int(fields[0])] = int(fields[2])
+        if len(fields) in (3, 4):
+            chains[int(fields[0])] = int(fields[-1])
     if not chains:
         fail(f"no chains in {path}")
     return chains
