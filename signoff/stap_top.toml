@@ -102,3 +102,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Clock domain crossings between clk and ring_clk: the two asynchronous FIFOs
+# of the ring interface and the reset synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.rd_gray[*]_reg", "u_cmd_fifo.u_wr_gray_sync.d[*]_reg", "u_resp_fifo.rd_gray[*]_reg", "u_resp_fifo.u_wr_gray_sync.d[*]_reg"]
+reason = "Gray-coded FIFO pointers, two stages in the reading domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cmd_fifo.storage[*][*]_reg"]
+to = ["scan_out"]
+reason = "the ring domain's scan chain ends on a FIFO word, and the tester reads scan_out in shift mode only"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.storage[*][*]_reg", "u_resp_fifo.storage[*][*]_reg"]
+reason = "FIFO words, read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted at once and released through two-stage synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "ring reset, asserted at once and released through two-stage synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.func_sync_n_reg"]
+reason = "the functional reset also holds the ring side of the FIFOs, released through its own synchroniser in ring_clk"
+
+# Supply taps: five for each rail on the outermost TopMetal2 straps at the
+# north and south edges. flow/pdn_top.tcl writes this list from the grid
+# (build/stap_top/power_sources.toml), and it is copied here.
+[power]
+sources.VDD = [["TopMetal2", 271.82, 10.98], ["TopMetal2", 815.47, 10.98], ["TopMetal2", 1359.12, 10.98], ["TopMetal2", 1902.77, 10.98], ["TopMetal2", 2446.42, 10.98], ["TopMetal2", 271.82, 1792.98], ["TopMetal2", 815.47, 1792.98], ["TopMetal2", 1359.12, 1792.98], ["TopMetal2", 1902.77, 1792.98], ["TopMetal2", 2446.42, 1792.98]]
+sources.VSS = [["TopMetal2", 271.82, 28.98], ["TopMetal2", 815.47, 28.98], ["TopMetal2", 1359.12, 28.98], ["TopMetal2", 1902.77, 28.98], ["TopMetal2", 2446.42, 28.98], ["TopMetal2", 271.82, 1810.98], ["TopMetal2", 815.47, 1810.98], ["TopMetal2", 1359.12, 1810.98], ["TopMetal2", 1902.77, 1810.98], ["TopMetal2", 2446.42, 1810.98]]

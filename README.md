@@ -10,12 +10,15 @@ snapshots. The block is implemented on IHP SG13G2 at 140 MHz as one partition,
 macros.
 
 ![routed partition](runs/stap_part_route.png)
+![routed top](runs/stap_top_route.png)
 
 **Status: not signed off.** The design is complete at full size. The
 partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
-+0.102 ns, hold 0.051 ns). The top is being taken through detailed routing,
-its ECO and GDS for the first time; its sign-off runs are not finished (see
-Open items).
++0.102 ns, hold 0.051 ns). The top has been routed to a filled GDS for the
+first time (R27), with no router or antenna violation and a clean LVS, but its
+sign-off run says SIGNOFF FAIL: setup misses by 1.409 ns, and the steering
+SRAM was clocked from ring_clk by a fault in the tree stage, so every
+gate-level run fails (see Open items).
 
 **RTL freeze** is declared at commit 064c635, whose RTL is the one both
 levels were built from. Later RTL changes need a reason from a report, a
@@ -25,19 +28,18 @@ position worked out from the registers, with `dsnap_epoch` as a late select
 064c635), because the top's tree stage found 14 gates after that input
 against its 3.6 ns budget (-0.88 ns). It returns with the next top build.
 Coverage runs in CI from the freeze on: 99.3% of lines and 98.3% of branches
-at the partition, 99.1% and 97.0% at the top.
+at the partition, 99.1% and 96.9% at the top.
 
 ## Targets and results
 
 Bench figures are from the workload run of the top-level testbench
 (`signoff run signoff/stap_top.toml --only design,bench`). Partition figures
-are from sign-off run R24 (`signoff run signoff/stap_part.toml`, figures in
-`runs/signoff.csv`) and from the project's own scripts on its routed
-database. Top figures are from R22,
-which was built against the hand-off views of R18's partition, since R24's
-partition flow was committed while the top was routing (its pins and outline
-are the same). The flow and the figures are those of the commit that adds this
-README text.
+are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
+figures in `runs/signoff.csv`) and from the project's own scripts on its
+routed database. Top figures are from R27, the top's first routed build,
+made with the flow of commit c01a2c0 against R26's partition views, and from
+its sign-off run. The fixes of 98fa0c3 and the crossing and supply entries of
+the top's configuration came after that build and are not in it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,35 +50,39 @@ README text.
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
 | Partition cells after synthesis | at most 54,000 (planned 18,000) | 20,436 | R24 |
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 | R09 |
-| Partition utilization (plan's definition) | 56% | 62.5% routed (planned density 58.9%) | R24 |
+| Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
-| Die | about 2,310 x 1,816 um | 2,718 x 1,822 um | R16, R22 |
-| Top utilization (plan's definition) | 48% in the spine | 46.7% placed | R22 |
-| Global-route overflow | 0 before detailed routing | 0 (part); top 0 after the tree, 7 after hold repair | R24, R22 |
-| Coverage, lines and branches | at least 90% | 98.0% and 95.7% (top bench) | R06 |
+| Die, routed | about 2,310 x 1,816 um | 2,718 x 1,822 um | R27 |
+| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.6% of the free core routed, decap and fill excluded | R22, R27 |
+| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, after 50 extra rounds) | R26, R27 |
+| Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
-| Setup and hold, every mode and corner (part) | no violation | setup -0.453 ns (func, bist), hold 0.052 ns | R24 |
-| Slew, capacitance, fanout (part) | Liberty's limits | met | R24 |
-| Static IR drop at 1x (part) | 0.8% | passes (partition's own share, ideal supplies on its TopMetal1 pins) | R24 |
-| Power, workload at typical (part) | reported | 25.94 mW | R24 |
-| Decap share (part) | at least 3% | 3.43% | R24 |
-| Spare coverage (part) | every instance within 200 um | 172 um | R24 |
-| Clock arrival spread at the registers (part) | reported | 0.300 ns slow, 0.137 ns fast | R24 |
-| Clock insertion delay (part) | reported | 2.250 ns mean slow, 0.990 ns fast | R24 |
-| Router and antenna violations (part) | 0 | 0 | R24 |
-| DRC and LVS (part) | clean | clean (fill markers 1,378 to 0 in R23) | R24 |
-| RTL against netlist, equivalence (part) | pass | pass | R24 |
-| Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R24 |
-| Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R24 |
-| Top clock: top registers against partition registers | balanced to the partition views | 3.954 / 3.994 ns slow, 1.900 / 1.771 ns fast | R22 |
-| Top setup, flow's own mode, after the tree | reported | -0.776 ns (despread port input) | R22 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.50%, 166.1 um | R22 |
-| Top: detailed routing, GDS, sign-off | | global route done; detailed routing not finished at this commit; GDS and sign-off not run | R22 |
+| Setup and hold, every mode and corner (part) | no violation | setup +0.102 ns (func, bist), hold 0.051 ns | R26 |
+| Slew, capacitance, fanout (part) | Liberty's limits | met | R26 |
+| Static IR drop at 1x (part) | 0.8% | 0.054% (partition's own share, ideal supplies on its TopMetal1 pins) | R26 |
+| Power, workload at typical (part) | reported | 25.94 mW | R26 |
+| Decap share (part) | at least 3% | 3.43% | R26 |
+| Spare coverage (part) | every instance within 200 um | 172 um | R26 |
+| Clock arrival spread at the registers (part) | reported | 0.286 ns slow, 0.136 ns fast | R26 |
+| Clock insertion delay (part) | reported | 2.249 ns mean slow, 0.989 ns fast | R26 |
+| Router and antenna violations (part) | 0 | 0 | R26 |
+| DRC and LVS (part) | clean | clean (fill markers 1,378 to 0 in R23) | R26 |
+| RTL against netlist, equivalence (part) | pass | pass | R26 |
+| Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
+| Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
+| Top clock: top registers against partition registers | balanced to the partition views | 3.729 / 3.660 ns slow, 1.808 / 1.633 ns fast after the tree; routed arrival spread 1.616 ns slow, 0.900 ns fast | R27 |
+| Top setup and hold, every mode and corner | no violation | setup -1.409 ns (func, bist, 202 endpoints; dsnap_epoch to the despread port), hold met; flat: setup -1.389, hold -0.131 ns (bf_data outputs) | R27 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.34%, 168.1 um (40 groups) | R27 |
+| Top router and antenna violations | 0 | 0 and 0 | R27 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, gatesim, power, ir, equiv, crossings, macros, grid (see Open items) | R27 |
+| Top LVS | clean | clean | R27 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R27 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | FAIL: mbist_fail high in both fault-free runs | R27 |
 
-The scan and BIST scripts also passed on a netlist written from the top's
-placed database (80 chains, 18 macros), which has no clock tree. Their runs
-on the top's final netlist, flat timing and the IR split need the routed top
-and have not run.
+The top's own-check figures come from `make report-routed`, `make
+scan-shift`, `make bist-gatesim` and `make flat-timing` on R27's build. The IR
+split has not run, because the top's IR check could not run (its workload
+fails on the final netlist).
 
 ## Layout
 
@@ -110,7 +116,7 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
-| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails. It has not yet run through the top |
+| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails. It has not run end to end; its steps were run one at a time on R27 |
 | `make build/stap_top/final.gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of each routed level, in `build/handoff/` |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
@@ -122,25 +128,35 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- The top is not signed off and not yet routed in detail. Its macros now lie across the spine's
-  ends, the channels have six rows, and the channel registers are placed by
-  script, which took global routing from an overflow of 588 (R20) to 0 (R22).
-  Waiting on the routed top: its GDS with fill (`flow/gds_top.py` has run only
-  on a placed top), every top sign-off run, its hand-off views, flat timing,
-  the scan and BIST runs on its final netlist and the IR split. The top's
-  route stage repairs on placement parasitics only, because repair on
-  global-route parasitics did not finish a pass in an hour, and hold cells
-  left 7 global-route overflows that the detailed router must take. Its setup
-  in the flow's own mode is -0.776 ns after the tree (despread port inputs).
-- The top was built against R18's partition views. R24's partition changes
-  the hand-off views (same pins and outline), so the top's clock tree must be
-  balanced again to them.
-- The partition misses setup by 0.453 ns in func and bist on four endpoints of
-  the updater's multiplier (`u_wide.low_product`), whose carry the mapper
-  still builds as a chain and whose last gates stand north of the inner macro
-  pair (R24). Routed utilization is 62.5% against the plan's 56%, and the plan
-  states no routed bar yet. RTL freeze is therefore not declared, and coverage
-  has not joined CI.
+- Top sign-off (R27, SIGNOFF FAIL). Its failing items are listed in
+  `signoff/pending` with their figures.
+  - The tree stage hung the steering SRAM (u_steer) on a ring_clk leaf
+    buffer, because it took any leaf whose chain reached a port. This one
+    fault explains the failing gate-level runs, power and IR (the workload
+    fails on the final netlist), the equivalence miss on u_steer's clock pins,
+    437 unlisted crossings into u_steer and the memory BIST failure on the
+    final netlist. The stage now takes only clk leaves (98fa0c3), but the top
+    has not been built again, so the fix is not confirmed by a run.
+  - Setup -1.409 ns (202 endpoints). The spine's crossing with the channels
+    is crowded, the global router clears it by long detours, and the top's
+    registers are clocked from 3.35 to 4.97 ns at the slow corner. The
+    despread port's late select (be68440) is the RTL part of the answer; a
+    better top tree balance and room in the spine's centre are the rest.
+  - Port skew 0.849 ns against 0.5 ns (result_data in the strip), clock slew
+    274 ps against 150 ps on 10 pins at the typical corner, 2 slew and 7
+    capacitance misses left after the ECO's own buffering.
+  - The partition's hand-off LEF differs in its obstructions from the placed
+    abstract that the top was floorplanned with.
+  - The supply taps and the clock domain crossings were not in the top's
+    configuration; both are now (grid passes and only the u_steer crossings
+    remain, in runs of their own with `--only`).
+  - Flat timing of the top with the partitions' netlists misses hold on
+    bf_data outputs by 0.131 ns, which the run with the partition views does
+    not show. The IR split has not run.
+  - The top's sign-off record (`runs/signoff.csv`) has no top figures yet.
+- Top ECO weaknesses: `repair_design` stops on RSZ-0074 at the top, so nets
+  over a limit get buffers by our own script; the route stage's antenna
+  diodes landed inside the output bank's fence without joining its group.
 - The die is 2,718 x 1,822 um against the planned 2,310 x 1,816 um: the weight
   solver makes the spine wide, the plan's 56% spine density did not route, and
   the strip had to be 60 um (R14, R16).
@@ -156,7 +172,8 @@ from a clean checkout by `make`.
   cell up to 1,000 um; the cause in the legaliser that moved the output bank's
   registers 730 um along the strip was not found (R22), only avoided by
   locking the placed cells; the incremental global router crashed after the
-  top's hold repair (signal 11), so the stage routes globally twice; the
+  top's hold repair (signal 11), so the route stage now routes globally
+  once and leaves repair to the ECO stage; the
   partition ECO stage once took a macro pin's slew for a standard cell's and
   stopped (R24, cause not found); `set_global_routing_region_adjustment` gave
   Metal3 fifty times its capacity (R19).
