@@ -42,7 +42,14 @@ $(BUILD)/stap_top/5_1_eco.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_top.tcl 
 $(BUILD)/stap_top/5_1_eco.odb: $(BUILD)/stap_top/5_1_eco.stamp
 	$(top_env) $(call run_top_back_end,flow/eco_top.tcl,$(@D)/eco.log)
 
-$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_1_eco.odb flow/final_top.tcl flow/route_image.py \
+# SRAM clock buffers on the clk tree, a check and repair of R27's fault
+$(BUILD)/stap_top/5_2_clock.stamp: $(BUILD)/stap_top/5_1_eco.odb flow/eco_clock_top.tcl $(common) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/5_2_clock.odb: $(BUILD)/stap_top/5_2_clock.stamp
+	$(top_env) $(call run_top_back_end,flow/eco_clock_top.tcl,$(@D)/eco_clock.log)
+
+$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_2_clock.odb flow/final_top.tcl flow/route_image.py \
   $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
