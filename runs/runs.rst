@@ -39,6 +39,7 @@ R24   stap_part filled GDS       -0.453    -1.34     met    0         0     391,
 R25   stap_top  mutants          n/a       n/a       n/a    n/a       n/a   n/a           r25_mutant_survivors
 R26   stap_part filled GDS       +0.102    0         met    0         0     391,613 um2   r26_partition_long_wires
 R27   stap_top  filled GDS       -1.409    -31.97    met    0         0     714,770 um2   r27_top_first_route
+R28   stap_top  filled GDS       -1.409    -31.97    -0.666 0         0     714,770 um2   r28_top_clock_eco
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -57,4 +58,5 @@ overflow, and was built against R18's partition views. R23 is R18's database
 with the new fill. R24 is the built run of its record, whose trials are listed
 there. R25 is a sign-off mutant run, not a flow run. R24's and R26's cell area is
 sign-off's, which counts decap. R27's cell area is the routed top's without
-decap and fill (scripts/report_routed.py).
+decap and fill (scripts/report_routed.py), and R28 is R27's database after
+the clock ECO stage.

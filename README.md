@@ -15,10 +15,11 @@ macros.
 **Status: not signed off.** The design is complete at full size. The
 partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
 +0.102 ns, hold 0.051 ns). The top has been routed to a filled GDS for the
-first time (R27), with no router or antenna violation and a clean LVS, but its
-sign-off run says SIGNOFF FAIL: setup misses by 1.409 ns, and the steering
-SRAM was clocked from ring_clk by a fault in the tree stage, so every
-gate-level run fails (see Open items).
+first time (R27, R28), with no router or antenna violation and clean DRC and
+LVS. Its gate-level runs, power, IR, equivalence and crossings pass, but it is
+not signed off: setup misses by 1.409 ns, hold on the steering SRAM's inputs
+by 0.666 ns, and some slew, capacitance and clock skew limits (see Open
+items).
 
 **RTL freeze** is declared at commit 064c635, whose RTL is the one both
 levels were built from. Later RTL changes need a reason from a report, a
@@ -37,9 +38,10 @@ Bench figures are from the workload run of the top-level testbench
 are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
 figures in `runs/signoff.csv`) and from the project's own scripts on its
 routed database. Top figures are from R27, the top's first routed build,
-made with the flow of commit c01a2c0 against R26's partition views, and from
-its sign-off run. The fixes of 98fa0c3 and the crossing and supply entries of
-the top's configuration came after that build and are not in it.
+made with the flow of commit c01a2c0 against R26's partition views, and R28,
+the same database after the clock ECO stage of fa69bd0 and its sign-off run
+at c371a44. The tree stage's fix of 98fa0c3 came after that build and is not
+in it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,18 +73,19 @@ the top's configuration came after that build and are not in it.
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
 | Top clock: top registers against partition registers | balanced to the partition views | 3.729 / 3.660 ns slow, 1.808 / 1.633 ns fast after the tree; routed arrival spread 1.616 ns slow, 0.900 ns fast | R27 |
-| Top setup and hold, every mode and corner | no violation | setup -1.409 ns (func, bist, 202 endpoints; dsnap_epoch to the despread port), hold met; flat: setup -1.389, hold -0.131 ns (bf_data outputs) | R27 |
+| Top setup and hold, every mode and corner | no violation | setup -1.409 ns (func, bist, 202 endpoints; dsnap_epoch to the despread port), hold -0.666 ns (steering SRAM inputs); R27 flat: setup -1.389, hold -0.131 ns (bf_data outputs) | R28, R27 |
 | Top decap share, spare coverage | at least 3%, within 200 um | 3.34%, 168.1 um (40 groups) | R27 |
 | Top router and antenna violations | 0 | 0 and 0 | R27 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, gatesim, power, ir, equiv, crossings, macros, grid (see Open items) | R27 |
-| Top LVS | clean | clean | R27 |
+| Top sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks, macros and record open (see Open items) | R28 |
+| Top DRC and LVS | clean | clean | R28 |
+| Top power, workload at typical | reported | 142.3 mW | R28 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD, top 0.458% VDD and 0.455% VSS; sum 0.513% and 0.489% | R26, R28 |
 | Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R27 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | FAIL: mbist_fail high in both fault-free runs | R27 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R28 |
 
-The top's own-check figures come from `make report-routed`, `make
-scan-shift`, `make bist-gatesim` and `make flat-timing` on R27's build. The IR
-split has not run, because the top's IR check could not run (its workload
-fails on the final netlist).
+The top's routed figures, scan shift and flat timing come from `make
+report-routed`, `make scan-shift` and `make flat-timing` on R27's build. The
+memory BIST script and the IR split (`scripts/ir_split.py`) ran on R28.
 
 ## Layout
 
@@ -128,32 +131,27 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off (R27, SIGNOFF FAIL). Its failing items are listed in
+- Top sign-off (R28) is not signed off. Its open items are listed in
   `signoff/pending` with their figures.
-  - The tree stage hung the steering SRAM (u_steer) on a ring_clk leaf
-    buffer, because it took any leaf whose chain reached a port. This one
-    fault explains the failing gate-level runs, power and IR (the workload
-    fails on the final netlist), the equivalence miss on u_steer's clock pins,
-    437 unlisted crossings into u_steer and the memory BIST failure on the
-    final netlist. The stage now takes only clk leaves (98fa0c3), but the top
-    has not been built again, so the fix is not confirmed by a run.
   - Setup -1.409 ns (202 endpoints). The spine's crossing with the channels
     is crowded, the global router clears it by long detours, and the top's
     registers are clocked from 3.35 to 4.97 ns at the slow corner. The
     despread port's late select (be68440) is the RTL part of the answer; a
     better top tree balance and room in the spine's centre are the rest.
+  - Hold -0.666 ns on the steering SRAM's data inputs. The tree stage had
+    hung that SRAM on a ring_clk leaf (R27), which broke every gate-level run.
+    A scripted clock ECO moved it onto the clk tree (R28) without a hold
+    repair after it. The tree stage itself is fixed (98fa0c3) but has not been
+    run again, so that fix is not confirmed by a run.
   - Port skew 0.849 ns against 0.5 ns (result_data in the strip), clock slew
     274 ps against 150 ps on 10 pins at the typical corner, 2 slew and 7
     capacitance misses left after the ECO's own buffering.
   - The partition's hand-off LEF differs in its obstructions from the placed
     abstract that the top was floorplanned with.
-  - The supply taps and the clock domain crossings were not in the top's
-    configuration; both are now (grid passes and only the u_steer crossings
-    remain, in runs of their own with `--only`).
-  - Flat timing of the top with the partitions' netlists misses hold on
+  - The top has no rows in `runs/signoff.csv` yet.
+  - Flat timing of the top with the partitions' netlists (R27) misses hold on
     bf_data outputs by 0.131 ns, which the run with the partition views does
-    not show. The IR split has not run.
-  - The top's sign-off record (`runs/signoff.csv`) has no top figures yet.
+    not show. It has not run on R28's netlist.
 - Top ECO weaknesses: `repair_design` stops on RSZ-0074 at the top, so nets
   over a limit get buffers by our own script; the route stage's antenna
   diodes landed inside the output bank's fence without joining its group.
