@@ -33,7 +33,10 @@ changes nothing.
 
 The final views and the GDS were then written again from this database, and
 the top's sign-off ran again with the supply taps and the clock domain
-crossings now in its configuration.
+crossings now in its configuration. Its first run failed only on pending rows
+that no longer had a failure under them; with those rows removed the second
+run says SIGNOFF OPEN (26 passed; open: macros, slack, clocks, electrical,
+record), and DRC and LVS stay clean.
 
 ================================ ===================== =====================
 Group                            R27                   R28
@@ -58,6 +61,7 @@ SRAM's clock without a hold repair after it. They are listed in
 corrected tree stage, whose own hold repair should cover them (not yet confirmed by a run), and the clock ECO
 stage will have nothing to do there.
 
-Not run on this database: flat timing, the routed-database figures and the
+Flat timing on this database: setup -1.389 ns, hold -0.686 ns slow and -0.233
+ns fast. Not run on it: the routed-database figures and the
 scan shift, which ran on R27's final netlist, whose cells and placement are
 the same apart from one clock connection.

@@ -16,8 +16,9 @@ macros.
 partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
 +0.102 ns, hold 0.051 ns). The top has been routed to a filled GDS for the
 first time (R27, R28), with no router or antenna violation and clean DRC and
-LVS. Its gate-level runs, power, IR, equivalence and crossings pass, but it is
-not signed off: setup misses by 1.409 ns, hold on the steering SRAM's inputs
+LVS. Its sign-off run says SIGNOFF OPEN (26 groups pass, among them the
+gate-level runs, power, IR, equivalence and crossings), so it is not signed
+off: setup misses by 1.409 ns, hold on the steering SRAM's inputs
 by 0.666 ns, and some slew, capacitance and clock skew limits (see Open
 items).
 
@@ -73,19 +74,19 @@ in it.
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
 | Top clock: top registers against partition registers | balanced to the partition views | 3.729 / 3.660 ns slow, 1.808 / 1.633 ns fast after the tree; routed arrival spread 1.616 ns slow, 0.900 ns fast | R27 |
-| Top setup and hold, every mode and corner | no violation | setup -1.409 ns (func, bist, 202 endpoints; dsnap_epoch to the despread port), hold -0.666 ns (steering SRAM inputs); R27 flat: setup -1.389, hold -0.131 ns (bf_data outputs) | R28, R27 |
+| Top setup and hold, every mode and corner | no violation | setup -1.409 ns (func, bist, 202 endpoints; dsnap_epoch to the despread port), hold -0.666 ns (steering SRAM inputs); flat: setup -1.389, hold -0.686 ns | R28 |
 | Top decap share, spare coverage | at least 3%, within 200 um | 3.34%, 168.1 um (40 groups) | R27 |
 | Top router and antenna violations | 0 | 0 and 0 | R27 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks, macros and record open (see Open items) | R28 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, open slack, electrical, clocks, macros and record (see Open items) | R28 |
 | Top DRC and LVS | clean | clean | R28 |
 | Top power, workload at typical | reported | 142.3 mW | R28 |
 | Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD, top 0.458% VDD and 0.455% VSS; sum 0.513% and 0.489% | R26, R28 |
 | Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R27 |
 | Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R28 |
 
-The top's routed figures, scan shift and flat timing come from `make
-report-routed`, `make scan-shift` and `make flat-timing` on R27's build. The
-memory BIST script and the IR split (`scripts/ir_split.py`) ran on R28.
+The top's routed figures and scan shift come from `make report-routed` and
+`make scan-shift` on R27's build. The memory BIST script, flat timing and the
+IR split (`scripts/ir_split.py`) ran on R28.
 
 ## Layout
 
@@ -131,7 +132,7 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off (R28) is not signed off. Its open items are listed in
+- Top sign-off (R28) says SIGNOFF OPEN. Its open items are listed in
   `signoff/pending` with their figures.
   - Setup -1.409 ns (202 endpoints). The spine's crossing with the channels
     is crowded, the global router clears it by long detours, and the top's
@@ -149,9 +150,10 @@ from a clean checkout by `make`.
   - The partition's hand-off LEF differs in its obstructions from the placed
     abstract that the top was floorplanned with.
   - The top has no rows in `runs/signoff.csv` yet.
-  - Flat timing of the top with the partitions' netlists (R27) misses hold on
-    bf_data outputs by 0.131 ns, which the run with the partition views does
-    not show. It has not run on R28's netlist.
+  - Flat timing of the top with the partitions' netlists on R28 gives setup
+    -1.389 ns and hold -0.686 ns slow, -0.233 ns fast (the steering SRAM's
+    inputs). On R27 it also missed hold on bf_data outputs by 0.131 ns, which
+    the run with the partition views does not show.
 - Top ECO weaknesses: `repair_design` stops on RSZ-0074 at the top, so nets
   over a limit get buffers by our own script; the route stage's antenna
   diodes landed inside the output bank's fence without joining its group.
