@@ -35,6 +35,11 @@ module stap_despread_port
   localparam logic [3:0] LAST_INDEX = 4'(DIM - 1);
   localparam logic [3:0] LAST_CHANNEL = 4'(CHANNELS - 1);
 
+  // position after an epoch beat, which is channel 0, element 0
+  localparam logic [3:0] EPOCH_CHANNEL = LAST_INDEX == 4'd0 ? 4'd1 : 4'd0;
+  localparam logic [3:0] EPOCH_INDEX = LAST_INDEX == 4'd0 ? 4'd0 : 4'd1;
+  localparam logic       EPOCH_FINAL = LAST_CHANNEL == 4'd0 && LAST_INDEX == 4'd1;
+
   logic        accept;
   logic        in_burst;
   logic [3:0]  channel;
@@ -44,9 +49,12 @@ module stap_despread_port
   logic        overrun_counted;
 
   logic        active;
-  logic [3:0]  beat_channel;
-  logic [3:0]  beat_index;
   logic        beat_final;
+  logic        wrap;
+  logic [3:0]  run_channel;
+  logic [3:0]  run_index;
+  logic        run_final;
+  logic        run_first;
   logic        good;
   logic        early_last;
   logic        missing_last;
@@ -69,9 +77,16 @@ module stap_despread_port
   // framing of the accepted beat
   assign accept = dsnap_valid & dsnap_ready;
   assign active = dsnap_epoch | in_burst;
-  assign beat_channel = dsnap_epoch ? 4'd0 : channel;
-  assign beat_index = dsnap_epoch ? 4'd0 : index;
   assign beat_final = ~dsnap_epoch & at_final;
+
+  // The next position is worked out from the registers for a beat within the
+  // burst and from constants for an epoch beat, so dsnap_epoch, which comes
+  // late in the cycle, only selects between them.
+  assign wrap = index == LAST_INDEX;
+  assign run_channel = wrap ? channel + 4'd1 : channel;
+  assign run_index = wrap ? 4'd0 : index + 4'd1;
+  assign run_final = (channel == LAST_CHANNEL) && (index == LAST_INDEX - 4'd1);
+  assign run_first = (channel < 4'(PARTS)) && (index == 4'd0);
 
   assign good = accept & active & beat_final & dsnap_last;
   assign early_last = accept & active & ~beat_final & dsnap_last;
@@ -91,14 +106,9 @@ module stap_despread_port
     end else begin
       if (accept && active) begin
         in_burst <= ~dsnap_last & ~beat_final;
-        if (beat_index == LAST_INDEX) begin
-          index <= '0;
-          channel <= beat_channel + 4'd1;
-        end else begin
-          index <= beat_index + 4'd1;
-          channel <= beat_channel;
-        end
-        at_final <= (beat_channel == LAST_CHANNEL) && (beat_index == LAST_INDEX - 4'd1);
+        channel <= dsnap_epoch ? EPOCH_CHANNEL : run_channel;
+        index <= dsnap_epoch ? EPOCH_INDEX : run_index;
+        at_final <= dsnap_epoch ? EPOCH_FINAL : run_final;
       end
       hold <= hold_next;
       dsnap_ready <= ~hold_next & parts_ready;
@@ -131,7 +141,7 @@ module stap_despread_port
       framing_error_events <= '0;
     end else begin
       mouth_valid <= accept & active;
-      mouth_first <= (beat_channel < 4'(PARTS)) && (beat_index == 4'd0);
+      mouth_first <= dsnap_epoch | run_first;
       mouth_good <= good;
       epoch_mark <= accept & dsnap_epoch;
       burst_good <= good;
@@ -141,7 +151,7 @@ module stap_despread_port
 
   always_ff @(posedge clk) begin
     mouth_data <= dsnap_data;
-    mouth_part <= beat_channel[1:0];
+    mouth_part <= dsnap_epoch ? 2'd0 : channel[1:0];
   end
 
   assign receiving = in_burst;
