@@ -74,7 +74,12 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 $(BUILD)/%/1_floorplan.stamp: $(BUILD)/%/synth.v flow/floorplan_$$(short).tcl flow/scan.tcl $$(sdc) $(common) FORCE
 	@$(update_stamp)
 
-$(BUILD)/stap_top/1_floorplan.stamp: $(BUILD)/stap_part/stap_part.lef
+# The top is floorplanned, placed and timed with the routed partition's
+# hand-off views, which the hand-off rule writes beside its GDS.
+TOP_PART_VIEWS := $(addprefix $(BUILD)/handoff/stap_part/,stap_part.lef stap_part_slow.lib stap_part_typ.lib stap_part_fast.lib)
+$(TOP_PART_VIEWS): $(BUILD)/handoff/stap_part/stap_part.gds ;
+$(BUILD)/stap_top/1_floorplan.stamp $(BUILD)/stap_top/3_1_global_place.stamp $(BUILD)/stap_top/3_place.stamp: \
+  $(TOP_PART_VIEWS)
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
 	$(level_env) $(call run_openroad,flow/floorplan_$(short).tcl,$(@D)/floorplan.log)
@@ -107,7 +112,7 @@ $(BUILD)/stap_top/3_place.stamp: $(BUILD)/stap_top/3_1_global_place.odb flow/pla
 $(BUILD)/stap_top/3_place.odb: $(BUILD)/stap_top/3_place.stamp
 	LEVEL=stap_top BUILD_DIR=$(BUILD)/stap_top $(call run_openroad,flow/place_top.tcl,$(@D)/place.log)
 	klayout -b -r flow/image.py -rd def_file=$(@D)/3_place.def -rd png=runs/stap_top_place.png \
-	  -rd pixels=800 -rd extra="$(abspath $(BUILD)/stap_part/stap_part.lef)"
+	  -rd pixels=800 -rd extra="$(abspath $(BUILD)/handoff/stap_part/stap_part.lef)"
 
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global_place.odb flow/place.tcl flow/image.py $$(sdc) $(common) FORCE
 	@$(update_stamp)
@@ -115,7 +120,7 @@ $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global_place.odb flow/place.tcl flow/im
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 	$(level_env) $(call run_openroad,flow/place.tcl,$(@D)/place.log)
 	klayout -b -r flow/image.py -rd def_file=$(@D)/3_place.def -rd png=runs/$*_place.png \
-	  -rd pixels=800 -rd extra="$(if $(filter stap_top,$*),$(abspath $(BUILD)/stap_part/stap_part.lef))"
+	  -rd pixels=800 -rd extra="$(if $(filter stap_top,$*),$(abspath $(BUILD)/handoff/stap_part/stap_part.lef))"
 
 # Views of the placed partition for the top: one session for each corner, since
 # a session with several corners gives every view the slow clock-to-output.

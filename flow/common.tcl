@@ -6,7 +6,9 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-set part_dir [file dirname $build_dir]/stap_part
+# The top reads the routed partition's hand-off views at every stage, so that
+# it is floorplanned with the abstract it is signed off with.
+set part_dir [file dirname $build_dir]/handoff/stap_part
 
 # Kit views
 set tech_lef $platform_dir/lef/sg13g2_tech.lef

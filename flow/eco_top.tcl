@@ -24,6 +24,15 @@ proc load_top_corners {odb} {
   read_constraints
 }
 
+# The stage runs twice: on the routed database, and again after the clock ECO
+# on what the first pass left, since the first pass judges the nets it
+# changes on estimated wires and R27 ended with 7 pins over their
+# capacitance limit once they were routed.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_1_eco"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+puts "ECO from $eco_in to $eco_out"
+
 # Extracted parasitics. The rules hold the nominal corner only, so the slow
 # and fast corners read it with capacitance scaled by 1.12 and 0.88, the max
 # and min RC that sign-off times them at.
@@ -48,13 +57,13 @@ proc read_scaled {spef} {
 # rejects (DRT-1010), so the routed database is extracted in a session of its
 # own, which is this script started again.
 if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
-  read_db $build_dir/5_route.odb
-  extract_to $build_dir/5_1_eco_before.spef
+  read_db $build_dir/$eco_in.odb
+  extract_to $build_dir/${eco_out}_before.spef
   exit
 }
 
 set clock_tree_built 1
-load_top_corners $build_dir/5_route.odb
+load_top_corners $build_dir/$eco_in.odb
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -85,9 +94,9 @@ proc net_pins {} {
 set ::env(ECO_EXTRACT_ONLY) 1
 exec openroad -no_init -no_splash -threads 1 -exit [info script] >@ stdout 2>@ stderr
 unset ::env(ECO_EXTRACT_ONLY)
-read_scaled $build_dir/5_1_eco_before.spef
+read_scaled $build_dir/${eco_out}_before.spef
 print_slack "routed"
-report_timing_summary $build_dir/eco_before_report.txt
+report_timing_summary $build_dir/${eco_name}_before_report.txt
 
 # Cells that the route stage left inside the output bank's fence without
 # joining its group (antenna diodes at the strip's east end) join it now, or
@@ -117,13 +126,45 @@ foreach inst [$block getInsts] {
 # their extracted parasitics.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_1_eco_before_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_out}_before_$corner.spef
 }
 
 # Resizing needs the global router loaded, since its callbacks crash on an
 # empty one (signal 11).
 set_routing_resources
 global_route -start_incremental
+
+# Clock pin slew. Sign-off holds every clock pin to 150 ps at the typical
+# corner, and R27 missed on 10 pins at the ends of long leaf wires. Each
+# buffer that drives a clock pin over 0.18 ns at the slow corner on the
+# extracted wires takes the next size up, as in the tree stage.
+set_max_transition 0.18 -clock_path [get_clocks clk]
+set next_size [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+  sg13g2_buf_8 sg13g2_buf_16]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set clock_drivers [dict create]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      dict set clock_drivers [[$other getInst] getName] [$other getInst]
+    }
+  }
+}
+set sized 0
+dict for {name driver} $clock_drivers {
+  set master [[$driver getMaster] getName]
+  if {[dict exists $next_size $master]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    incr sized
+  } else {
+    puts "clock slew: $name ($master) not sized"
+  }
+}
+puts "clock slew: [dict size $clock_drivers] drivers over 0.18 ns, $sized sized"
 
 # Setup, by sizing only, then one buffer on each long wire
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
@@ -326,18 +367,18 @@ dict for {name entries} [net_pins] {
   lappend patched $name
 }
 puts "rerouting [llength $patched] nets"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_patch.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${eco_name}_congestion_patch.rpt
 
 # Detailed route, with Metal1 for pin access
 set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
 
 set rounds 0
-while {[check_antennas -report_file $build_dir/eco_antennas.rpt] && $rounds < 3} {
+while {[check_antennas -report_file $build_dir/${eco_name}_antennas.rpt] && $rounds < 3} {
   unset_dont_use sg13g2_antennanp
   repair_antennas sg13g2_antennanp -ratio_margin 10
   set_dont_use sg13g2_antennanp
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
   incr rounds
 }
 
@@ -366,8 +407,8 @@ proc drc_markers {report} {
 }
 
 set rounds 0
-while {[drc_markers $build_dir/eco_drc.rpt] && $rounds < 2} {
-  foreach name [drc_nets $build_dir/eco_drc.rpt] {
+while {[drc_markers $build_dir/${eco_name}_drc.rpt] && $rounds < 2} {
+  foreach name [drc_nets $build_dir/${eco_name}_drc.rpt] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       set net [$block findNet [string map {\\ {}} $name]]
@@ -376,20 +417,20 @@ while {[drc_markers $build_dir/eco_drc.rpt] && $rounds < 2} {
     puts "rerouting $name"
     odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
   incr rounds
 }
-set markers [drc_markers $build_dir/eco_drc.rpt]
+set markers [drc_markers $build_dir/${eco_name}_drc.rpt]
 set antennas [check_antennas]
 puts "router violations $markers, antenna violations $antennas"
 
 # The database is written before extraction, which drops the router's patches.
-write_stage 5_1_eco
+write_stage $eco_out
 
-extract_to $build_dir/5_1_eco_after.spef
-read_scaled $build_dir/5_1_eco_after.spef
+extract_to $build_dir/${eco_out}_after.spef
+read_scaled $build_dir/${eco_out}_after.spef
 print_slack "patched"
-report_timing_summary $build_dir/eco_after_report.txt
+report_timing_summary $build_dir/${eco_name}_after_report.txt
 
 if {$markers || $antennas} {
   error "ECO routing left $markers router and $antennas antenna violations"

@@ -1,10 +1,12 @@
 # Top clock tree, routing, final stages and GDS
 
-.PHONY: top-cts top-route top-eco top-final top-gds
+.PHONY: top-cts top-route top-eco top-clock top-eco2 top-final top-gds
 
 top-cts: $(BUILD)/stap_top/4_cts.odb
 top-route: $(BUILD)/stap_top/5_route.odb
 top-eco: $(BUILD)/stap_top/5_1_eco.odb
+top-clock: $(BUILD)/stap_top/5_2_clock.odb
+top-eco2: $(BUILD)/stap_top/5_3_eco.odb
 top-final: $(BUILD)/stap_top/final.odb
 top-gds: $(BUILD)/stap_top/final.gds
 
@@ -20,7 +22,6 @@ top_back_end := flow/back_end.tcl flow/fence_top.tcl flow/sdc/stap_top.sdc $(com
 # writes beside the partition's GDS.
 top_part_views := $(BUILD)/handoff/stap_part
 top_part_libs := $(top_part_views)/stap_part_slow.lib $(top_part_views)/stap_part_fast.lib
-$(top_part_libs): $(top_part_views)/stap_part.gds ;
 
 $(BUILD)/stap_top/4_cts.stamp: $(BUILD)/stap_top/3_place.odb flow/cts_top.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
@@ -49,7 +50,14 @@ $(BUILD)/stap_top/5_2_clock.stamp: $(BUILD)/stap_top/5_1_eco.odb flow/eco_clock_
 $(BUILD)/stap_top/5_2_clock.odb: $(BUILD)/stap_top/5_2_clock.stamp
 	$(top_env) $(call run_top_back_end,flow/eco_clock_top.tcl,$(@D)/eco_clock.log)
 
-$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_2_clock.odb flow/final_top.tcl flow/route_image.py \
+# The ECO again on what the first pass left, with every net extracted
+$(BUILD)/stap_top/5_3_eco.stamp: $(BUILD)/stap_top/5_2_clock.odb flow/eco_top.tcl $(top_back_end) $(top_part_libs) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/5_3_eco.odb: $(BUILD)/stap_top/5_3_eco.stamp
+	$(top_env) ECO_IN=5_2_clock ECO_OUT=5_3_eco ECO_NAME=eco2 $(call run_top_back_end,flow/eco_top.tcl,$(@D)/eco2.log)
+
+$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_3_eco.odb flow/final_top.tcl flow/route_image.py \
   $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
