@@ -74,12 +74,13 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 $(BUILD)/%/1_floorplan.stamp: $(BUILD)/%/synth.v flow/floorplan_$$(short).tcl flow/scan.tcl $$(sdc) $(common) FORCE
 	@$(update_stamp)
 
-# The top is floorplanned, placed and timed with the routed partition's
-# hand-off views, which the hand-off rule writes beside its GDS.
-TOP_PART_VIEWS := $(addprefix $(BUILD)/handoff/stap_part/,stap_part.lef stap_part_slow.lib stap_part_typ.lib stap_part_fast.lib)
-$(TOP_PART_VIEWS): $(BUILD)/handoff/stap_part/stap_part.gds ;
+# The top is floorplanned and placed with the routed partition's hand-off
+# abstract, which the hand-off rule writes beside its GDS, and its placement is
+# timed with the placed partition's views, written with ideal clocks.
+TOP_PART_LEF := $(BUILD)/handoff/stap_part/stap_part.lef
+$(TOP_PART_LEF): $(BUILD)/handoff/stap_part/stap_part.gds ;
 $(BUILD)/stap_top/1_floorplan.stamp $(BUILD)/stap_top/3_1_global_place.stamp $(BUILD)/stap_top/3_place.stamp: \
-  $(TOP_PART_VIEWS)
+  $(TOP_PART_LEF) $(BUILD)/stap_part/stap_part.lef
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
 	$(level_env) $(call run_openroad,flow/floorplan_$(short).tcl,$(@D)/floorplan.log)

@@ -6,9 +6,17 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-# The top reads the routed partition's hand-off views at every stage, so that
-# it is floorplanned with the abstract it is signed off with.
+# The top is floorplanned and placed with the routed partition's hand-off
+# abstract, the one it is signed off with. Its placement is timed with the
+# placed partition's views, written with ideal clocks as the top's own
+# registers are then: the routed views carry the partition's insertion delay
+# in every clock-to-output (2.76 ns against 0.57 ns on average at the slow
+# corner), so with ideal clocks at the top every partition output looked
+# 2.2 ns late, and R29's first placement crowded the spine's centre (global
+# route overflow 1,740 against 4). The tree stage and the later ones read
+# the routed views with the tree built.
 set part_dir [file dirname $build_dir]/handoff/stap_part
+set part_timing_dir [file dirname $build_dir]/stap_part
 
 # Kit views
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -63,12 +71,12 @@ proc read_physical_views {} {
 }
 
 proc read_timing_views {{corner slow}} {
-  global level part_dir
+  global level part_timing_dir
   foreach file [liberty_files $corner] {
     read_liberty $file
   }
   if {$level eq "stap_top"} {
-    read_liberty $part_dir/stap_part_$corner.lib
+    read_liberty $part_timing_dir/stap_part_$corner.lib
   }
 }
 

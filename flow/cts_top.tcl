@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
 source $flow_dir/fence_top.tcl
+source $flow_dir/clock_balance.tcl
 
 # The partitions are timed by the views of the routed partition, which carry
 # its clock insertion delay, or by those in PART_VIEWS. read_timing_views
@@ -597,23 +598,6 @@ for {set round 0} {$round < 3} {incr round} {
 # on 10 pins at the ends of long leaf wires (274 ps). While the tree's wires
 # are estimated, each buffer that drives a pin over 0.18 ns at the slow corner
 # takes the next size up, and a clock gate there gets a buffer behind it.
-proc clock_driver {iterm} {
-  foreach pin [[$iterm getNet] getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getInst]
-    }
-  }
-  return ""
-}
-
-proc is_clock_gate {inst} {
-  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
-}
-
-proc is_clock_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
 set_max_transition 0.18 -clock_path [get_clocks clk]
 set gate_slew_index 0
 set next_size [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
@@ -666,154 +650,16 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement -max_displacement {1000 500}
 }
 
-# Leaf balance
-#
-# The builder balances each tree on its own estimate. R28's routed top had its
-# registers clocked from 3.35 to 4.53 ns at the slow corner: the registers
-# below each clock gate lay within 0.04 ns of their own mean, but the gated
-# groups and the leaves of the ungated tree stood up to 0.77 ns apart, which
-# cost the solver's accumulator paths 0.77 ns of skew. Each group of registers
-# below one clock gate, and each leaf buffer of the ungated tree, is a group
-# here. A group earlier than the target gets a chain of buffers in front of
-# its gate or leaf buffer. The target is the 98th percentile of the register
-# arrivals: with the 90th (R29's first tree) the gated groups came within
-# 0.17 ns of each other, but a tenth of the ungated leaves stood up to 0.47 ns
-# later. A chain takes the whole stages that fit below the target, and the
-# next rounds use the stage delay that the one before measured.
-
-# The clock gate above a register, or its leaf buffer where there is none
-proc group_root {iterm} {
-  set leaf [clock_driver $iterm]
-  if {$leaf eq "" || [is_clock_gate $leaf]} {
-    return $leaf
-  }
-  set inst $leaf
-  while {[is_clock_buffer $inst]} {
-    set up [clock_driver [$inst findITerm A]]
-    if {$up eq ""} {
-      return $leaf
-    }
-    if {[is_clock_gate $up]} {
-      return $up
-    }
-    set inst $up
-  }
-  return $leaf
-}
-
-# Register clock arrivals by group: root name to a dictionary of pin name to
-# arrival
-proc group_arrivals {corner} {
-  set groups [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set root [group_root [sta::sta_to_db_pin $pin]]
-    if {$root eq ""} continue
-    dict set groups [$root getName] [get_full_name $pin] [expr {1e9 * [dict get $corners $corner]}]
-  }
-  return $groups
-}
-
-proc all_arrivals {groups} {
-  set times {}
-  dict for {name members} $groups {
-    lappend times {*}[dict values $members]
-  }
-  return $times
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# A buffer that drives registers beside other buffers or gates of the tree
-proc drives_tree {inst} {
-  foreach pin [[[$inst findITerm X] getNet] getITerms] {
-    if {[$pin isInputSignal] && ([is_clock_buffer [$pin getInst]] || [is_clock_gate [$pin getInst]])} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# count buffers in front of a group: between a gate's or a leaf buffer's
-# clock input and its net, or, where a buffer also drives the tree below it,
-# between its net and only its registers, since a chain in front of that
-# buffer would delay every group below it too. The first trial of this stage
-# did so and left a tenth of the registers up to 0.4 ns late.
-set balance_index 0
-proc add_chain_before {root count} {
-  global block dbu balance_index
-  lassign [$root getLocation] x y
-  if {![is_clock_gate $root] && [drives_tree $root]} {
-    set from [[$root findITerm X] getNet]
-    set pins {}
-    foreach pin [$from getITerms] {
-      if {[$pin isInputSignal] && ![is_clock_buffer [$pin getInst]] && ![is_clock_gate [$pin getInst]]} {
-        lappend pins $pin
-      }
-    }
-  } else {
-    set pins [list [$root findITerm [expr {[is_clock_gate $root] ? "CLK" : "A"}]]]
-    set from [[lindex $pins 0] getNet]
-  }
-  foreach pin $pins {
-    $pin disconnect
-  }
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block [master sg13g2_buf_4] clkbuf_balance_$balance_index]
-    set next [odb::dbNet_create $block clk_balance_$balance_index]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $from
-    [$buffer findITerm X] connect $next
-    place_um $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4 * ($stage + 1)}]
-    set from $next
-    incr balance_index
-  }
-  foreach pin $pins {
-    $pin connect $from
-  }
-}
-
+# Leaf balance (clock_balance.tcl). Before the rule on buffers that also drive
+# the tree below them, R29's first trials left a tenth of the registers up to
+# 0.4 ns late.
 estimate_parasitics -placement
-set groups [group_arrivals slow]
-set sorted [lsort -real [all_arrivals $groups]]
-set balance_target [lindex $sorted [expr {int(0.98 * [llength $sorted])}]]
-puts [format "leaf balance: %d groups, registers from %.3f to %.3f ns, target %.3f ns (slow)" \
-  [dict size $groups] [lindex $sorted 0] [lindex $sorted end] $balance_target]
-set leaf_stage_delay 0.14
-for {set round 0} {$round < 3} {incr round} {
-  set added 0
-  set gained 0.0
-  set moved {}
-  dict for {name members} $groups {
-    set before [mean [dict values $members]]
-    set stages [expr {int(floor(($balance_target - $before) / $leaf_stage_delay + 0.25))}]
-    if {$stages <= 0} continue
-    add_chain_before [$block findInst $name] $stages
-    incr added $stages
-    set gained [expr {$gained - $before}]
-    lappend moved [dict keys $members]
-  }
-  puts [format "leaf balance round %d: %d stages on %d groups, %.3f ns a stage" $round $added [llength $moved] \
-    $leaf_stage_delay]
-  if {!$added} break
+balance_leaves balance {
   global_connect
   adopt_fence_cells
   detailed_placement -max_displacement {1000 500}
   estimate_parasitics -placement
-  set groups [group_arrivals slow]
-  set times [dict create]
-  dict for {name members} $groups {
-    set times [dict merge $times $members]
-  }
-  foreach pins $moved {
-    set gained [expr {$gained + [mean [lmap pin $pins {dict get $times $pin}]]}]
-  }
-  set leaf_stage_delay [expr {max(0.03, $gained / $added)}]
 }
-set arrivals [lsort -real [all_arrivals $groups]]
-puts [format "leaf balance: registers from %.3f to %.3f ns, mean %.3f ns (slow)" [lindex $arrivals 0] \
-  [lindex $arrivals end] [mean $arrivals]]
 
 # Balance
 #

@@ -24,12 +24,13 @@ proc load_top_corners {odb} {
   read_constraints
 }
 
-# The stage runs twice: on the routed database, and again after the clock ECO
-# on what the first pass left, since the first pass judges the nets it
-# changes on estimated wires and R27 ended with 7 pins over their
-# capacitance limit once they were routed.
-set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
-set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_1_eco"}]
+# The stage runs on the database of the clock ECO. ECO_IN, ECO_OUT and
+# ECO_NAME name another input, output and report prefix, so that it can run
+# again on what a first pass left: a pass judges the nets it changes on
+# estimated wires, and R27 ended with 7 pins over their capacitance limit once
+# they were routed.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_1_clock"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 puts "ECO from $eco_in to $eco_out"
 

@@ -143,12 +143,49 @@ puts [format "after global route: setup %.3f ns (slow), hold %.3f ns (slow) and 
 # global route after it left overflow in the spine's centre.
 
 # Antennas. The diode is kept from synthesis and repair, but not from here.
+#
+# Antenna repair places its diodes legally, and a diode beside an output bank
+# cell lands inside the bank's fence without joining its group, where no legal
+# site takes it: in R29's first route two diodes failed so (DPL-0036) and the
+# stage stopped. Then every cell inside the fence joins its group, the fence
+# adopts the cells wired to it, and the legal placement runs again.
+proc join_fence_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup output_bank]
+  set fence [lindex [[$block findRegion output_bank] getBoundaries] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  return $joined
+}
+
+proc repair_antennas_in_fence {args} {
+  if {![catch {repair_antennas sg13g2_antennanp {*}$args} message]} {
+    return
+  }
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "antenna repair stopped on its legal placement ($message); [join_fence_cells] cells join the output\
+    bank's fence"
+  adopt_fence_cells
+  detailed_placement -max_displacement {1000 500}
+}
+
 unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -allow_congestion
+repair_antennas_in_fence -iterations 3 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/global_route_report.txt
+# A database to analyse timing and congestion from, and to restart from
+write_stage 5_0_global_route
 
 # Detailed route, with Metal1 for pin access
 set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
@@ -158,7 +195,7 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 # check_antennas still finds violations.
 set rounds 0
 while {[check_antennas -report_file $build_dir/route_antennas.rpt] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas_in_fence -ratio_margin 10
   detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
   incr rounds
 }

@@ -1,12 +1,11 @@
 # Top clock tree, routing, final stages and GDS
 
-.PHONY: top-cts top-route top-eco top-clock top-eco2 top-final top-gds
+.PHONY: top-cts top-route top-clock top-eco top-final top-gds
 
 top-cts: $(BUILD)/stap_top/4_cts.odb
 top-route: $(BUILD)/stap_top/5_route.odb
-top-eco: $(BUILD)/stap_top/5_1_eco.odb
-top-clock: $(BUILD)/stap_top/5_2_clock.odb
-top-eco2: $(BUILD)/stap_top/5_3_eco.odb
+top-clock: $(BUILD)/stap_top/5_1_clock.odb
+top-eco: $(BUILD)/stap_top/5_2_eco.odb
 top-final: $(BUILD)/stap_top/final.odb
 top-gds: $(BUILD)/stap_top/final.gds
 
@@ -23,7 +22,8 @@ top_back_end := flow/back_end.tcl flow/fence_top.tcl flow/sdc/stap_top.sdc $(com
 top_part_views := $(BUILD)/handoff/stap_part
 top_part_libs := $(top_part_views)/stap_part_slow.lib $(top_part_views)/stap_part_fast.lib
 
-$(BUILD)/stap_top/4_cts.stamp: $(BUILD)/stap_top/3_place.odb flow/cts_top.tcl $(top_back_end) $(top_part_libs) FORCE
+$(BUILD)/stap_top/4_cts.stamp: $(BUILD)/stap_top/3_place.odb flow/cts_top.tcl flow/clock_balance.tcl $(top_back_end) \
+  $(top_part_libs) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_top/4_cts.odb: $(BUILD)/stap_top/4_cts.stamp
@@ -35,29 +35,25 @@ $(BUILD)/stap_top/5_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/route_top.tcl 
 $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 	$(top_env) $(call run_top_back_end,flow/route_top.tcl,$(@D)/route.log)
 
-# ECO on the routed database: timing and load repair on extracted
-# parasitics, routing patch
-$(BUILD)/stap_top/5_1_eco.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_top.tcl $(top_back_end) $(top_part_libs) FORCE
+# Clock ECO on the routed database: SRAM clock buffers on the clk tree (a
+# check and repair of R27's fault) and the clock groups balanced again on
+# extracted wires
+$(BUILD)/stap_top/5_1_clock.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_clock_top.tcl flow/clock_balance.tcl \
+  $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
-$(BUILD)/stap_top/5_1_eco.odb: $(BUILD)/stap_top/5_1_eco.stamp
-	$(top_env) $(call run_top_back_end,flow/eco_top.tcl,$(@D)/eco.log)
-
-# SRAM clock buffers on the clk tree, a check and repair of R27's fault
-$(BUILD)/stap_top/5_2_clock.stamp: $(BUILD)/stap_top/5_1_eco.odb flow/eco_clock_top.tcl $(common) FORCE
-	@$(update_stamp)
-
-$(BUILD)/stap_top/5_2_clock.odb: $(BUILD)/stap_top/5_2_clock.stamp
+$(BUILD)/stap_top/5_1_clock.odb: $(BUILD)/stap_top/5_1_clock.stamp
 	$(top_env) $(call run_top_back_end,flow/eco_clock_top.tcl,$(@D)/eco_clock.log)
 
-# The ECO again on what the first pass left, with every net extracted
-$(BUILD)/stap_top/5_3_eco.stamp: $(BUILD)/stap_top/5_2_clock.odb flow/eco_top.tcl $(top_back_end) $(top_part_libs) FORCE
+# Timing ECO on the balanced tree: timing and load repair on extracted
+# parasitics, routing patch
+$(BUILD)/stap_top/5_2_eco.stamp: $(BUILD)/stap_top/5_1_clock.odb flow/eco_top.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
-$(BUILD)/stap_top/5_3_eco.odb: $(BUILD)/stap_top/5_3_eco.stamp
-	$(top_env) ECO_IN=5_2_clock ECO_OUT=5_3_eco ECO_NAME=eco2 $(call run_top_back_end,flow/eco_top.tcl,$(@D)/eco2.log)
+$(BUILD)/stap_top/5_2_eco.odb: $(BUILD)/stap_top/5_2_eco.stamp
+	$(top_env) $(call run_top_back_end,flow/eco_top.tcl,$(@D)/eco.log)
 
-$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_3_eco.odb flow/final_top.tcl flow/route_image.py \
+$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_2_eco.odb flow/final_top.tcl flow/route_image.py \
   $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
