@@ -219,14 +219,14 @@ dict for {name entries} [net_pins] {
   incr patched
 }
 puts "rerouting $patched nets"
-global_route -end_incremental -congestion_report_file $build_dir/eco_clock_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_clock_congestion.rpt
 
 set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
 detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
 
 set rounds 0
 while {[check_antennas -report_file $build_dir/eco_clock_antennas.rpt] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
   incr rounds
 }

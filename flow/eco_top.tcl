@@ -368,7 +368,7 @@ dict for {name entries} [net_pins] {
   lappend patched $name
 }
 puts "rerouting [llength $patched] nets"
-global_route -end_incremental -congestion_report_file $build_dir/${eco_name}_congestion_patch.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/${eco_name}_congestion_patch.rpt
 
 # Detailed route, with Metal1 for pin access
 set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
@@ -377,7 +377,7 @@ detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas -report_file $build_dir/${eco_name}_antennas.rpt] && $rounds < 3} {
   unset_dont_use sg13g2_antennanp
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   set_dont_use sg13g2_antennanp
   detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
   incr rounds

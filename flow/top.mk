@@ -1,8 +1,9 @@
 # Top clock tree, routing, final stages and GDS
 
-.PHONY: top-cts top-route top-clock top-eco top-final top-gds
+.PHONY: top-cts top-groute top-route top-clock top-eco top-final top-gds
 
 top-cts: $(BUILD)/stap_top/4_cts.odb
+top-groute: $(BUILD)/stap_top/5_0_global_route.odb
 top-route: $(BUILD)/stap_top/5_route.odb
 top-clock: $(BUILD)/stap_top/5_1_clock.odb
 top-eco: $(BUILD)/stap_top/5_2_eco.odb
@@ -29,7 +30,15 @@ $(BUILD)/stap_top/4_cts.stamp: $(BUILD)/stap_top/3_place.odb flow/cts_top.tcl fl
 $(BUILD)/stap_top/4_cts.odb: $(BUILD)/stap_top/4_cts.stamp
 	$(top_env) $(call run_top_back_end,flow/cts_top.tcl,$(@D)/cts.log)
 
-$(BUILD)/stap_top/5_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/route_top.tcl $(top_back_end) $(top_part_libs) FORCE
+$(BUILD)/stap_top/5_0_global_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/groute_top.tcl flow/antenna_top.tcl \
+  $(top_back_end) $(top_part_libs) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/5_0_global_route.odb: $(BUILD)/stap_top/5_0_global_route.stamp
+	$(top_env) $(call run_top_back_end,flow/groute_top.tcl,$(@D)/groute.log)
+
+$(BUILD)/stap_top/5_route.stamp: $(BUILD)/stap_top/5_0_global_route.odb flow/route_top.tcl flow/antenna_top.tcl \
+  $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp

@@ -1,0 +1,155 @@
+# Top global route: antenna diodes at the partitions, global route and
+# antenna repair. The detailed route is a stage of its own (route_top.tcl),
+# which starts from this stage's database and its guides.
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/back_end.tcl
+source $flow_dir/fence_top.tcl
+source $flow_dir/antenna_top.tcl
+
+# The partitions are timed by the views of the routed partition, or by those
+# in PART_VIEWS
+set part_views [file dirname $build_dir]/handoff/stap_part
+if {[info exists ::env(PART_VIEWS)]} {
+  set part_views $::env(PART_VIEWS)
+}
+
+proc load_top_corners {odb} {
+  global part_views
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $part_views/stap_part_$corner.lib
+  }
+  read_db $odb
+  read_constraints
+}
+
+set clock_tree_built 1
+load_top_corners $build_dir/4_cts.odb
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [dict get $macro_halo $level]
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+
+# A point outside a macro or partition, the given distance off the edge that
+# the pin lies on
+proc beside_pin {iterm distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  lassign [box_um [$iterm getInst]] x0 y0 x1 y1
+  set edges [list [expr {$x - $x0}] west [expr {$x1 - $x}] east [expr {$y - $y0}] south [expr {$y1 - $y}] north]
+  switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+    west {return [list [expr {$x0 - $distance}] $y]}
+    east {return [list [expr {$x1 + $distance}] $y]}
+    south {return [list $x [expr {$y0 - $distance}]]}
+    north {return [list $x [expr {$y1 + $distance}]]}
+  }
+}
+
+# Antenna diodes at the partitions
+#
+# The partition's abstract has no antenna values, so the router cannot see a
+# long top wire into a partition input or from a partition output to a top
+# gate. Every partition input net gets a diode beside the pin, and every gate
+# that a partition output drives gets one beside its input.
+set masters [placed_masters]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block dbu diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master part_diode_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "stap_part"} continue
+  foreach pin [$part getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$pin isInputSignal]} {
+      add_diode $net {*}[beside_pin $pin [expr {$halo + 2}]]
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $part} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      }
+    }
+  }
+}
+puts "placed $diodes antenna diodes at the partitions"
+global_connect
+legalize_new_cells $masters
+check_placement -verbose
+
+# The tree's non-default rule comes off every net. The global router drops
+# it net by net where the spine is crowded and starts its overflow loop again
+# each time, which held antenna repair for over an hour (R22).
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rule taken off $ndr_nets nets"
+
+# Global route. The layer adjustments of set_routing_resources keep Metal2
+# clear for pin access. The spine's centre takes all 50 of the router's extra
+# rounds, and ended with 0 or 4 overflows in two runs of the same placement
+# (R26), so a few are left to the detailed router. The congestion report
+# lists more cells than the final overflow (87 where routing ended at 0,
+# R22), and more than 200 stops the stage.
+set_routing_resources
+
+# The partition pins stand on Metal3 every 0.84 um, every second track, so
+# the general Metal3 derate of 0.5 leaves a tile beside them no more tracks
+# than pins, and one more wire overflowed it (R16). The top has few cells for
+# its area, so its Metal3 keeps more tracks. A region adjustment beside the
+# pins instead gave Metal3 fifty times its real capacity (GRT-0053).
+set_global_routing_layer_adjustment Metal3 0.35
+set report $build_dir/route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $report -verbose
+set channel [open $report]
+set overflow 0
+foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+  incr overflow $count
+}
+close $channel
+puts "global-route congestion report: $overflow"
+if {$overflow > 200} {
+  error "global routing reports $overflow overflows"
+}
+
+estimate_parasitics -global_routing
+puts [format "after global route: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
+  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+
+# Timing and load repair wait for the ECO stage on extracted parasitics.
+# Repair here ran for an hour without finishing a pass (R22), and the
+# global route after it left overflow in the spine's centre.
+
+# Antennas (antenna_top.tcl). The diode is kept from synthesis and repair, but
+# not from here.
+unset_dont_use sg13g2_antennanp
+repair_antennas_in_fence -iterations 3 -ratio_margin 10 -allow_congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/global_route_report.txt
+write_stage 5_0_global_route
