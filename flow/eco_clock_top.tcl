@@ -195,14 +195,28 @@ puts "SRAM clock buffers moved: $moved"
 # are balanced again as in the tree stage (clock_balance.tcl), on the
 # extracted wires, and only the new buffers move. The timing ECO after this
 # stage repairs setup and hold on the balanced tree.
+#
+# The balance is off unless CLOCK_REBALANCE is 1. In R29 its target, the 98th
+# percentile of the extracted arrivals, was 4.984 ns against a mean of
+# 4.138 ns, and it took 1,527 new buffers. The channels had no room for them:
+# 98 lay more than 60 um from their driver, up to 411 um, and the detailed
+# route of the stage ended each of its 64 passes, and two antenna rounds,
+# with 4 to 22 shorts in the east channel, so the stage did not finish in
+# the time a build has. The timing ECO repairs the skew that the routed tree
+# has instead.
 read_extracted
 set before [lsort -real [all_arrivals [group_arrivals slow]]]
-set masters [placed_masters]
-set after [balance_leaves rebalance {
-  global_connect
-  legalize_new_cells $masters
-  read_extracted
-}]
+set after $before
+if {[info exists ::env(CLOCK_REBALANCE)] && $::env(CLOCK_REBALANCE)} {
+  set masters [placed_masters]
+  set after [balance_leaves rebalance {
+    global_connect
+    legalize_new_cells $masters
+    read_extracted
+  }]
+} else {
+  puts "leaf balance: off (CLOCK_REBALANCE is not 1)"
+}
 check_placement -verbose
 puts [format "clock ECO: top registers from %.3f to %.3f ns before, %.3f to %.3f ns after (slow)" \
   [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
@@ -221,22 +235,67 @@ dict for {name entries} [net_pins] {
 puts "rerouting $patched nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_clock_congestion.rpt
 
-set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
-detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
-
-set rounds 0
-while {[check_antennas -report_file $build_dir/eco_clock_antennas.rpt] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
-  detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
-  incr rounds
-}
-
-set markers 0
-if {[file exists $build_dir/eco_clock_drc.rpt]} {
-  set channel [open $build_dir/eco_clock_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
+# Nets left with router markers lose their wires and take new guides from an
+# incremental global route, and the detailed router runs again. In R29 the
+# detailed router ended its 64 passes with 4 Metal1 shorts of one net in the
+# east channel (clk_balance_316, into a new chain's first buffer 178 um away)
+# against u_part3's obstruction, where the crowded channel had left it no
+# other path, and the stage stopped.
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type} [read $channel]]
   close $channel
+  return $count
 }
+
+proc drc_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {line name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      lappend nets $name
+    }
+    close $channel
+  }
+  return [lsort -unique $nets]
+}
+
+# The router runs only where a net changed. A report from an earlier run of
+# the stage must not count.
+file delete -force $build_dir/eco_clock_drc.rpt
+if {$patched} {
+  set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
+  detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
+
+  set rounds 0
+  while {[check_antennas -report_file $build_dir/eco_clock_antennas.rpt] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
+    detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
+    incr rounds
+  }
+
+  set rounds 0
+  while {[drc_markers $build_dir/eco_clock_drc.rpt] && $rounds < 2} {
+    global_route -start_incremental
+    foreach name [drc_nets $build_dir/eco_clock_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      puts "rerouting $name on new guides"
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
+    incr rounds
+  }
+}
+
+set markers [drc_markers $build_dir/eco_clock_drc.rpt]
 set antennas [check_antennas]
 puts "router violations $markers, antenna violations $antennas"
 if {$markers || $antennas} {

@@ -135,6 +135,114 @@ foreach corner {slow fast} {
 set_routing_resources
 global_route -start_incremental
 
+# Partition clock feeds
+#
+# The tree stage balanced the partitions' feeds against the top registers on
+# placement wires. On R29's extracted routed wires the top registers were
+# clocked at 4.138 ns mean at the slow corner and the partition registers at
+# 3.649 to 3.859 ns (clk pin plus the view's insertion delay), so every path
+# between the levels saw up to 0.5 ns of skew. Each partition's clk pin gets a
+# chain of sg13g2_buf_8 in front of it, beside the last buffer of its feed,
+# that brings its registers to the top registers' mean. The views give the
+# insertion delay as the earliest and latest clock tree path, and the middle
+# counts as the partition's mean, as in the tree stage.
+proc part_latency {corner} {
+  global part_views
+  set channel [open $part_views/stap_part_$corner.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin]} {
+    error "no clk pin in the $corner view"
+  }
+  set delays {}
+  foreach type {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $clock_pin -> value]} {
+      error "no ${type}_clock_tree_path in the $corner view"
+    }
+    lappend delays $value
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+proc driver_inst {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc part_pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_pin_error pin $pin] vertices] 0]
+  return [expr {1e9 * [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
+}
+
+proc report_part_clocks {label} {
+  global part_latency
+  foreach corner {slow fast} {
+    set top [mean_clock_arrival clk $corner]
+    set parts {}
+    foreach part [get_cells -filter "ref_name == stap_part" *] {
+      lappend parts [format "%s %.3f" [get_full_name $part] \
+        [expr {[part_pin_arrival [get_full_name $part]/clk $corner] + [dict get $part_latency $corner]}]]
+    }
+    puts [format "%s, %s: top registers %.3f ns, partition registers %s ns" $label $corner $top [join $parts ", "]]
+  }
+}
+
+set part_latency [dict create slow [part_latency slow] fast [part_latency fast]]
+report_part_clocks "partition clocks before"
+set feed_stage_delay 0.12
+set feed_index 0
+for {set round 0} {$round < 2} {incr round} {
+  set top [mean_clock_arrival clk slow]
+  set added 0
+  set moved {}
+  foreach part [get_cells -filter "ref_name == stap_part" *] {
+    set name [get_full_name $part]
+    set before [expr {[part_pin_arrival $name/clk slow] + [dict get $part_latency slow]}]
+    set stages [expr {int(round(($top - $before) / $feed_stage_delay))}]
+    if {$stages <= 0} continue
+    set pin [[$block findInst $name] findITerm clk]
+    set from [$pin getNet]
+    set last [driver_inst $from]
+    lassign [$last getLocation] x y
+    $pin disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_part_feed_$feed_index]
+      set next [odb::dbNet_create $block clk_part_feed_$feed_index]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm X] connect $next
+      $buffer setLocation $x [expr {$y + round(4 * ($stage + 1) * [$block getDbUnitsPerMicron])}]
+      $buffer setPlacementStatus PLACED
+      set from $next
+      incr feed_index
+    }
+    $pin connect $from
+    incr added $stages
+    lappend moved [list $name $before $stages]
+  }
+  puts [format "partition feed round %d: %d stages, %.3f ns a stage, top registers %.3f ns" $round $added \
+    $feed_stage_delay $top]
+  if {!$added} break
+  global_connect
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${eco_out}_before_$corner.spef
+  }
+  set gained 0.0
+  foreach entry $moved {
+    lassign $entry name before stages
+    set gained [expr {$gained + [part_pin_arrival $name/clk slow] + [dict get $part_latency slow] - $before}]
+  }
+  set feed_stage_delay [expr {max(0.03, $gained / $added)}]
+}
+report_part_clocks "partition clocks after"
+
 # Clock pin slew. Sign-off holds every clock pin to 150 ps at the typical
 # corner, and R27 missed on 10 pins at the ends of long leaf wires. Each
 # buffer that drives a clock pin over 0.18 ns at the slow corner on the

@@ -45,8 +45,8 @@ $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 	$(top_env) $(call run_top_back_end,flow/route_top.tcl,$(@D)/route.log)
 
 # Clock ECO on the routed database: SRAM clock buffers on the clk tree (a
-# check and repair of R27's fault) and the clock groups balanced again on
-# extracted wires
+# check and repair of R27's fault); the balance of the clock groups on
+# extracted wires is off unless CLOCK_REBALANCE=1 (R29)
 $(BUILD)/stap_top/5_1_clock.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_clock_top.tcl flow/clock_balance.tcl \
   $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)

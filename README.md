@@ -121,7 +121,8 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
 | `make signoff` | both levels to GDS, both sign-off runs and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails. It has not run end to end; its steps were run one at a time on R27 |
-| `make build/stap_top/final.gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
+| `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
+| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco`, `top-final` | the top's stages after placement, one database each: clock tree, global route, detailed route with antenna repair, clock ECO on extracted wires, timing ECO (partition clock feeds, sizing, long wires, load limits, hold), final views |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of each routed level, in `build/handoff/` |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
 | `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics, the routed-database figures, and the IR split between the levels |
