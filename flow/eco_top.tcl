@@ -434,15 +434,25 @@ print_slack "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Legalise. Unchanged cells are locked, so only new and resized cells move.
+# A resized cell that was fixed (FIRM) must move too: the legaliser leaves
+# fixed cells alone, and in R29 a fixed inverter sized up in place overlapped
+# its neighbour (DPL-0033).
 set statuses [dict create]
+set unfixed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set statuses $name [$inst getPlacementStatus]
-  if {[dict exists $original_cells $name] && [dict get $original_cells $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set unchanged [expr {[dict exists $original_cells $name] &&
+    [dict get $original_cells $name] eq [[$inst getMaster] getName]}]
+  if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+  } elseif {!$unchanged && [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    dict set statuses $name PLACED
+    incr unfixed
   }
 }
+puts "resized fixed cells free to move: $unfixed"
 # The channels and the strip hold only a few rows, so new cells there may
 # need to go further than the legaliser's default reach. New cells wired to
 # the output bank join its fence, which the rest of the strip cannot take.
