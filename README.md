@@ -14,23 +14,25 @@ macros.
 
 **Status: not signed off.** The design is complete at full size. The
 partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
-+0.102 ns, hold 0.051 ns). The top has been routed to a filled GDS for the
-first time (R27, R28), with no router or antenna violation and clean DRC and
-LVS. Its sign-off run says SIGNOFF OPEN (26 groups pass, among them the
-gate-level runs, power, IR, equivalence and crossings), so it is not signed
-off: setup misses by 1.409 ns, hold on the steering SRAM's inputs
-by 0.666 ns, and some slew, capacitance and clock skew limits (see Open
-items).
++0.102 ns, hold 0.051 ns), and R29 built it again from a clean build folder
+with the same sign-off figures. The top was routed to a filled GDS in R27 and
+R28, with no router or antenna violation and clean DRC and LVS; R28's
+sign-off run says SIGNOFF OPEN (26 groups pass, among them the gate-level
+runs, power, IR, equivalence and crossings), with setup missed by 1.409 ns,
+hold on the steering SRAM's inputs by 0.666 ns, and some slew, capacitance
+and clock skew limits. R29 built the top again with the despread port's late
+select, a corrected tree stage, a clock ECO and partition clock feeds matched
+on extracted wires (see R29 and Open items).
 
-**RTL freeze** is declared at commit 064c635, whose RTL is the one both
-levels were built from. Later RTL changes need a reason from a report, a
-review or a failing test. The first is known: the despread port's next
-position worked out from the registers, with `dsnap_epoch` as a late select
-(commit be68440, proven equivalent by `equiv_induct` and taken back out in
-064c635), because the top's tree stage found 14 gates after that input
-against its 3.6 ns budget (-0.88 ns). It returns with the next top build.
-Coverage runs in CI from the freeze on: 99.3% of lines and 98.3% of branches
-at the partition, 99.1% and 96.9% at the top.
+**RTL freeze** is declared at commit 064c635. Later RTL changes need a
+reason from a report, a review or a failing test. One has been made since:
+the despread port's next position worked out from the registers, with
+`dsnap_epoch` as a late select (dc208eb; the module of be68440, proven
+equivalent there by `equiv_induct`), because R28's sign-off setup report
+found 14 gates after that input against its 3.6 ns budget (-1.409 ns). The
+top of R29 is built with it. Coverage runs in CI from the freeze on: 99.3% of
+lines and 98.3% of branches at the partition, 99.1% and 96.9% at the top
+(RTL of 064c635).
 
 ## Targets and results
 
@@ -38,11 +40,13 @@ Bench figures are from the workload run of the top-level testbench
 (`signoff run signoff/stap_top.toml --only design,bench`). Partition figures
 are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
 figures in `runs/signoff.csv`) and from the project's own scripts on its
-routed database. Top figures are from R27, the top's first routed build,
+routed database; R29 rebuilt the partition from a clean build folder, and its
+sign-off run, scan shift, memory BIST and routed figures repeated them. Top figures are from R27, the top's first routed build,
 made with the flow of commit c01a2c0 against R26's partition views, and R28,
 the same database after the clock ECO stage of fa69bd0 and its sign-off run
-at c371a44. The tree stage's fix of 98fa0c3 came after that build and is not
-in it.
+at c371a44. Rows marked R29 come from the build of R29 (flow of f018d36,
+RTL of dc208eb), made from a clean build folder; its record gives the stage
+logs they are taken from.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,7 +56,7 @@ in it.
 | Refresh after the epoch mark | at most 35,000 cycles | 28,927 | bench `workload` |
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
 | Partition cells after synthesis | at most 54,000 (planned 18,000) | 20,436 | R24 |
-| Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 | R09 |
+| Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 (R09); 29,741 in the synthesis statistics of R29 | R09, R29 |
 | Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
 | Die, routed | about 2,310 x 1,816 um | 2,718 x 1,822 um | R27 |
@@ -74,6 +78,8 @@ in it.
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
 | Top clock: top registers against partition registers | balanced to the partition views | 3.729 / 3.660 ns slow, 1.808 / 1.633 ns fast after the tree; routed arrival spread 1.616 ns slow, 0.900 ns fast | R27 |
+| Top clock, R29 | balanced to the partition views | tree stage: top registers 3.708 to 3.937 ns (mean 3.792) against partition registers 3.662 ns slow; extracted after routing: top 3.799 to 5.007 ns (mean 4.138), partitions 3.649 to 3.859 ns, then 4.100 to 4.169 ns with the timing ECO's feed chains | R29 |
+| Top global-route overflow, R29 | 0 before detailed routing | 64 after the tree; detailed route 0 violations, antenna 0 | R29 |
 | Top setup and hold, every mode and corner | no violation | setup -1.409 ns (func, bist, 202 endpoints; dsnap_epoch to the despread port), hold -0.666 ns (steering SRAM inputs); flat: setup -1.389, hold -0.686 ns | R28 |
 | Top decap share, spare coverage | at least 3%, within 200 um | 3.34%, 168.1 um (40 groups) | R27 |
 | Top router and antenna violations | 0 | 0 and 0 | R27 |
@@ -133,28 +139,40 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off (R28) says SIGNOFF OPEN. Its open items are listed in
-  `signoff/pending` with their figures.
-  - Setup -1.409 ns (202 endpoints). The spine's crossing with the channels
-    is crowded, the global router clears it by long detours, and the top's
-    registers are clocked from 3.35 to 4.97 ns at the slow corner. The
-    despread port's late select (be68440) is the RTL part of the answer; a
-    better top tree balance and room in the spine's centre are the rest.
-  - Hold -0.666 ns on the steering SRAM's data inputs. The tree stage had
-    hung that SRAM on a ring_clk leaf (R27), which broke every gate-level run.
-    A scripted clock ECO moved it onto the clk tree (R28) without a hold
-    repair after it. The tree stage itself is fixed (98fa0c3) but has not been
-    run again, so that fix is not confirmed by a run.
+- Top, R29: built from a clean build folder through synthesis, placement,
+  tree (setup +0.026 ns after repair), global route (64 overflows), detailed
+  route (0 router and 0 antenna violations) and the clock ECO. Its timing
+  ECO estimates setup -0.618 ns (TNS -35.3 ns) and hold met, but its
+  reroute of 4,038 nets left 66,742 router markers in the first pass and was
+  still in its third pass at the end of the session. R29 has no final
+  database, GDS or sign-off run yet; the project's own checks on the top's
+  final netlist (scan shift, memory BIST, flat timing, routed figures, IR
+  split) also wait for it.
+- Top sign-off of R28 says SIGNOFF OPEN; its open items are listed in
+  `signoff/pending` with their figures until a run of R29 replaces them.
+  - Setup -1.409 ns (202 endpoints): the despread port's input (fixed in the
+    RTL by dc208eb, built in R29) and solver paths through the spine's
+    crowded centre, with the top's registers clocked from 3.35 to 4.97 ns.
+  - Hold -0.666 ns on the steering SRAM's data inputs after R28's clock ECO.
+    R29's tree stage hangs the SRAM on the clk tree itself (its clock ECO
+    moved nothing).
   - Port skew 0.849 ns against 0.5 ns (result_data in the strip), clock slew
     274 ps against 150 ps on 10 pins at the typical corner, 2 slew and 7
     capacitance misses left after the ECO's own buffering.
-  - The partition's hand-off LEF differs in its obstructions from the placed
-    abstract that the top was floorplanned with.
+  - The partition's hand-off LEF differed in its obstructions from the placed
+    abstract that R27 was floorplanned with; R29 is floorplanned with the
+    hand-off LEF.
   - The top has no rows in `runs/signoff.csv` yet.
   - Flat timing of the top with the partitions' netlists on R28 gives setup
     -1.389 ns and hold -0.686 ns slow, -0.233 ns fast (the steering SRAM's
     inputs). On R27 it also missed hold on bf_data outputs by 0.131 ns, which
     the run with the partition views does not show.
+- Top clock tree: the tree stage balances the clock groups on placement
+  wires (0.23 ns spread), but the routed, extracted tree of R29 spread them
+  from 3.80 to 5.01 ns at the slow corner. The clock ECO's balance on
+  extracted wires (1,527 buffers) did not fit the channels and its detailed
+  route did not converge, so it is off (`CLOCK_REBALANCE=1` turns it on).
+  The tree stage's estimate of the clock wires is the cause to find next.
 - Top ECO weaknesses: `repair_design` stops on RSZ-0074 at the top, so nets
   over a limit get buffers by our own script; the route stage's antenna
   diodes landed inside the output bank's fence without joining its group.
