@@ -220,7 +220,7 @@ top's whole first route had (26,574):
   [INFO DRT-0199]   Number of violations = 19149.
   [INFO DRT-0199]   Number of violations = 15638.
 
-At the end of the session the ECO's detailed route was in its third pass,
+When this record was written the ECO's detailed route was in its third pass,
 so R29 has no final database, GDS or sign-off run, and the figures above are
 the stage's own estimates. What comes next:
 

@@ -144,7 +144,7 @@ from a clean checkout by `make`.
   route (0 router and 0 antenna violations) and the clock ECO. Its timing
   ECO estimates setup -0.618 ns (TNS -35.3 ns) and hold met, but its
   reroute of 4,038 nets left 66,742 router markers in the first pass and was
-  still in its third pass at the end of the session. R29 has no final
+  still in its third pass when this was written. R29 has no final
   database, GDS or sign-off run yet; the project's own checks on the top's
   final netlist (scan shift, memory BIST, flat timing, routed figures, IR
   split) also wait for it.
