@@ -26,9 +26,10 @@ if {$mode ne "func"} {
 }
 
 read_spef $build_dir/final.spef
-if {$level eq "stap_part"} {
-  write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
-}
+# Both levels get a timing view: the partition's for the top, the top's for
+# the chip that places it. The top's view times its partitions by their own
+# views.
+write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
 
 if {$corner eq "slow"} {
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} \

@@ -51,7 +51,14 @@ signoff-top: $(BUILD)/stap_top/final.gds
 # Every level from the sources to GDS, both sign-off runs and the project's own
 # checks. Each step runs even when an earlier one fails, and the target fails
 # if any did.
-SIGNOFF_STEPS := signoff-part signoff-top fourstate scan-shift bist-gatesim flat-timing report-routed ir-split
+# The first step builds both levels to GDS, two jobs at a time, so that the
+# top's synthesis runs beside the partition's back end; the hand-off views
+# follow the sign-off runs.
+SIGNOFF_STEPS := levels signoff-part signoff-top handoff fourstate scan-shift bist-gatesim flat-timing \
+  report-routed ir-split
+.PHONY: levels
+levels:
+	$(MAKE) --no-print-directory -j2 $(BUILD)/stap_part/final.gds $(BUILD)/stap_top/final.gds
 signoff:
 	failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
