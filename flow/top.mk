@@ -21,6 +21,7 @@ top_back_end := flow/back_end.tcl flow/fence_top.tcl flow/sdc/stap_top.sdc $(com
 # writes beside the partition's GDS.
 top_part_views := $(BUILD)/handoff/stap_part
 top_part_libs := $(top_part_views)/stap_part_slow.lib $(top_part_views)/stap_part_fast.lib
+$(top_part_libs): $(top_part_views)/stap_part.gds ;
 
 $(BUILD)/stap_top/4_cts.stamp: $(BUILD)/stap_top/3_place.odb flow/cts_top.tcl flow/clock_balance.tcl $(top_back_end) \
   $(top_part_libs) FORCE
