@@ -31,10 +31,14 @@ proc print_slack {label} {
 
 # Global-route timing. Edits made here through the database are bracketed
 # by global_route -start_incremental and -end_incremental, which routes the
-# nets they change, and the estimate is taken again after them. The
-# resizer's commands (repair_timing, insert_buffer) route their changes
-# themselves; inside such a bracket the first insert_buffer had not returned
-# after ten minutes (R30). The estimate from the global
+# nets they change, and the estimate is taken again after them. Inside such a
+# bracket the first insert_buffer had not returned after ten minutes (R30),
+# so buffers are inserted outside one, and the nets of each batch of new
+# cells are then touched inside a bracket of their own and routed again
+# (reroute_new_cells). The router is not told of the nets that insert_buffer
+# changes, so a buffered net's old route could stay in the estimate; that is
+# the suspected cause of the drop from -0.642 to -2.175 ns that R30's limit
+# buffers gave (R32). The estimate from the global
 # route leaves the nets that edits invalidated on the estimator's list, and
 # repair_timing then stops on that list (EST-0104, R30); the placement
 # estimate clears it, so it goes first each time.
@@ -46,6 +50,34 @@ proc estimate_groute {} {
 proc reroute_changes {} {
   global_route -end_incremental -allow_congestion
   estimate_groute
+}
+
+proc inst_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Each net of a cell made since the snapshot 'before' is touched (a pin of the
+# new cell disconnected and connected again), so that the incremental route
+# takes it, and the estimate is taken again.
+proc reroute_new_cells {before label} {
+  global_route -start_incremental
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      $iterm disconnect
+      $iterm connect $net
+      dict set nets [$net getName] 1
+    }
+  }
+  reroute_changes
+  puts "$label: [dict size $nets] nets of new cells routed again"
 }
 
 estimate_groute
@@ -218,256 +250,277 @@ dict for {name driver} $clock_drivers {
 reroute_changes
 puts "clock slew: [dict size $clock_drivers] drivers over 0.18 ns, $sized sized"
 
-# Setup, by sizing only, then one buffer on each long wire
-# The global-route estimate read 0.27 ns better than extraction in R29, so
-# sizing works to a margin of 0.3 ns.
-estimate_groute
-repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap"
-print_slack "setup repaired"
+# Repair rounds. Each round sizes, buffers long wires and nets over a limit,
+# repairs hold, places its changes legally and routes them again. The legal
+# placement and the incremental route move cells and nets, and in R30's single
+# round they took setup from -2.175 ns to -3.610 ns (a placement buf_1 behind
+# a rerouted net read 4.712 ns), with nothing left to repair it, so a second
+# round repairs what they changed. Cells that a round leaves unchanged are
+# locked in the next round's legal placement.
+set eco_rounds 2
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+  puts "ECO round $eco_round"
+  # Setup, by sizing only, then one buffer on each long wire
+  # The global-route estimate read 0.27 ns better than extraction in R29, so
+  # sizing works to a margin of 0.3 ns.
+  estimate_groute
+  repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap"
+  print_slack "setup repaired"
 
-# Long wires left on failing paths. The spine's crossing with the channels is
-# crowded, and the global router clears it by detours: a solver adder bit
-# 106 um from its flops drove 121 fF through an xnor2 (1.24 ns) at global
-# route. Sizing cannot help a gate without a larger size, so each such driver
-# gets one sg13g2_buf_8 beside it that takes the wire.
-# A stage counts as long at 0.6 ns, on paths within 0.45 ns of failing, since
-# this view read about 0.27 ns better than extraction in R29. Flop outputs, whose
-# arrival includes the clock, and macro pins are left alone.
-set dbu [$block getDbUnitsPerMicron]
-set long_drivers [dict create]
-estimate_groute
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max 0.45] {
-  set previous 0
-  foreach point [get_property $path_end points] {
-    set arrival [get_property $point arrival]
-    set delay [expr {$arrival - $previous}]
-    set previous $arrival
-    if {$delay < 0.6} continue
-    set pin [get_property $point pin]
-    set iterm [$block findITerm [get_full_name $pin]]
+  # Long wires left on failing paths. The spine's crossing with the channels is
+  # crowded, and the global router clears it by detours: a solver adder bit
+  # 106 um from its flops drove 121 fF through an xnor2 (1.24 ns) at global
+  # route. Sizing cannot help a gate without a larger size, so each such driver
+  # gets one sg13g2_buf_8 beside it that takes the wire.
+  # A stage counts as long at 0.6 ns, on paths within 0.45 ns of failing, since
+  # this view read about 0.27 ns better than extraction in R29. Flop outputs, whose
+  # arrival includes the clock, and macro pins are left alone.
+  set dbu [$block getDbUnitsPerMicron]
+  set long_drivers [dict create]
+  estimate_groute
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max 0.45] {
+    set previous 0
+    foreach point [get_property $path_end points] {
+      set arrival [get_property $point arrival]
+      set delay [expr {$arrival - $previous}]
+      set previous $arrival
+      if {$delay < 0.6} continue
+      set pin [get_property $point pin]
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      dict set long_drivers [get_full_name $pin] [list $pin $delay]
+    }
+  }
+  set cells_before [inst_names]
+  dict for {name entry} $long_drivers {
+    lassign $entry pin delay
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      error "no loads found on $name"
+    }
+    lassign [[$block findITerm $name] getAvgXY] ok x y
+    puts [format "buffering %s (%.3f ns) for %d loads" $name $delay [llength $loads]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name long_wire_buffer -net_name long_wire_net \
+      -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  reroute_new_cells $cells_before "long-wire buffers"
+  puts "long-wire buffers: [dict size $long_drivers]"
+  print_slack "long wires buffered"
+
+  # Top SRAM outputs over their load limit get a buffer beside the pin that
+  # drives every load of the net, since repair_design leaves macro outputs
+  # alone. Partition outputs are judged inside the partition.
+  proc beside_pin {iterm distance} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set box [[$iterm getInst] getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
+    set edges [list [expr {$x - $x0}] west [expr {$x1 - $x}] east [expr {$y - $y0}] south [expr {$y1 - $y}] north]
+    switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+      west {return [list [expr {$x0 - $distance}] $y]}
+      east {return [list [expr {$x1 + $distance}] $y]}
+      south {return [list $x [expr {$y0 - $distance}]]}
+      north {return [list $x [expr {$y1 + $distance}]]}
+    }
+  }
+
+  set halo [dict get $macro_halo $level]
+  set cells_before [inst_names]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
+    set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isSequential]} continue
-    dict set long_drivers [get_full_name $pin] [list $pin $delay]
+    if {![$master isBlock] || [$master getName] eq "stap_part"} continue
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
+    puts "buffering $pin for [llength $loads] loads"
+    insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name sram_load_buffer -net_name sram_load_net \
+      -load_pins $loads -location [beside_pin $iterm [expr {$halo + 2}]]
   }
-}
-dict for {name entry} $long_drivers {
-  lassign $entry pin delay
-  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-  if {[llength $loads] == 0} {
-    error "no loads found on $name"
+
+  # Fanout, slew and capacitance of the standard cells. repair_design stops at
+  # the top on a route that the router took from the database wires (RSZ-0074,
+  # R27), so the driver of each net with a pin over its limit gets one
+  # sg13g2_buf_8 beside it instead, as a long wire does. Clock nets are left to
+  # the tree and counted.
+  proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set violators [sta::redirect_string_end]
+    return [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $violators] {set pin}]]
   }
-  lassign [[$block findITerm $name] getAvgXY] ok x y
-  puts [format "buffering %s (%.3f ns) for %d loads" $name $delay [llength $loads]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name long_wire_buffer -net_name long_wire_net \
-    -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-estimate_groute
-puts "long-wire buffers: [dict size $long_drivers]"
-print_slack "long wires buffered"
 
-# Top SRAM outputs over their load limit get a buffer beside the pin that
-# drives every load of the net, since repair_design leaves macro outputs
-# alone. Partition outputs are judged inside the partition.
-proc beside_pin {iterm distance} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] ok x y
-  set x [expr {$x / double($dbu)}]
-  set y [expr {$y / double($dbu)}]
-  set box [[$iterm getInst] getBBox]
-  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
-  set edges [list [expr {$x - $x0}] west [expr {$x1 - $x}] east [expr {$y - $y0}] south [expr {$y1 - $y}] north]
-  switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
-    west {return [list [expr {$x0 - $distance}] $y]}
-    east {return [list [expr {$x1 + $distance}] $y]}
-    south {return [list $x [expr {$y0 - $distance}]]}
-    north {return [list $x [expr {$y1 + $distance}]]}
+  # A partition or SRAM output gets its buffer outside the macro's halo, in
+  # front of the pin. A net with more loads than the fanout limit of 8 gets a
+  # buffer for each group of 8 along its width, at the group's centre.
+  proc buffer_limit_nets {} {
+    global block dbu halo
+    set limit_nets [dict create]
+    set clock_nets 0
+    foreach name [limit_violators] {
+      set pins [get_pins -quiet $name]
+      if {[llength $pins] != 1} continue
+      set net [get_nets -of_objects $pins]
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1} continue
+      set driver [sta::sta_to_db_pin $drivers]
+      if {[[$driver getNet] getSigType] eq "CLOCK"} {
+        incr clock_nets
+        continue
+      }
+      dict set limit_nets [get_full_name $net] [list $net $driver]
+    }
+
+    set buffers 0
+    dict for {name entry} $limit_nets {
+      lassign $entry net driver
+      set loads {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+        lappend loads [list $load $x $y]
+      }
+      if {[llength $loads] > 8} {
+        set loads [lsort -integer -index 1 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+          set group [lrange $loads $first [expr {$first + 7}]]
+          set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+          set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+          insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer -net_name limit_net \
+            -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y]
+          incr buffers
+        }
+        continue
+      }
+      if {[[[$driver getInst] getMaster] isBlock]} {
+        set location [beside_pin $driver [expr {$halo + 2}]]
+      } else {
+        lassign [$driver getAvgXY] ok x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer -net_name limit_net \
+        -load_pins [lmap load $loads {lindex $load 0}] -location $location
+      incr buffers
+    }
+    puts "limit buffers: $buffers on [dict size $limit_nets] nets, clock nets over a limit $clock_nets"
   }
-}
 
-set halo [dict get $macro_halo $level]
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set violators [sta::redirect_string_end]
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-  set master [[$iterm getInst] getMaster]
-  if {![$master isBlock] || [$master getName] eq "stap_part"} continue
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
-  puts "buffering $pin for [llength $loads] loads"
-  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name sram_load_buffer -net_name sram_load_net \
-    -load_pins $loads -location [beside_pin $iterm [expr {$halo + 2}]]
-}
+  buffer_limit_nets
+  buffer_limit_nets
+  reroute_new_cells $cells_before "SRAM load and limit buffers"
+  puts "pins over a limit after buffering: [llength [limit_violators]]"
+  print_slack "limit buffers"
 
-# Fanout, slew and capacitance of the standard cells. repair_design stops at
-# the top on a route that the router took from the database wires (RSZ-0074,
-# R27), so the driver of each net with a pin over its limit gets one
-# sg13g2_buf_8 beside it instead, as a long wire does. Clock nets are left to
-# the tree and counted.
-proc limit_violators {} {
-  sta::redirect_string_begin
+  # Hold, with delay cells. If repair stops on a route taken from the database
+  # wires, as repair_design did, the stage goes on and the misses stay for
+  # sign-off to report.
+  unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  estimate_groute
+  set cells_before [inst_names]
+  if {[catch {repair_timing -hold -hold_margin 0.1} message]} {
+    puts "hold repair stopped: $message"
+  }
+  reroute_new_cells $cells_before "hold cells"
+  set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  print_slack "repaired"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set violators [sta::redirect_string_end]
-  return [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $violators] {set pin}]]
-}
 
-# A partition or SRAM output gets its buffer outside the macro's halo, in
-# front of the pin. A net with more loads than the fanout limit of 8 gets a
-# buffer for each group of 8 along its width, at the group's centre.
-proc buffer_limit_nets {} {
-  global block dbu halo
-  set limit_nets [dict create]
-  set clock_nets 0
-  foreach name [limit_violators] {
-    set pins [get_pins -quiet $name]
-    if {[llength $pins] != 1} continue
-    set net [get_nets -of_objects $pins]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} continue
-    set driver [sta::sta_to_db_pin $drivers]
-    if {[[$driver getNet] getSigType] eq "CLOCK"} {
-      incr clock_nets
-      continue
-    }
-    dict set limit_nets [get_full_name $net] [list $net $driver]
-  }
-
-  set buffers 0
-  dict for {name entry} $limit_nets {
-    lassign $entry net driver
-    set loads {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
-      lappend loads [list $load $x $y]
-    }
-    if {[llength $loads] > 8} {
-      set loads [lsort -integer -index 1 $loads]
-      for {set first 0} {$first < [llength $loads]} {incr first 8} {
-        set group [lrange $loads $first [expr {$first + 7}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer -net_name limit_net \
-          -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y]
-        incr buffers
-      }
-      continue
-    }
-    if {[[[$driver getInst] getMaster] isBlock]} {
-      set location [beside_pin $driver [expr {$halo + 2}]]
-    } else {
-      lassign [$driver getAvgXY] ok x y
-      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer -net_name limit_net \
-      -load_pins [lmap load $loads {lindex $load 0}] -location $location
-    incr buffers
-  }
-  puts "limit buffers: $buffers on [dict size $limit_nets] nets, clock nets over a limit $clock_nets"
-}
-
-buffer_limit_nets
-buffer_limit_nets
-estimate_groute
-puts "pins over a limit after buffering: [llength [limit_violators]]"
-
-# Hold, with delay cells. If repair stops on a route taken from the database
-# wires, as repair_design did, the stage goes on and the misses stay for
-# sign-off to report.
-unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-estimate_groute
-if {[catch {repair_timing -hold -hold_margin 0.1} message]} {
-  puts "hold repair stopped: $message"
-}
-set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-print_slack "repaired"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Legalise. Unchanged cells are locked, so only new and resized cells move.
-# A resized cell that was fixed (FIRM) must move too: the legaliser leaves
-# fixed cells alone, and in R29 a fixed inverter sized up in place overlapped
-# its neighbour (DPL-0033).
-global_route -start_incremental
-# Nets that the router has no guides for yet, such as those of buffers that
-# insert_buffer made outside a bracket, are touched (one load disconnected
-# and connected again), so that the incremental route below takes them too.
-proc touch_unrouted_nets {} {
-  set touched 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getGuides]]} continue
-    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        incr touched
-        break
+  # Legalise. Unchanged cells are locked, so only new and resized cells move.
+  # A resized cell that was fixed (FIRM) must move too: the legaliser leaves
+  # fixed cells alone, and in R29 a fixed inverter sized up in place overlapped
+  # its neighbour (DPL-0033).
+  global_route -start_incremental
+  # Nets that the router has no guides for yet, such as those of buffers that
+  # insert_buffer made outside a bracket, are touched (one load disconnected
+  # and connected again), so that the incremental route below takes them too.
+  proc touch_unrouted_nets {} {
+    set touched 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getGuides]]} continue
+      if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+          incr touched
+          break
+        }
       }
     }
+    return $touched
   }
-  return $touched
-}
-puts "nets without guides, touched for the router: [touch_unrouted_nets]"
-set statuses [dict create]
-set unfixed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set statuses $name [$inst getPlacementStatus]
-  set unchanged [expr {[dict exists $original_cells $name] &&
-    [dict get $original_cells $name] eq [[$inst getMaster] getName]}]
-  if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  } elseif {!$unchanged && [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-    dict set statuses $name PLACED
-    incr unfixed
+  puts "nets without guides, touched for the router: [touch_unrouted_nets]"
+  set statuses [dict create]
+  set unfixed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set statuses $name [$inst getPlacementStatus]
+    set unchanged [expr {[dict exists $original_cells $name] &&
+      [dict get $original_cells $name] eq [[$inst getMaster] getName]}]
+    if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    } elseif {!$unchanged && [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      dict set statuses $name PLACED
+      incr unfixed
+    }
   }
-}
-puts "resized fixed cells free to move: $unfixed"
-# The channels and the strip hold only a few rows, so new cells there may
-# need to go further than the legaliser's default reach. New cells wired to
-# the output bank join its fence, which the rest of the strip cannot take.
-adopt_fence_cells
-set left 0
-foreach inst [$group getInsts] {
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] eq "LOCKED" &&
-      !([$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] &&
-        [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax])} {
-    $group removeInst $inst
-    incr left
+  puts "resized fixed cells free to move: $unfixed"
+  # The channels and the strip hold only a few rows, so new cells there may
+  # need to go further than the legaliser's default reach. New cells wired to
+  # the output bank join its fence, which the rest of the strip cannot take.
+  adopt_fence_cells
+  set left 0
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "LOCKED" &&
+        !([$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] &&
+          [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax])} {
+      $group removeInst $inst
+      incr left
+    }
   }
-}
-puts "fixed cells outside the fence left out of its group: $left"
-detailed_placement -max_displacement {1000 500}
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
+  puts "fixed cells outside the fence left out of its group: $left"
+  detailed_placement -max_displacement {1000 500}
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
 
-# The changes are routed again incrementally, and the stage stops where the
-# global route stage would (groute_top.tcl) when the router reports
-# congestion.
-# The incremental route wrote no congestion report in R30, so the overflow
-# after the ECO is not checked here; the router's log gives it, and the
-# detailed route's markers show what is left.
-file delete -force $build_dir/eco_congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
-if {[file exists $build_dir/eco_congestion.rpt]} {
-  set channel [open $build_dir/eco_congestion.rpt]
-  set overflow 0
-  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-    incr overflow $count
+  # The changes are routed again incrementally, and the stage stops where the
+  # global route stage would (groute_top.tcl) when the router reports
+  # congestion.
+  # The incremental route wrote no congestion report in R30, so the overflow
+  # after the ECO is not checked here; the router's log gives it, and the
+  # detailed route's markers show what is left.
+  file delete -force $build_dir/eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
+  if {[file exists $build_dir/eco_congestion.rpt]} {
+    set channel [open $build_dir/eco_congestion.rpt]
+    set overflow 0
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+      incr overflow $count
+    }
+    close $channel
+    puts "global-route congestion report after the ECO: $overflow"
+    if {$overflow > 200} {
+      error "global routing after the ECO reports $overflow overflows"
+    }
+  } else {
+    puts "global-route congestion report after the ECO: none written, overflow not checked"
   }
-  close $channel
-  puts "global-route congestion report after the ECO: $overflow"
-  if {$overflow > 200} {
-    error "global routing after the ECO reports $overflow overflows"
+  estimate_groute
+  print_slack "after round $eco_round"
+  set original_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set original_cells [$inst getName] [[$inst getMaster] getName]
   }
-} else {
-  puts "global-route congestion report after the ECO: none written, overflow not checked"
 }
-estimate_groute
 print_slack "after the ECO"
 report_timing_summary $build_dir/eco_after_report.txt

@@ -14,6 +14,12 @@ proc fence_candidate {inst fence reach} {
   if {$x < [$fence xMin] - $reach || $y < [$fence yMin] || $y >= [$fence yMax]} {
     return 0
   }
+  # A cell that the legal placement may not move joins only from inside the
+  # fence: two locked hold cells of the tree stage, in the east channel 99 um
+  # west of it, joined, and the region check failed (DPL-0033).
+  if {[$inst getPlacementStatus] in {LOCKED FIRM COVER} && $x < [$fence xMin]} {
+    return 0
+  }
   return [expr {![regexp {^sg13g2_(s?df|dll|dlh|s?lgcp)} [[$inst getMaster] getName]]}]
 }
 

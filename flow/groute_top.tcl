@@ -109,28 +109,50 @@ foreach net [$block getNets] {
 }
 puts "non-default rule taken off $ndr_nets nets"
 
-# Global route. The layer adjustments of set_routing_resources keep Metal2
-# clear for pin access. The spine's centre takes all 50 of the router's extra
-# rounds, and ended with 0 or 4 overflows in two runs of the same placement
-# (R26), so a few are left to the detailed router. The congestion report
-# lists more cells than the final overflow (87 where routing ended at 0,
-# R22), and more than 200 stops the stage.
+# Global route. The general adjustments of set_routing_resources (Metal2
+# 0.65, Metal3 0.5, above 0.15) are the partition's, where Metal1 to Metal5
+# carry dense logic. At the top they left the router too little room in the
+# spine's centre: it took all 50 of its extra rounds (18 minutes), ended with
+# 64 overflows and detoured nets up to several times their length (R29's
+# clock feed to the west channel, 4,017 um against about 1,000 um of Steiner
+# tree; nets of 1 pF where the pins lie 1,000 um apart, R32). The top has few
+# cells for its area, so its adjustments are 0.5 on Metal2, 0.2 on Metal3 and
+# 0.1 above: the same placement then routed globally in 55 seconds with no
+# overflow and 12% less wire (4,205,217 um against 4,779,964 um, R33).
+# Metal3 keeps more than the partition's share in any case, since the
+# partition pins stand on it every 0.84 um, every second track, and a tile
+# beside them with the derate of 0.5 had no more tracks than pins (R16); a
+# region adjustment beside the pins instead gave Metal3 fifty times its real
+# capacity (GRT-0053).
 set_routing_resources
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.10
 
-# The partition pins stand on Metal3 every 0.84 um, every second track, so
-# the general Metal3 derate of 0.5 leaves a tile beside them no more tracks
-# than pins, and one more wire overflowed it (R16). The top has few cells for
-# its area, so its Metal3 keeps more tracks. A region adjustment beside the
-# pins instead gave Metal3 fifty times its real capacity (GRT-0053).
-set_global_routing_layer_adjustment Metal3 0.35
+# The router stops with an error on any overflow unless congestion is
+# allowed, and writes its congestion report only when some is left. So the
+# first route allows none; if it stops, the route is made again with
+# congestion allowed, its report is read, and more than 200 overflows stop
+# the stage. The report lists more cells than the final overflow (87 where
+# routing ended at 0, R22).
 set report $build_dir/route_congestion.rpt
-global_route -allow_congestion -congestion_report_file $report -verbose
-set channel [open $report]
-set overflow 0
-foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-  incr overflow $count
+file delete -force $report
+if {[catch {global_route -congestion_report_file $report -verbose} message]} {
+  puts "global route left congestion ($message); routing again with congestion allowed"
+  file delete -force $report
+  global_route -allow_congestion -congestion_report_file $report -verbose
+  if {![file exists $report]} {
+    error "the global route reported congestion but wrote no congestion report"
+  }
+  set channel [open $report]
+  set overflow 0
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+    incr overflow $count
+  }
+  close $channel
+} else {
+  set overflow 0
 }
-close $channel
 puts "global-route congestion report: $overflow"
 if {$overflow > 200} {
   error "global routing reports $overflow overflows"
