@@ -42,6 +42,11 @@ R27   stap_top  filled GDS       -1.409    -31.97    met    0         0     714,
 R28   stap_top  filled GDS       -1.409    -31.97    -0.666 0         0     714,770 um2   r28_top_clock_eco
 R29   stap_top  filled GDS       -2.670    -694.6    -0.575 64        0     699,085 um2   r29_top_clock_balance
 R30   stap_top  global route     -3.610    -453.20   0.011  64        n/a   n/a           r30_top_eco_at_global_route
+R31   stap_top  tree             -0.148    n/a       met    849       n/a   n/a           r31_top_wire_trials
+R32   stap_top  global route     -3.610    -453.20   0.011  64        n/a   n/a           r32_top_eco_rounds
+R33   stap_top  filled GDS       -1.513    -208.7    -0.187 0         0     698,905 um2   r33_top_routing_resources
+R34   stap_top  filled GDS       -1.691    -545.6    -0.502 60        0     699,074 um2   r34_make_signoff
+R35   stap_top  detailed route   -0.605    -30.86    met    0         0     n/a           r35_top_eco_on_clean_route
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -67,4 +72,13 @@ been -0.618 ns, TNS -35.30 ns, hold 0.050 ns); its overflow is that of the
 global route after the tree (the estimate after placement was 3). R30
 gives its timing ECO's own estimate on the global route after the ECO's
 legal placement and incremental route (0d00180), and the overflow of that
-global route before the ECO.
+global route before the ECO. R31 gives the tree stage's estimate after
+repair and the overflow of the global route that stopped the stage; its
+change was not kept. R32 gives the ECO's estimate after its first round,
+which repeats R30; its second round read -10.060 ns after its limit buffers
+and was stopped. R33 and R34 give sign-off's figures and the overflow of
+the global route after the tree; R33 is the first build with the top's own
+global-route adjustments. R34 is the top of ``make signoff`` from a clean
+checkout; its partition repeated R26 (SIGNOFF PASS). R35 gives sign-off's
+slack group on the routed database of the timing ECO on R33's global route,
+which has 58 antenna violations and no GDS.

@@ -14,21 +14,25 @@ macros.
 
 **Status: not signed off.** The design is complete at full size. The
 partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
-+0.102 ns, hold 0.051 ns), and R29 built it again from a clean build folder
-with the same sign-off figures. The top was routed to a filled GDS in R27 and
-R28, with no router or antenna violation and clean DRC and LVS; R28's
-sign-off run says SIGNOFF OPEN (26 groups pass, among them the gate-level
-runs, power, IR, equivalence and crossings), with setup missed by 1.409 ns,
-hold on the steering SRAM's inputs by 0.666 ns, and some slew, capacitance
-and clock skew limits. R29 built the top again with the despread port's late
-select and a corrected tree stage. Its timing ECO on the routed database did
-not converge in detailed routing, so R29 was finished and signed off without
-it: SIGNOFF FAIL on two configuration items (crossings, macros), both mended
-since and passing in a `--only` run, and open slack (setup -2.670 ns, hold
--0.575 ns), electrical and clocks. R30 runs the timing ECO on the global
-route instead, behind `TOP_ECO=1`. So far it leaves the global route worse
-than it found it (setup -3.610 against -2.400 ns), and it has not been
-routed yet (see Open items). The default build (`TOP_ECO=0`) is R29's.
++0.102 ns, hold 0.051 ns), and R29 and R34 built it again from clean build
+folders with the same sign-off figures. The top is routed to a filled GDS
+with no router or antenna violation and clean DRC and LVS, and its sign-off
+says SIGNOFF OPEN: every failing item is listed in `signoff/pending`.
+`make signoff` ran end to end from a clean checkout for the first time in
+R34 (3 h 24 min on eight cores): the partition passed, the top's sign-off
+said SIGNOFF OPEN, and of the project's own checks only flat timing failed.
+R33 then found why the top's timing, clock skew and slew were far off: the
+top's global route used the partition's layer adjustments, which left the
+spine's centre too little room, so the router detoured nets several times
+their length. With the top's own adjustments the global route has no
+overflow, and R33's sign-off run (TOP_ECO=0, the default build) reads setup
+-1.513 ns (was -2.670 ns in R29 and -1.691 ns in R34), hold -0.187 ns (was
+-0.575 and -0.502 ns), 39 slew and 84 capacitance misses (was 372 and 159),
+port skew within its limit, and clock slew 158 ps against 150 ps on two
+spare flops. The timing ECO on the global route (`TOP_ECO=1`, off by
+default) estimated setup -0.192 ns and hold met on R33's global route, and
+sign-off's slack group read setup -0.605 ns and hold met on its routed
+database, which still has 58 antenna violations (R35, see Open items).
 
 **RTL freeze** is declared at commit 064c635. Later RTL changes need a
 reason from a report, a review or a failing test. One has been made since:
@@ -46,16 +50,15 @@ Bench figures are from the workload run of the top-level testbench
 (`signoff run signoff/stap_top.toml --only design,bench`). Partition figures
 are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
 figures in `runs/signoff.csv`) and from the project's own scripts on its
-routed database; R29 rebuilt the partition from a clean build folder, and its
-sign-off run, scan shift, memory BIST and routed figures repeated them. Top figures are from R27, the top's first routed build,
-made with the flow of commit c01a2c0 against R26's partition views, and R28,
-the same database after the clock ECO stage of fa69bd0 and its sign-off run
-at c371a44. Rows marked R29 come from the build of R29 (flow of f018d36,
-RTL of dc208eb), made from a clean build folder and finished from the clock
-ECO's routed database without the timing ECO; its sign-off run and the
-project's own checks ran on that final netlist, with the configuration of
-792dfcc, and the two configuration fixes of 71f7ddf were checked by
-`signoff run --only crossings,macros`. Its record gives the stage logs.
+routed database; R29 and R34 rebuilt the partition from clean build folders,
+and their sign-off runs, scan shift, memory BIST and routed figures repeated
+them. Top figures are from R33: `make top-gds` with `TOP_ECO=0` (the default)
+in the main build folder at commit 0077605, against R26's partition views,
+then `make signoff-top` and the project's own checks through `make`
+(report-routed, flat-timing, scan-shift, bist-gatesim, ir-split) on its final
+netlist. R34 is the same design built by `make signoff` from a clean checkout
+at 192fd7b, with the earlier global-route adjustments; its figures are in its
+record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,9 +71,9 @@ project's own checks ran on that final netlist, with the configuration of
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 (R09); 29,741 in the synthesis statistics of R29 | R09, R29 |
 | Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
-| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29 |
-| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 54.2% of the free core routed, decap and fill excluded | R22, R29 |
-| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, after 50 extra rounds) | R26, R27 |
+| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R33 |
+| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 54.2% of the free core routed, decap and fill excluded | R22, R33 |
+| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments) | R26, R33 |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
 | Setup and hold, every mode and corner (part) | no violation | setup +0.102 ns (func, bist), hold 0.051 ns | R26 |
@@ -86,26 +89,18 @@ project's own checks ran on that final netlist, with the configuration of
 | RTL against netlist, equivalence (part) | pass | pass | R26 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
-| Top clock: top registers against partition registers | balanced to the partition views | 3.729 / 3.660 ns slow, 1.808 / 1.633 ns fast after the tree; routed arrival spread 1.616 ns slow, 0.900 ns fast | R27 |
-| Top clock, R29 | balanced to the partition views | tree stage: top registers 3.708 to 3.937 ns (mean 3.792) against partition registers 3.662 ns slow; extracted after routing: top 3.799 to 5.007 ns (mean 4.138), partitions 3.649 to 3.859 ns, then 4.100 to 4.169 ns with the timing ECO's feed chains | R29 |
-| Top global-route overflow, R29 | 0 before detailed routing | 64 after the tree; detailed route 0 violations, antenna 0 | R29 |
-| Top clock: routed arrival spread, R29 | reported | 1.127 ns slow, 0.852 ns fast (registers and partition clk pins) | R29 |
-| Top setup and hold, every mode and corner | no violation | setup -2.670 ns (func, bist, 859 endpoints; solver paths under clock skew), output setup -1.420 ns, hold -0.575 ns slow and -0.451 ns fast (sample mouth, solver result pipe); flat: setup -1.971, hold -0.530 slow and -0.626 ns fast; all without the timing ECO | R29 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.44%, 168.6 um (40 groups) | R29 |
-| Top router and antenna violations | 0 | 0 and 0 | R29 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed crossings and macros (mended since, both pass with `--only`); open slack, electrical, clocks and record (see Open items) | R29 |
-| Top DRC and LVS | clean | clean | R29 |
-| Top power, workload at typical | reported | 148.5 mW | R29 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.562% VDD and 0.544% VSS; sum 0.616% and 0.577% | R26, R29 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R29 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R29 |
-
-The top's routed figures, scan shift, memory BIST, flat timing and the IR
-split (`scripts/ir_split.py`) ran on R29's final netlist: the first three and
-the IR split through `make` (scan-shift, bist-gatesim, ir-split), and flat
-timing and the routed figures by calling `scripts/flat_timing.py` and
-`scripts/report_routed.py` directly with the Makefile's arguments, since the
-Makefile had meanwhile moved on to R30's stages.
+| Top clock: top registers against partition registers | balanced to the partition views | tree stage: top registers 3.708 to 3.937 ns (mean 3.792) against partition registers 3.662 ns slow (R29, the same tree stage figures in R33); routed and extracted: top registers 3.650 to 4.153 ns slow | R29, R33 |
+| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow, 25 s; detailed route 0 violations, antenna 0 | R33 |
+| Top clock: routed arrival spread | reported | 1.259 ns slow, 0.777 ns fast (registers and partition clk pins, latest `u_part0/clk`) | R33 |
+| Top setup and hold, every mode and corner | no violation | setup -1.513 ns (func, bist, 559 endpoints, TNS -208.7 ns; solver MAC paths), output setup met, hold -0.187 ns slow and -0.094 ns fast (37 to 60 endpoints); flat: setup -1.024 ns, hold -0.161 ns slow and -0.083 ns fast; all without the timing ECO | R33 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.44%, 168.6 um (40 groups) | R33 |
+| Top router and antenna violations | 0 | 0 and 0 | R33 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, electrical, clocks and record, each listed in `signoff/pending` (see Open items) | R33 |
+| Top DRC and LVS | clean | clean | R33 |
+| Top power, workload at typical | reported | 147.6 mW | R33 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.559% VDD and 0.539% VSS; sum 0.613% and 0.572% | R26, R33 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R33, R34 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R33, R34 |
 
 ## Layout
 
@@ -139,10 +134,10 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
-| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails. It has not run end to end; its steps were run one at a time (R27, R29) |
+| `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing) |
 | `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
 | `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair, and with `TOP_ECO=1` the timing ECO on its parasitics (partition clock feeds, sizing, long wires, load limits, hold); detailed route with antenna repair; clock ECO on extracted wires; final views |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of each routed level, in `build/handoff/` |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34 |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
 | `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics, the routed-database figures, and the IR split between the levels |
 | `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
@@ -152,47 +147,44 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off of R29 (finished without the timing ECO) says SIGNOFF FAIL:
-  crossings and macros failed on the configuration and are mended (both pass
-  with `--only`); the open items are listed in `signoff/pending` with their
-  figures.
-  - Setup -2.670 ns on 859 endpoints and hold -0.575 ns slow, -0.451 ns fast.
-    The timing ECO that had estimated setup -0.618 ns and hold met on the
-    routed database is not in this build: its incremental detailed route
-    left 66,742 markers after the first pass and 8,659 after the seventh,
-    and a fresh route of the changed top overflowed 3,968 times in its global
-    route (R29).
-  - 372 slew and 159 capacitance misses at the slow corner (antenna diodes on
-    long partition wires, the snapshot registers' outputs).
-  - Port skew 0.862 ns against 0.5 ns and clock slew 285 ps against 150 ps on
-    14 pins.
-  - The top has no rows in `runs/signoff.csv` yet.
-- Top clock tree: the tree stage balances the clock groups on placement
-  wires (0.23 ns spread), but the routed, extracted tree of R29 spread them
-  from 3.80 to 5.01 ns at the slow corner. The cause is clock nets that the
-  global router detours round the spine's crowded centre, where clock nets
-  have no priority: the west channel's feed net is 4,017 um routed against
-  about 1,000 um of Steiner tree (0.882 ns of wire delay against 0.112 ns
-  estimated). Keeping clock nets on Metal4 to TopMetal1 did not help in a
-  trial (R29). The clock ECO's balance on extracted wires (1,527 buffers)
-  did not fit the channels, so it is off (`CLOCK_REBALANCE=1` turns it on).
-- R30 runs the timing ECO on the global route, before the detailed route, in
-  the global route stage's session (`make top-gds TOP_ECO=1`). Its first
-  complete pass sized 1,454 cells (setup -2.400 to -0.929 ns on the
-  global-route estimate), added 35 long-wire and 74 limit buffers
-  (-0.642 ns), then read setup -2.175 ns and hold met after hold repair. Why
-  setup fell after hold repair was not found. The stage then stopped
-  because the incremental route wrote no congestion report; that report is
-  now optional there. A run with that fix (0d00180) repeated those
-  figures. After the ECO's legal placement and incremental route it read
-  setup -3.610 ns, worse than the -2.400 ns that the ECO started from: one
-  placement buffer (`place14363`, buf_1) took 4.712 ns, and nothing repairs
-  after those two steps. That run was in its detailed route when this was
-  written. So R30 has no routed database, and the default build leaves the
-  ECO off.
-- Top ECO weaknesses: `repair_design` stops on RSZ-0074 at the top, so nets
-  over a limit get buffers by our own script; the route stage's antenna
-  diodes landed inside the output bank's fence without joining its group.
+- Top sign-off of R33 says SIGNOFF OPEN; every failing item is listed in
+  `signoff/pending` with its figure:
+  - setup -1.513 ns on 559 endpoints (solver MAC paths inside the top) and
+    hold -0.187 ns slow, -0.094 ns fast (37 to 60 endpoints, among them the
+    steering SRAM's data inputs);
+  - 39 slew and 84 capacitance misses at the slow corner (`_33698_/A1`
+    3.903 ns against 2.507; the weight word registers' outputs, 818.5 fF
+    against 600);
+  - clock slew 158 ps against 150 ps on two spare flops at the typical
+    corner (port skew is within its limit since R33);
+  - the top has no rows in `runs/signoff.csv` yet.
+- Timing ECO on the global route (`TOP_ECO=1`, off by default). On R33's
+  global route it estimated setup -0.192 ns (TNS -0.39 ns) and hold met
+  (+0.158 ns slow, +0.100 ns fast) after two rounds, with one limit buffer;
+  without the limit buffers, -0.084 ns. That build (R35) was taken on
+  through the detailed route in a build folder of its own; its global route
+  stage ran with four threads outside `make`. Its route stage left 58
+  antenna violations, so the clock stage stopped it and it has no GDS. Its
+  final stage, run by hand, read setup -0.144 ns and hold met on extracted
+  parasitics, and `signoff run --only slack,electrical,clocks` on it read
+  setup -0.605 ns (111 endpoints, `scan_in[49]` to a ring register's scan
+  input in func mode), hold met in every mode and corner, and 43 slew and
+  92 capacitance misses. Before `TOP_ECO=1` becomes the default, the route
+  stage must repair the last antenna violations and the build must run
+  through `make` alone. On the congested global route of R29 the ECO's own limit buffers made
+  timing worse (R32): a buffer beside the driver does not shorten a wire,
+  and the incremental router detoured the new nets further. That script
+  must not run on a congested route in this form.
+- A build of the top from the same files does not repeat exactly (R34):
+  the tree stage names its decap cells in another order from one run to the
+  next, and the global route and everything after it then differ (sign-off
+  setup -2.670 ns in R29 against -1.691 ns in R34, from the same netlist and
+  placement). The likely source is the power-grid analysis before decap
+  insertion; this was not proven.
+- Top ECO weaknesses: `repair_design` stops on RSZ-0074 at the top on a
+  route read back from the database, so nets over a limit get buffers by
+  our own script; the route stage's antenna diodes landed inside the output
+  bank's fence without joining its group.
 - The die is 2,720.64 x 1,821.96 um against the planned 2,310 x 1,816 um: the weight
   solver makes the spine wide, the plan's 56% spine density did not route, and
   the strip had to be 60 um (R14, R16).
@@ -212,7 +204,9 @@ from a clean checkout by `make`.
   once and leaves repair to the ECO stage; the
   partition ECO stage once took a macro pin's slew for a standard cell's and
   stopped (R24, cause not found); `set_global_routing_region_adjustment` gave
-  Metal3 fifty times its capacity (R19).
+  Metal3 fifty times its capacity (R19); `global_route
+  -critical_nets_percentage 10` changed nothing at the top (R31, not looked
+  into).
 - No limit in the lock was found to misstate the requirements, and no
   sign-off item needed a `tool:` row.
 
