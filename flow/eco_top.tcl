@@ -35,10 +35,12 @@ proc print_slack {label} {
 # bracket the first insert_buffer had not returned after ten minutes (R30),
 # so buffers are inserted outside one, and the nets of each batch of new
 # cells are then touched inside a bracket of their own and routed again
-# (reroute_new_cells). The router is not told of the nets that insert_buffer
-# changes, so a buffered net's old route could stay in the estimate; that is
-# the suspected cause of the drop from -0.642 to -2.175 ns that R30's limit
-# buffers gave (R32). The estimate from the global
+# (reroute_new_cells). That was tried against the drop from -0.642 to
+# -2.175 ns that R30's limit buffers gave, on the suspicion that the router
+# kept a buffered net's old route; the figures stayed the same to the last
+# digit, and the cause was the limit buffers' new nets, which the
+# incremental router detoured round the crowded spine (1.104 pF on a net
+# whose pins lie 984 um apart, R32). The estimate from the global
 # route leaves the nets that edits invalidated on the estimator's list, and
 # repair_timing then stops on that list (EST-0104, R30); the placement
 # estimate clears it, so it goes first each time.
@@ -348,7 +350,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   # the top on a route that the router took from the database wires (RSZ-0074,
   # R27), so the driver of each net with a pin over its limit gets one
   # sg13g2_buf_8 beside it instead, as a long wire does. Clock nets are left to
-  # the tree and counted.
+  # the tree and counted. A buffer beside the driver does not shorten the
+  # wire: on R29's congested route these buffers took setup from -0.642 to
+  # -2.175 ns (R32); on R33's route they buffered one net a round (R35).
   proc limit_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_fanout -violators

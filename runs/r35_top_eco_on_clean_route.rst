@@ -77,6 +77,9 @@ slack,electrical,clocks`` ran on its final database, netlist and parasitics
 - electrical: 43 pins over the slew limit (``_33698_/A1`` 3.64 ns) and 92
   over the capacitance limit (``u_spine.u_weight_word.q[81]_reg/Q``
   793.6 fF) at the slow corner.
+- clocks: port skew within its limit; clock slew 206.65 ps against 150 ps
+  on 6 of 4,623 pins (``u_spine.u_weight_word.q[133]_reg/CLK``) at the
+  typical corner.
 
 R33's sign-off, without the ECO, read setup -1.513 ns on 559 endpoints and
 hold -0.187 ns.

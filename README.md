@@ -40,7 +40,7 @@ the despread port's next position worked out from the registers, with
 `dsnap_epoch` as a late select (dc208eb; the module of be68440, proven
 equivalent there by `equiv_induct`), because R28's sign-off setup report
 found 14 gates after that input against its 3.6 ns budget (-1.409 ns). The
-top of R29 is built with it. Coverage runs in CI from the freeze on: 99.3% of
+top of R29 and every later top build is made with it. Coverage runs in CI from the freeze on: 99.3% of
 lines and 98.3% of branches at the partition, 99.1% and 96.9% at the top
 (RTL of 064c635).
 
@@ -169,7 +169,8 @@ from a clean checkout by `make`.
   parasitics, and `signoff run --only slack,electrical,clocks` on it read
   setup -0.605 ns (111 endpoints, `scan_in[49]` to a ring register's scan
   input in func mode), hold met in every mode and corner, and 43 slew and
-  92 capacitance misses. Before `TOP_ECO=1` becomes the default, the route
+  92 capacitance misses, port skew within its limit and clock slew
+  206.65 ps on 6 pins. Before `TOP_ECO=1` becomes the default, the route
   stage must repair the last antenna violations and the build must run
   through `make` alone. On the congested global route of R29 the ECO's own limit buffers made
   timing worse (R32): a buffer beside the driver does not shorten a wire,
