@@ -160,8 +160,8 @@ from a clean checkout by `make`.
   - the top has no rows in `runs/signoff.csv` yet.
 - Timing ECO on the global route (`TOP_ECO=1`, off by default). On R33's
   global route it estimated setup -0.192 ns (TNS -0.39 ns) and hold met
-  (+0.158 ns slow, +0.100 ns fast) after two rounds, with one limit buffer;
-  without the limit buffers, -0.084 ns. That build (R35) was taken on
+  (+0.158 ns slow, +0.100 ns fast) after two rounds, with one limit buffer
+  a round; without the limit buffers, -0.084 ns. That build (R35) was taken on
   through the detailed route in a build folder of its own; its global route
   stage ran with four threads outside `make`. Its route stage left 58
   antenna violations, so the clock stage stopped it and it has no GDS. Its
@@ -172,10 +172,10 @@ from a clean checkout by `make`.
   92 capacitance misses, port skew within its limit and clock slew
   206.65 ps on 6 pins. Before `TOP_ECO=1` becomes the default, the route
   stage must repair the last antenna violations and the build must run
-  through `make` alone. On the congested global route of R29 the ECO's own limit buffers made
-  timing worse (R32): a buffer beside the driver does not shorten a wire,
-  and the incremental router detoured the new nets further. That script
-  must not run on a congested route in this form.
+  through `make` alone. On the congested global route of R29 the ECO's own
+  limit buffers made timing worse (R32): a buffer beside the driver does
+  not shorten a wire, and the incremental router detoured the new nets
+  further. That script must not run on a congested route in this form.
 - A build of the top from the same files does not repeat exactly (R34):
   the tree stage names its decap cells in another order from one run to the
   next, and the global route and everything after it then differ (sign-off
