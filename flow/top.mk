@@ -30,9 +30,10 @@ $(BUILD)/stap_top/4_cts.stamp: $(BUILD)/stap_top/3_place.odb flow/cts_top.tcl fl
 $(BUILD)/stap_top/4_cts.odb: $(BUILD)/stap_top/4_cts.stamp
 	$(top_env) $(call run_top_back_end,flow/cts_top.tcl,$(@D)/cts.log)
 
-# TOP_ECO=1 runs the timing ECO on the global route (flow/eco_top.tcl, R30);
-# the setting is part of the stage's stamp.
-TOP_ECO ?= 0
+# The timing ECO on the global route (flow/eco_top.tcl, R30) runs unless
+# TOP_ECO=0; on R33's route it took sign-off setup from -1.513 to -0.605 ns and
+# met hold (R35). The setting is part of the stage's stamp.
+TOP_ECO ?= 1
 $(BUILD)/stap_top/5_0_global_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/groute_top.tcl flow/eco_top.tcl flow/antenna_top.tcl \
   $(top_back_end) $(top_part_libs) FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo "TOP_ECO=$(TOP_ECO)"; } >$@.new; \

@@ -90,14 +90,62 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring -max 16.0 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
 
+# Scan ports of the ring domain. Layout stitches the ring registers into
+# chains of their own, and the scan ports at their ends are timed against
+# ring_clk, the clock of the registers that they feed or leave. Timed against
+# clk, the path from scan_in to a ring register was a crossing bounded to one
+# core period from the core clock's mean arrival, and failed by 0.605 ns in
+# func (R35). Before the chains are stitched both lists are empty.
+set ring_registers {}
+foreach inst [all_registers -cells -clock ring_clk] {
+  dict set ring_registers [get_full_name $inst] 1
+}
+proc ports_at_registers {ports registers direction} {
+  set found {}
+  foreach port $ports {
+    if {$direction eq "in"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend found $port
+        break
+      }
+    }
+  }
+  return $found
+}
+set ring_scan_inputs [ports_at_registers [get_ports {scan_in[*]}] $ring_registers in]
+set ring_scan_outputs [ports_at_registers [get_ports {scan_out[*]}] $ring_registers out]
+
 # Test pins. The tester and the chip's test logic take 40% of the period on
 # each side, which leaves the scan ports of the partitions their own budget.
-set test_inputs [get_ports {scan_en test_mode mbist_run scan_in[*]}]
-set test_outputs [get_ports {mbist_done mbist_fail scan_out[*]}]
+set test_inputs {}
+foreach port [get_ports {scan_en test_mode mbist_run scan_in[*]}] {
+  if {$port ni $ring_scan_inputs} {
+    lappend test_inputs $port
+  }
+}
+set test_outputs {}
+foreach port [get_ports {mbist_done mbist_fail scan_out[*]}] {
+  if {$port ni $ring_scan_outputs} {
+    lappend test_outputs $port
+  }
+}
 set_input_delay {*}$core -max [expr {0.4 * $clk_period}] $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 set_output_delay {*}$core -max [expr {0.4 * $clk_period}] $test_outputs
 set_output_delay {*}$core -min 0.0 $test_outputs
+if {[llength $ring_scan_inputs]} {
+  set_input_delay {*}$ring -max [expr {0.4 * $ring_period}] $ring_scan_inputs
+  set_input_delay {*}$ring -min 0.0 $ring_scan_inputs
+}
+if {[llength $ring_scan_outputs]} {
+  set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] $ring_scan_outputs
+  set_output_delay {*}$ring -min 0.0 $ring_scan_outputs
+}
 
 # The flow's own mode gives the scan controls and chain ends the 30 ns that
 # they have in scan shift (60% of 50 ns), since no other mode times them. At
@@ -105,9 +153,26 @@ set_output_delay {*}$core -min 0.0 $test_outputs
 # endpoints that no sign-off mode checks (R22).
 if {$mode eq "flow"} {
   set shift_budget [expr {0.6 * 50.0}]
-  set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+  set scan_inputs {}
+  foreach port [get_ports {scan_en test_mode scan_in[*]}] {
+    if {$port ni $ring_scan_inputs} {
+      lappend scan_inputs $port
+    }
+  }
+  set scan_outputs {}
+  foreach port [get_ports {scan_out[*]}] {
+    if {$port ni $ring_scan_outputs} {
+      lappend scan_outputs $port
+    }
+  }
   set_input_delay {*}$core -max [expr {$clk_period - $shift_budget}] $scan_inputs
-  set_output_delay {*}$core -max [expr {$clk_period - $shift_budget}] [get_ports {scan_out[*]}]
+  set_output_delay {*}$core -max [expr {$clk_period - $shift_budget}] $scan_outputs
+  if {[llength $ring_scan_inputs]} {
+    set_input_delay {*}$ring -max [expr {$ring_period - $shift_budget}] $ring_scan_inputs
+  }
+  if {[llength $ring_scan_outputs]} {
+    set_output_delay {*}$ring -max [expr {$ring_period - $shift_budget}] $ring_scan_outputs
+  }
 }
 
 # Resets are asserted asynchronously and released through synchronizers
