@@ -414,9 +414,22 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     puts "limit buffers: $buffers on [dict size $limit_nets] nets, clock nets over a limit $clock_nets"
   }
 
+  # Loads and slews of the standard cells by repair_design first, with a
+  # margin of 30% on both limits: the extracted route read up to a third more
+  # load than this estimate (R35: the weight word registers' outputs at
+  # 793.6 fF against 600 at sign-off, and no limit miss on this view). On the
+  # global route held in this session repair_design runs once the placement
+  # estimate has cleared the estimator's list (on R33's tree database: 6
+  # buffers without a margin, 32 more at 20% and 58 more at 30%). What it
+  # leaves, and anything if it stops, goes to the buffers beside the drivers.
+  estimate_groute
+  if {[catch {repair_design -cap_margin 30 -slew_margin 30} message]} {
+    puts "repair_design stopped: $message"
+  }
+  estimate_groute
   buffer_limit_nets
   buffer_limit_nets
-  reroute_new_cells $cells_before "SRAM load and limit buffers"
+  reroute_new_cells $cells_before "SRAM load, repair_design and limit buffers"
   puts "pins over a limit after buffering: [llength [limit_violators]]"
   print_slack "limit buffers"
 
