@@ -1,11 +1,14 @@
-# Clock ECO on the routed database, before the timing ECO: SRAM clock buffers
-# back on the clk tree, then the clock groups balanced again on extracted
-# wires
+# ECO on the routed database, on extracted wires: SRAM clock buffers back on
+# the clk tree, the clock groups balanced again (off unless CLOCK_REBALANCE is
+# 1), the drivers of pins over their slew or load limit, and setup by sizing;
+# then the changed nets are routed again. The database keeps the name of the
+# clock stage.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
 source $flow_dir/fence_top.tcl
 source $flow_dir/clock_balance.tcl
+source $flow_dir/kit_vias.tcl
 
 # The partitions are timed by the views of the routed partition, or by those
 # in PART_VIEWS
@@ -31,6 +34,7 @@ proc load_top_corners {odb} {
 # corner only, so the slow and fast corners read it with capacitance scaled by
 # 1.12 and 0.88, the max and min RC that sign-off times them at.
 proc extract_to {spef} {
+  kit_via_resistance
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
@@ -217,6 +221,162 @@ if {[info exists ::env(CLOCK_REBALANCE)] && $::env(CLOCK_REBALANCE)} {
 } else {
   puts "leaf balance: off (CLOCK_REBALANCE is not 1)"
 }
+# Slew and load limits on extracted wires
+#
+# The timing ECO judges these limits on global-route parasitics, and the
+# extracted route read more: in R38 the inverter of test_mode (an inv_1) drove
+# seven reset-bypass gates across 1.65 mm with a 3.34 ns slew against 2.507,
+# and weight word register outputs (sdfrbpq_2) read up to 0.68 pF against 0.6,
+# with no miss on the estimate. Here each driver of a net with a pin over its
+# slew or load limit, on the extracted wires at either corner, takes the next
+# size up of its cell until none is over or five rounds have passed; a driver
+# with no larger size gets a sg13g2_buf_8 beside it, which takes over the net
+# and its loads while the driver feeds only the buffer. Sizing keeps the
+# net's wires, so its extracted load still holds; the buffer's short new net
+# is estimated from placement. Only odb edits are made, since inside the
+# incremental global route's bracket insert_buffer did not return (R30).
+# Clock nets, macro outputs and fanout (which counts antenna diodes) are left
+# alone. Sizes come from the libraries, without the cells kept out of repair.
+proc limit_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  return [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $violators] {set pin}]]
+}
+
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family strength]} continue
+    if {$name in $dont_use_cells} continue
+    dict lappend sizes $family [list $strength $master]
+  }
+}
+proc next_size {master} {
+  global sizes
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> family strength]} {
+    return ""
+  }
+  if {![dict exists $sizes $family]} {
+    return ""
+  }
+  foreach entry [lsort -integer -index 0 [dict get $sizes $family]] {
+    if {[lindex $entry 0] > $strength} {
+      return [lindex $entry 1]
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+set limit_masters [placed_masters]
+set all_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set all_masters [$inst getName] [[$inst getMaster] getName]
+}
+set limit_sized [dict create]
+set limit_buffered 0
+set limit_skipped [dict create]
+for {set limit_round 1} {$limit_round <= 5} {incr limit_round} {
+  set pins [limit_pins]
+  puts "limit round $limit_round: [llength $pins] pins over a slew or load limit"
+  if {![llength $pins]} break
+  set drivers [dict create]
+  foreach name $pins {
+    set found [get_pins -quiet $name]
+    if {[llength $found] != 1} {
+      dict set limit_skipped $name "not one pin"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $found]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      dict set limit_skipped $name "not a signal net"
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      dict set limit_skipped $name "driven by a port or a macro"
+      continue
+    }
+    dict set drivers [[$driver getInst] getName] $driver
+  }
+  if {![dict size $drivers]} break
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set larger [next_size [$inst getMaster]]
+    if {$larger ne ""} {
+      $inst swapMaster $larger
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+      }
+      dict set limit_sized $name [$larger getName]
+      continue
+    }
+    set net [$driver getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] limit_eco_buffer_$limit_buffered]
+    set feed [odb::dbNet_create $block limit_eco_net_$limit_buffered]
+    $driver disconnect
+    $driver connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    lassign [$driver getAvgXY] ok x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr limit_buffered
+  }
+  global_connect
+  read_extracted
+}
+dict for {name reason} $limit_skipped {
+  puts "limit pin left: $name ($reason)"
+}
+puts "limit repair: [dict size $limit_sized] drivers sized, $limit_buffered buffers"
+
+# Setup by sizing and pin swaps on the extracted wires. repair_timing
+# estimates the nets of the cells that it changes from placement, which reads
+# less load than their extracted wires: on R38's route one pass read -0.155 ns
+# on its own view and -0.404 ns with the extraction read again (from -0.460).
+# So it runs in rounds, each on the extraction read again.
+proc print_extracted_slack {label} {
+  puts [format "%s: setup %.3f ns (slow), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" $label \
+    [corner_slack slow max] [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
+    [corner_slack slow min] [corner_slack fast min]]
+}
+print_extracted_slack "extracted, after the limit repair"
+for {set setup_round 1} {$setup_round <= 3 && [corner_slack slow max] < 0} {incr setup_round} {
+  repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05
+  read_extracted
+  print_extracted_slack "extracted, after setup round $setup_round"
+}
+
+# Legal placement of the new and resized cells; a resized cell that was fixed
+# (FIRM) must move too
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $all_masters $name] && [dict get $all_masters $name] eq [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+  incr changed
+}
+if {$changed} {
+  legalize_new_cells $limit_masters
+  read_extracted
+}
+puts "pins over a slew or load limit after legal placement: [llength [limit_pins]]"
+print_extracted_slack "extracted, after legal placement"
+
 check_placement -verbose
 puts [format "clock ECO: top registers from %.3f to %.3f ns before, %.3f to %.3f ns after (slow)" \
   [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]

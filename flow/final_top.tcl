@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
+source $flow_dir/kit_vias.tcl
 
 # The partitions are timed by the views of the routed partition, or by those
 # in PART_VIEWS
@@ -41,6 +42,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # Extracted timing at both corners. The partitions' own wiring is in their
 # views, so the SPEF holds the top's nets only.
+kit_via_resistance
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef

@@ -49,18 +49,19 @@ $(BUILD)/stap_top/5_route.stamp: $(BUILD)/stap_top/5_0_global_route.odb flow/rou
 $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 	$(top_env) $(call run_top_back_end,flow/route_top.tcl,$(@D)/route.log)
 
-# Clock ECO on the routed database: SRAM clock buffers on the clk tree (a
-# check and repair of R27's fault); the balance of the clock groups on
-# extracted wires is off unless CLOCK_REBALANCE=1 (R29)
+# ECO on the routed database, on extracted wires with the tech LEF's via
+# resistance: SRAM clock buffers on the clk tree (a check and repair of R27's
+# fault); the balance of the clock groups, off unless CLOCK_REBALANCE=1 (R29);
+# drivers of pins over a slew or load limit; setup by sizing (R39)
 $(BUILD)/stap_top/5_1_clock.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_clock_top.tcl flow/clock_balance.tcl \
-  $(top_back_end) $(top_part_libs) FORCE
+  flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_top/5_1_clock.odb: $(BUILD)/stap_top/5_1_clock.stamp
 	$(top_env) $(call run_top_back_end,flow/eco_clock_top.tcl,$(@D)/eco_clock.log)
 
 $(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_1_clock.odb flow/final_top.tcl flow/route_image.py \
-  $(top_back_end) $(top_part_libs) FORCE
+  flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_top/final.odb: $(BUILD)/stap_top/final.stamp

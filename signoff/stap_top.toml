@@ -111,12 +111,6 @@ from = ["u_cmd_fifo.rd_gray[*]_reg", "u_cmd_fifo.u_wr_gray_sync.d[*]_reg", "u_re
 reason = "Gray-coded FIFO pointers, two stages in the reading domain"
 
 [[crossing]]
-scheme = "other"
-from = ["u_cmd_fifo.storage[*][*]_reg", "cmd_push_data[*]_reg"]
-to = ["scan_out"]
-reason = "the ring domain's scan chains end on whichever ring register the stitch by location puts last (a FIFO word in R28, a command register in R29), and the tester reads scan_out in shift mode only"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_fifo.storage[*][*]_reg", "u_resp_fifo.storage[*][*]_reg"]
 reason = "FIFO words, read only below the synchronised write pointer"
