@@ -7,10 +7,15 @@ CHECK_CORES ?= 0-7
 CHECK_JOBS ?= 8
 
 # Flat timing of the top with the four partitions' netlists and parasitics,
-# every mode, slow and fast
+# every mode, slow and fast. Netlists and parasitics are those of the sign-off
+# runs, whose extraction takes the kit's via resistance and scales each
+# corner. The flow's final SPEF holds the nominal corner only: read at both
+# corners it gave R38's top -0.166 ns where sign-off read -0.460 ns. A
+# missing sign-off run fails the check.
 flat-timing: $(BUILD)/stap_top/final.odb $(BUILD)/stap_part/final.odb \
   scripts/flat_timing.py scripts/flat_timing.tcl flow/sdc/stap_top.sdc $(common)
-	taskset -c $(CHECK_CORES) python3 scripts/flat_timing.py --out $(BUILD)/flat_timing
+	taskset -c $(CHECK_CORES) python3 scripts/flat_timing.py --signoff-top $(BUILD)/signoff/stap_top \
+	  --signoff-part $(BUILD)/signoff/stap_part --out $(BUILD)/flat_timing
 
 # Utilization, decap, spares, clock arrival spread and insertion delay on the
 # routed databases
