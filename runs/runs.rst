@@ -47,6 +47,10 @@ R32   stap_top  global route     -3.610    -453.20   0.011  64        n/a   n/a 
 R33   stap_top  filled GDS       -1.513    -208.7    -0.187 0         0     698,905 um2   r33_top_routing_resources
 R34   stap_top  filled GDS       -1.691    -545.6    -0.502 60        0     699,074 um2   r34_make_signoff
 R35   stap_top  detailed route   -0.605    -30.86    met    0         0     n/a           r35_top_eco_on_clean_route
+R36   stap_top  antenna repair   n/a       n/a       n/a    n/a       0     n/a           r36_r39_top_eco_extraction
+R37   stap_top  filled GDS       -0.533    -31.47    met    0         0     n/a           r36_r39_top_eco_extraction
+R38   stap_top  filled GDS       -0.460    -29.06    met    0         0     n/a           r36_r39_top_eco_extraction
+R39   stap_top  filled GDS       -0.450    -23.31    met    0         0     712,604 um2   r36_r39_top_eco_extraction
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -81,4 +85,9 @@ the global route after the tree; R33 is the first build with the top's own
 global-route adjustments. R34 is the top of ``make signoff`` from a clean
 checkout; its partition repeated R26 (SIGNOFF PASS). R35 gives sign-off's
 slack group on the routed database of the timing ECO on R33's global route,
-which has 58 antenna violations and no GDS.
+which has 58 antenna violations and no GDS. R36 is the route stage's antenna repair
+tried again on R35's routed database, which ended with no violation. R37 to
+R39 give sign-off's figures: R37 is the top rebuilt with the timing ECO by
+default, R38 adds the ECO's load and slew margins on R37's tree stage, and
+R39 is R38's route after the routed ECO on extracted wires, the first top
+build whose flow reads the kit's via resistance in its extraction.
