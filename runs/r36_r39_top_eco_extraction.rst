@@ -105,9 +105,11 @@ through ``make``.
   -0.74 ns), hold +0.189 ns slow and +0.050 ns fast.
 - Detailed route: 0 violations, no antenna violation. Final stage's
   report: setup -0.166 ns, hold +0.082 ns slow and +0.040 ns fast.
-- Sign-off (SIGNOFF FAIL on the stale crossing entry and the stale clocks
-  row): setup -0.460 ns (98 endpoints, TNS -29.06 ns), hold met, 17 slew
-  and 39 capacitance misses at the slow corner, clocks met.
+- Sign-off: setup -0.460 ns (98 endpoints, TNS -29.06 ns), hold met, 17
+  slew and 39 capacitance misses at the slow corner, clocks met (so the
+  stale clocks row failed), crossings failed on the stale entry. Its DRC
+  had run one deck for 46 minutes when R39 had passed DRC, and the run was
+  stopped there, so R38 has no DRC result and no verdict.
 
 The margins took the misses from 62 and 77 (R37) to 17 and 39. The slew
 misses that were left are the inverter of ``test_mode`` (an inv_1 driving
