@@ -166,12 +166,14 @@ violations and no antenna violation. The final stage's report read setup
 -0.155 ns; it reads the nominal extraction at both corners, where sign-off
 scales the capacitance by 1.12 at the slow corner.
 
-Sign-off of R39 (``make signoff-top`` in the main build folder, into which
-the clone's top build folder was copied):
+Sign-off of R39 (``make signoff-top`` at 62f5ae6 in the main build folder,
+into which the clone's top build folder was copied):
 
 - SIGNOFF FAIL, 27 passed: the one failed group was clocks, on the pending
-  row that nothing failed under any more (removed); open slack,
-  electrical and record.
+  row that nothing failed under any more; open slack, electrical and
+  record. With that row removed, the run again at 1cc3a97 said SIGNOFF
+  OPEN, 28 passed, open slack, electrical and record, with the same
+  figures.
 - slack: setup -0.450 ns in func and bist (66 of 10,330 endpoints, TNS
   -23.31 ns, ``u_solver.col[0]_reg`` to ``u_solver.work_din[17]_reg/D``);
   hold met in every mode and corner (worst +0.034 ns, fast).
@@ -203,7 +205,8 @@ What is left
   register tree (clock 4.223 ns), to ``u_solver.work_din[*]_reg``, on the
   gated clock ``din_gclk`` (3.644 ns): 0.58 ns of skew against the path.
   On R38 the paths out of these registers had +5.03 ns, but hold into them
-  only +0.11 ns at the fast corner, and their data pins also take the short
+  only +0.11 ns at the fast corner (an STA session of our own on sign-off's
+  parasitics, not kept), and their data pins also take the short
   paths, so a later gated clock needs hold cells on the same pins. This
   was not tried.
 - The three capacitance misses lay under the limit on the stage's own view

@@ -16,23 +16,21 @@ macros.
 partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
 +0.102 ns, hold 0.051 ns), and R29 and R34 built it again from clean build
 folders with the same sign-off figures. The top is routed to a filled GDS
-with no router or antenna violation and clean DRC and LVS, and its sign-off
-says SIGNOFF OPEN: every failing item is listed in `signoff/pending`.
-`make signoff` ran end to end from a clean checkout for the first time in
-R34 (3 h 24 min on eight cores): the partition passed, the top's sign-off
-said SIGNOFF OPEN, and of the project's own checks only flat timing failed.
-R33 then found why the top's timing, clock skew and slew were far off: the
-top's global route used the partition's layer adjustments, which left the
-spine's centre too little room, so the router detoured nets several times
-their length. With the top's own adjustments the global route has no
-overflow, and R33's sign-off run (TOP_ECO=0, the default build) reads setup
--1.513 ns (was -2.670 ns in R29 and -1.691 ns in R34), hold -0.187 ns (was
--0.575 and -0.502 ns), 39 slew and 84 capacitance misses (was 372 and 159),
-port skew within its limit, and clock slew 158 ps against 150 ps on two
-spare flops. The timing ECO on the global route (`TOP_ECO=1`, off by
-default) estimated setup -0.192 ns and hold met on R33's global route, and
-sign-off's slack group read setup -0.605 ns and hold met on its routed
-database, which still has 58 antenna violations (R35, see Open items).
+with no router or antenna violation and clean DRC and LVS. Its sign-off run
+on R39 says SIGNOFF OPEN (28 groups passed) and leaves open only setup (-0.450 ns on 66 of 10,330 endpoints, in the
+solver), three outputs 5 to 11 fF over their 600 fF load limit, and the
+record, each listed in `signoff/pending`; hold, slew, clocks (clock slew
+146 ps against 150, port skew within its limit), crossings, power and IR
+pass. R39 is the first top build with the timing ECO on the global route
+as the default (`TOP_ECO ?= 1`), `repair_design` with 30% load and slew
+margins in it, and an ECO on the routed database that repairs load and slew
+limits and sizes for setup on extracted wires. It also found why the flow's
+own timing read 0.3 ns better than sign-off: the platform's `setRC.tcl`
+sets the via cuts to a tenth of the tech LEF's resistance, and the flow
+extracted with that; the top's routed stages now extract with the LEF's
+figures and read sign-off's setup to the picosecond (R38, R39).
+`make signoff` ran end to end from a clean checkout in R34 (3 h 24 min on
+eight cores) with the earlier flow; it has not been run end to end since.
 
 **RTL freeze** is declared at commit 064c635. Later RTL changes need a
 reason from a report, a review or a failing test. One has been made since:
@@ -52,13 +50,17 @@ are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
 figures in `runs/signoff.csv`) and from the project's own scripts on its
 routed database; R29 and R34 rebuilt the partition from clean build folders,
 and their sign-off runs, scan shift, memory BIST and routed figures repeated
-them. Top figures are from R33: `make top-gds` with `TOP_ECO=0` (the default)
-in the main build folder at commit 0077605, against R26's partition views,
-then `make signoff-top` and the project's own checks through `make`
-(report-routed, flat-timing, scan-shift, bist-gatesim, ir-split) on its final
-netlist. R34 is the same design built by `make signoff` from a clean checkout
-at 192fd7b, with the earlier global-route adjustments; its figures are in its
-record.
+them. Top figures are from R39, built in stages through `make` with eight
+threads each: the floorplan to the tree stage at e35c0f5 in the main build
+folder (R37), the global and detailed route at a9143f0 in a clone with a
+copy of that folder (R38), and the routed ECO, final stage and GDS at
+44d890c (R39); every stage's inputs are the same at the head, so `make
+top-gds` there has nothing to redo. Then `make signoff-top` at 62f5ae6,
+run again at 1cc3a97 once the stale clocks row was out of
+`signoff/pending`, and the project's own checks through `make` against
+R26's partition views: scan-shift, bist-gatesim and report-routed at
+44d890c, flat-timing and ir-split at 62f5ae6. R33 (TOP_ECO=0) and R34
+(`make signoff` from a clean checkout at 192fd7b) are in their records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,9 +73,9 @@ record.
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 (R09); 29,741 in the synthesis statistics of R29 | R09, R29 |
 | Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
-| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R33 |
-| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 54.2% of the free core routed, decap and fill excluded | R22, R33 |
-| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments) | R26, R33 |
+| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R39 |
+| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.3% of the free core routed, decap and fill excluded | R22, R39 |
+| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R38 |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
 | Setup and hold, every mode and corner (part) | no violation | setup +0.102 ns (func, bist), hold 0.051 ns | R26 |
@@ -89,18 +91,19 @@ record.
 | RTL against netlist, equivalence (part) | pass | pass | R26 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
-| Top clock: top registers against partition registers | balanced to the partition views | tree stage: top registers 3.708 to 3.937 ns (mean 3.792) against partition registers 3.662 ns slow (R29, the same tree stage figures in R33); routed and extracted: top registers 3.650 to 4.153 ns slow | R29, R33 |
-| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow, 25 s; detailed route 0 violations, antenna 0 | R33 |
-| Top clock: routed arrival spread | reported | 1.259 ns slow, 0.777 ns fast (registers and partition clk pins, latest `u_part0/clk`) | R33 |
-| Top setup and hold, every mode and corner | no violation | setup -1.513 ns (func, bist, 559 endpoints, TNS -208.7 ns; solver MAC paths), output setup met, hold -0.187 ns slow and -0.094 ns fast (37 to 60 endpoints); flat: setup -1.024 ns, hold -0.161 ns slow and -0.083 ns fast; all without the timing ECO | R33 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.44%, 168.6 um (40 groups) | R33 |
-| Top router and antenna violations | 0 | 0 and 0 | R33 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, electrical, clocks and record, each listed in `signoff/pending` (see Open items) | R33 |
-| Top DRC and LVS | clean | clean | R33 |
-| Top power, workload at typical | reported | 147.6 mW | R33 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.559% VDD and 0.539% VSS; sum 0.613% and 0.572% | R26, R33 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R33, R34 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R33, R34 |
+| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow, and 3.719 to 3.796 ns after the ECO's feed stage on `u_part1/clk` (R38); routed and extracted: top registers 3.500 to 4.811 ns slow, the latest a partition clk pin | R38, R39 |
+| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 322 nets routed again, 0 violations, antenna 0 | R38, R39 |
+| Top clock: routed arrival spread | reported | 1.312 ns slow, 0.800 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 0.489 ns, port skew 0.238 ns, clock slew 146.041 ps against 150 | R39 |
+| Top setup and hold, every mode and corner | no violation | setup -0.450 ns (func, bist, 66 endpoints, TNS -23.31 ns; `u_solver.col[0]_reg` to `u_solver.work_din[17]_reg`, captured on a gated clock 0.58 ns early), hold met (worst +0.034 ns, fast); flat, on the sign-off runs' netlists and parasitics: the same setup, hold +0.104 ns slow and +0.034 ns fast | R39 |
+| Slew, capacitance, fanout (top) | Liberty's limits | 3 outputs over the load limit at the slow corner (`snap_data[47]_reg/Q` 611.1 fF against 600, `snap_data[52]_reg/Q` 605 fF); slew and fanout met | R39 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.38%, 168.6 um (40 groups) | R39 |
+| Top router and antenna violations | 0 | 0 and 0 | R39 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack, electrical and record, each listed in `signoff/pending` (see Open items) | R39 |
+| Top DRC and LVS | clean | clean | R39 |
+| Top power, workload at typical | reported | 147.9 mW | R39 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.559% VDD and 0.540% VSS; sum 0.613% and 0.573% | R26, R39 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R39 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R39 |
 
 ## Layout
 
@@ -134,12 +137,12 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
-| `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing) |
+| `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing), with the flow of 192fd7b; not since |
 | `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
-| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair, and with `TOP_ECO=1` the timing ECO on its parasitics (partition clock feeds, sizing, long wires, load limits, hold); detailed route with antenna repair; clock ECO on extracted wires; final views |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34 |
+| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair; the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits, setup sizing) and its incremental route; final views |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39 |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
-| `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics, the routed-database figures, and the IR split between the levels |
+| `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics (through `make`, those of the sign-off runs), the routed-database figures, and the IR split between the levels |
 | `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
 
 `build/` holds every result and is not committed. Every result can be rebuilt
@@ -147,45 +150,53 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off of R33 says SIGNOFF OPEN; every failing item is listed in
-  `signoff/pending` with its figure:
-  - setup -1.513 ns on 559 endpoints (solver MAC paths inside the top) and
-    hold -0.187 ns slow, -0.094 ns fast (37 to 60 endpoints, among them the
-    steering SRAM's data inputs);
-  - 39 slew and 84 capacitance misses at the slow corner (`_33698_/A1`
-    3.903 ns against 2.507; the weight word registers' outputs, 818.5 fF
-    against 600);
-  - clock slew 158 ps against 150 ps on two spare flops at the typical
-    corner (port skew is within its limit since R33);
+- Top sign-off of R39 leaves these open, each listed in `signoff/pending`
+  with its figure:
+  - setup -0.450 ns on 66 endpoints in func and bist (TNS -23.31 ns). The
+    worst paths run from `u_solver.col[0]_reg` to `u_solver.work_din[*]_reg`,
+    whose gated clock arrives 0.58 ns before the launching register's. Hold
+    into those registers has only +0.11 ns at the fast corner (R38, read in
+    an STA session of our own on sign-off's parasitics, not kept), and
+    their data pins take the short paths too, so a later gated clock would
+    need hold cells on the same pins; this was not tried;
+  - three register outputs over their 600 fF load limit at the slow corner
+    (up to 611.1 fF). The routed ECO checks the limits without a margin, and
+    these lay under it on its view and over it after its legal placement
+    and route;
   - the top has no rows in `runs/signoff.csv` yet.
-- Timing ECO on the global route (`TOP_ECO=1`, off by default). On R33's
-  global route it estimated setup -0.192 ns (TNS -0.39 ns) and hold met
-  (+0.158 ns slow, +0.100 ns fast) after two rounds, with one limit buffer
-  a round; without the limit buffers, -0.084 ns. That build (R35) was taken on
-  through the detailed route in a build folder of its own; its global route
-  stage ran with four threads outside `make`. Its route stage left 58
-  antenna violations, so the clock stage stopped it and it has no GDS. Its
-  final stage, run by hand, read setup -0.144 ns and hold met on extracted
-  parasitics, and `signoff run --only slack,electrical,clocks` on it read
-  setup -0.605 ns (111 endpoints, `scan_in[49]` to a ring register's scan
-  input in func mode), hold met in every mode and corner, and 43 slew and
-  92 capacitance misses, port skew within its limit and clock slew
-  206.65 ps on 6 pins. Before `TOP_ECO=1` becomes the default, the route
-  stage must repair the last antenna violations and the build must run
-  through `make` alone. On the congested global route of R29 the ECO's own
-  limit buffers made timing worse (R32): a buffer beside the driver does
-  not shorten a wire, and the incremental router detoured the new nets
-  further. That script must not run on a congested route in this form.
+- The routed ECO's `repair_timing` estimates the nets of the cells that it
+  changes from placement, which reads less load than their extracted wires
+  (-0.155 ns on its view, -0.404 ns on the extraction read again, R39), and
+  its pin swaps leave the read SPEF stale for the swapped pins (STA-1651).
+  Its three rounds took setup from -0.460 to -0.378 ns on its view, and
+  sign-off read -0.450 ns after the route.
+- The global route stage's estimate still uses the platform's via
+  resistance (a tenth of the tech LEF's); only the top's routed stages
+  extract with the LEF's figures. The final stage's own report reads its
+  nominal extraction at both corners (-0.155 ns on R39, where sign-off reads
+  -0.450 ns); flat timing through `make` reads the sign-off runs' parasitics
+  instead.
+- Found by reading, not mended: the timing ECO's own limit-buffer parser
+  (`limit_violators` in `flow/eco_top.tcl`) lets the dashed line under each
+  report table swallow the first, worst, violator. Mending it changes the
+  global route stage and needs a new build; in R38 `repair_design` ran
+  before it and left no pin over a limit on the estimate.
+- The route stage's antenna repair with the output bank's fence taken down
+  (R36) ran on R35's routed database only; R37 to R39 had no antenna
+  violation after their detailed routes, so it did not run in them.
 - A build of the top from the same files does not repeat exactly (R34):
   the tree stage names its decap cells in another order from one run to the
   next, and the global route and everything after it then differ (sign-off
   setup -2.670 ns in R29 against -1.691 ns in R34, from the same netlist and
   placement). The likely source is the power-grid analysis before decap
-  insertion; this was not proven.
-- Top ECO weaknesses: `repair_design` stops on RSZ-0074 at the top on a
-  route read back from the database, so nets over a limit get buffers by
-  our own script; the route stage's antenna diodes landed inside the output
-  bank's fence without joining its group.
+  insertion; this was not proven. R39's stages ran in three build folders
+  and two checkouts (see Targets and results); `make signoff` has not run
+  end to end on this flow.
+- Top ECO weaknesses: `repair_design` stops on RSZ-0074 on a route read
+  back from the database, so the routed ECO sizes drivers and places its
+  own buffers beside them, and the timing ECO's own limit buffers follow
+  `repair_design` on the global route; on R29's congested route those
+  buffers made timing worse (R32).
 - The die is 2,720.64 x 1,821.96 um against the planned 2,310 x 1,816 um: the weight
   solver makes the spine wide, the plan's 56% spine density did not route, and
   the strip had to be 60 um (R14, R16).
@@ -198,7 +209,7 @@ from a clean checkout by `make`.
   a faulty macro, which the bench cannot make (R25). The earlier draw's
   survivors are discussed in R06.
 - Weaknesses found and not mended: the top's legal placement may move a new
-  cell up to 1,000 um; the cause in the legaliser that moved the output bank's
+  cell up to 1,000 um (204.3 um in R39's routed ECO); the cause in the legaliser that moved the output bank's
   registers 730 um along the strip was not found (R22), only avoided by
   locking the placed cells; the incremental global router crashed after the
   top's hold repair (signal 11), so the route stage now routes globally
