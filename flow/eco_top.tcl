@@ -353,11 +353,15 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   # the tree and counted. A buffer beside the driver does not shorten the
   # wire: on R29's congested route these buffers took setup from -0.642 to
   # -2.175 ns (R32); on R33's route they buffered one net a round (R35).
+  # The pattern keeps to one line: with \s after the pin, a table's rule line
+  # of dashes matched across its line end and took the first violator's line
+  # with it, so the first violator of each table was lost (found by reading
+  # R39's stage).
   proc limit_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set violators [sta::redirect_string_end]
-    return [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $violators] {set pin}]]
+    return [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $violators] {set pin}]]
   }
 
   # A partition or SRAM output gets its buffer outside the macro's halo, in

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
 source $flow_dir/fence_top.tcl
 source $flow_dir/antenna_top.tcl
+source $flow_dir/kit_vias.tcl
 
 # The partitions are timed by the views of the routed partition, or by those
 # in PART_VIEWS
@@ -30,6 +31,12 @@ proc load_top_corners {odb} {
 set clock_tree_built 1
 load_top_corners $build_dir/4_cts.odb
 set_dont_use $dont_use_cells
+
+# The estimate on the global route takes the tech LEF's via resistance, which
+# sign-off's extraction uses, in place of setRC.tcl's tenth of it
+# (kit_vias.tcl). With setRC.tcl's figures the stage's ECO worked on a view
+# that the routed top's extraction read about 0.3 ns worse (R38, R39).
+kit_via_estimate
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -163,11 +170,10 @@ puts [format "after global route: setup %.3f ns (slow), hold %.3f ns (slow) and 
   [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
 
 # Timing ECO on these global-route parasitics (eco_top.tcl), when TOP_ECO is
-# 1. The general repair_timing and repair_design here ran for an hour without
-# finishing a pass (R22), so the ECO works in steps of its own, as it did on
-# the routed database in R27 to R29. It is off by default: its first complete
-# pass (R30) read setup -0.642 ns after its buffers and -2.175 ns after hold
-# repair (cause not found), and it has not been routed in detail yet.
+# 1 (the Makefile's default since R37). The general repair_timing and
+# repair_design here ran for an hour without finishing a pass (R22), so the
+# ECO works in steps of its own, as it did on the routed database in R27 to
+# R29.
 if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "1"} {
   source $flow_dir/eco_top.tcl
 } else {
