@@ -32,7 +32,8 @@ proc load_top_corners {odb} {
 
 # Extracted parasitics, as in the ECO stage: the rules hold the nominal
 # corner only, so the slow and fast corners read it with capacitance scaled by
-# 1.12 and 0.88, the max and min RC that sign-off times them at.
+# 1.12 and 0.88, the max and min RC that sign-off times them at, and the limit
+# repair reads a copy at 1.1648 (read_limit_view).
 proc extract_to {spef} {
   kit_via_resistance
   define_process_corner -ext_model_index 0 nominal
@@ -41,7 +42,7 @@ proc extract_to {spef} {
 }
 
 proc scale_spef {spef} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {corner scale} {slow 1.12 fast 0.88 limit 1.1648} {
     set scaled [file rootname $spef]_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
     if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" $scaled}]} {
@@ -71,6 +72,17 @@ proc read_extracted {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_1_clock_before_$corner.spef
   }
+}
+
+# The limit repair reads the slow corner 4% heavier (1.12 x 1.04): in R39
+# the nets that the stage routed again after its limit check ended up to
+# 1.85% over the load limit at sign-off (snap_data[47]_reg/Q, 611.1 fF
+# against 600), with nothing over it on the stage's own view.
+proc read_limit_view {} {
+  global build_dir
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/5_1_clock_before_limit.spef
+  read_spef -corner fast $build_dir/5_1_clock_before_fast.spef
 }
 
 set clock_tree_built 1
@@ -286,6 +298,7 @@ foreach inst [$block getInsts] {
 set limit_sized [dict create]
 set limit_buffered 0
 set limit_skipped [dict create]
+read_limit_view
 for {set limit_round 1} {$limit_round <= 5} {incr limit_round} {
   set pins [limit_pins]
   puts "limit round $limit_round: [llength $pins] pins over a slew or load limit"
@@ -335,8 +348,9 @@ for {set limit_round 1} {$limit_round <= 5} {incr limit_round} {
     incr limit_buffered
   }
   global_connect
-  read_extracted
+  read_limit_view
 }
+read_extracted
 dict for {name reason} $limit_skipped {
   puts "limit pin left: $name ($reason)"
 }

@@ -22,6 +22,9 @@
 # sample mouth at -1.670 ns, where sign-off on R29's routed top found
 # -0.451 ns (R30).
 
+source $flow_dir/clock_balance.tcl
+source $flow_dir/useful_skew.tcl
+
 proc print_slack {label} {
   puts [format "%s: setup %.3f ns (slow), %.3f ns (fast), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" \
     $label [corner_slack slow max] [corner_slack fast max] \
@@ -251,6 +254,18 @@ dict for {name driver} $clock_drivers {
 }
 reroute_changes
 puts "clock slew: [dict size $clock_drivers] drivers over 0.18 ns, $sized sized"
+
+# Useful skew (skew_groups in useful_skew.tcl) on this estimate: groups
+# whose inputs fail setup while the paths that they launch have room get
+# buffers in front of their clock gate or leaf buffer, 0.14 ns a stage as the
+# tree stage's leaf balance first counts, to cover the miss plus 0.1 ns while
+# leaving 0.2 ns of the outputs' room. The repair rounds below repair the hold
+# misses that this makes, and the legal placement places the new buffers.
+global_route -start_incremental
+skew_groups skew 0.14 0.1 0.2
+global_connect
+reroute_changes
+print_slack "useful skew"
 
 # Repair rounds. Each round sizes, buffers long wires and nets over a limit,
 # repairs hold, places its changes legally and routes them again. The legal

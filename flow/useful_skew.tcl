@@ -1,0 +1,83 @@
+# Useful skew for the top's ECO stages. The helpers of clock_balance.tcl
+# (group_root, add_chain_before) must be loaded first.
+
+# Useful skew
+#
+# On R39's routed top every failing setup endpoint lay in the solver, and
+# most were captured early: the 48 work_din registers below the din gate
+# were clocked at 3.644 ns against 4.223 ns at their launching register
+# (-0.450 ns), while the paths that they launch had 5.03 ns to spare, and
+# the wbuf gate's enable missed by 0.283 ns with 1.389 ns to spare below it.
+# Sizing on the extracted wires, with the changed nets kept on their
+# extraction, left the worst slack where it was (-0.450 ns), so the capture
+# clock moves instead. A group is the registers below one clock gate, with
+# the gate's own enable check, since a chain in front of the gate's clock
+# pin moves both, or the registers below one leaf buffer of the ungated
+# tree. A group whose inputs fail setup while the paths that it launches
+# have room gets buffers in front of its gate or leaf (add_chain_before):
+# enough whole stages to cover the inputs' miss plus setup_margin, but no
+# more than fit in the outputs' room less room_margin. A group whose own
+# outputs fail too is left alone, since no shift helps both sides. The hold
+# misses that a later clock makes are left to the hold repair that follows
+# (repair_timing -hold), which puts its delay cells on the short path's own
+# branch where the long path's pin has no setup room. Slacks are the worst
+# over the loaded corners. Returns the stages added.
+proc pin_slack {inst iterm min_max} {
+  set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  set slack [get_property $pin slack_$min_max]
+  if {$slack eq "" || $slack eq "INF" || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+proc skew_groups {name stage_delay setup_margin room_margin} {
+  set block [ord::get_db_block]
+  set units [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_clock_buffer $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {[is_clock_gate $inst]} {
+      dict lappend units [$inst getName] $inst
+      continue
+    }
+    if {![$master isSequential]} continue
+    set root [group_root $clock]
+    if {$root eq ""} continue
+    dict lappend units [$root getName] $inst
+  }
+  set added 0
+  set moved 0
+  dict for {root members} $units {
+    set in_setup 1e6
+    set out_setup 1e6
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[$iterm isInputSignal]} {
+          set in_setup [expr {min($in_setup, [pin_slack $inst $iterm max])}]
+        } elseif {[$iterm isOutputSignal] && ![is_clock_gate $inst]} {
+          set out_setup [expr {min($out_setup, [pin_slack $inst $iterm max])}]
+        }
+      }
+    }
+    if {$in_setup >= 0} continue
+    set wanted [expr {int(ceil((-$in_setup + $setup_margin) / $stage_delay))}]
+    set room [expr {int(floor(($out_setup - $room_margin) / $stage_delay))}]
+    set stages [expr {min($wanted, $room)}]
+    puts [format "useful skew: %s (%d cells), inputs %.3f ns, outputs %.3f ns: %d stages" $root \
+      [llength $members] $in_setup $out_setup [expr {max(0, $stages)}]]
+    if {$stages <= 0} continue
+    add_chain_before $name [$block findInst $root] $stages
+    incr added $stages
+    incr moved
+  }
+  puts "useful skew: $added stages on $moved groups"
+  return $added
+}
