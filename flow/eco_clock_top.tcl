@@ -356,21 +356,30 @@ dict for {name reason} $limit_skipped {
 }
 puts "limit repair: [dict size $limit_sized] drivers sized, $limit_buffered buffers"
 
-# Setup by sizing and pin swaps on the extracted wires. repair_timing
-# estimates the nets of the cells that it changes from placement, which reads
-# less load than their extracted wires: on R38's route one pass read -0.155 ns
-# on its own view and -0.404 ns with the extraction read again (from -0.460).
-# So it runs in rounds, each on the extraction read again.
+# Setup by sizing on the extracted wires. repair_timing estimates again the
+# nets of the cells that it changes, and from placement they read less load
+# than their extracted wires: on R38's route one pass read -0.155 ns on its
+# own view and -0.404 ns with the extraction read again (from -0.460), its
+# pin swaps left the read SPEF stale for the swapped pins (STA-1651), and
+# sign-off read R39 at -0.450 ns after three such rounds (-0.378 ns on the
+# stage's view). With the parasitics source set to the detailed route the
+# estimator leaves every net on its extraction, which a resized cell keeps,
+# so the view holds; pin swaps are left out. On R39's sign-off parasitics
+# such a pass resized 10 cells and left the worst slack at -0.450 ns (an STA
+# session of our own), so this repairs the paths that sizing can help and
+# reports the truth about the others.
 proc print_extracted_slack {label} {
   puts [format "%s: setup %.3f ns (slow), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" $label \
     [corner_slack slow max] [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
     [corner_slack slow min] [corner_slack fast min]]
 }
 print_extracted_slack "extracted, after the limit repair"
-for {set setup_round 1} {$setup_round <= 3 && [corner_slack slow max] < 0} {incr setup_round} {
-  repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05
+if {[corner_slack slow max] < 0} {
+  est::set_parasitics_src detailed_routing
+  repair_timing -setup -sequence "sizeup" -skip_pin_swap -setup_margin 0.05
+  print_extracted_slack "extracted, sizing on its own view"
   read_extracted
-  print_extracted_slack "extracted, after setup round $setup_round"
+  print_extracted_slack "extracted, after sizing"
 }
 
 # Legal placement of the new and resized cells; a resized cell that was fixed
