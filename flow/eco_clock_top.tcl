@@ -1,13 +1,14 @@
 # ECO on the routed database, on extracted wires: SRAM clock buffers back on
 # the clk tree, the clock groups balanced again (off unless CLOCK_REBALANCE is
-# 1), the drivers of pins over their slew or load limit, and setup by sizing;
-# then the changed nets are routed again. The database keeps the name of the
-# clock stage.
+# 1), the drivers of pins over their slew or load limit, useful skew with hold
+# repair, and setup by sizing; then the changed nets are routed again. The
+# database keeps the name of the clock stage.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
 source $flow_dir/fence_top.tcl
 source $flow_dir/clock_balance.tcl
+source $flow_dir/useful_skew.tcl
 source $flow_dir/kit_vias.tcl
 
 # The partitions are timed by the views of the routed partition, or by those
@@ -356,6 +357,34 @@ dict for {name reason} $limit_skipped {
 }
 puts "limit repair: [dict size $limit_sized] drivers sized, $limit_buffered buffers"
 
+proc print_extracted_slack {label} {
+  puts [format "%s: setup %.3f ns (slow), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" $label \
+    [corner_slack slow max] [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
+    [corner_slack slow min] [corner_slack fast min]]
+}
+
+# Useful skew on the extracted wires (useful_skew.tcl), as on the global
+# route, for what the detailed route moved: the groups' clock arrivals and
+# their paths read differently once extracted (R39: the din gate's registers
+# 0.58 ns before their launching register at sign-off). The hold misses that
+# it makes are repaired by delay cells with a margin of 0.05 ns; on R39's
+# sign-off parasitics, in an STA session of our own, the skew took hold to
+# -0.203 ns and this repair brought it to +0.050 ns in 3 s, with setup at
+# -0.353 ns before and after. The chain buffers and delay cells are placed
+# legally and routed with the stage's other changes.
+print_extracted_slack "extracted, before useful skew"
+if {[skew_groups skew_eco 0.14 0.1 0.2]} {
+  global_connect
+  read_extracted
+  print_extracted_slack "extracted, after useful skew"
+}
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.05
+set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+global_connect
+read_extracted
+print_extracted_slack "extracted, after hold repair"
+
 # Setup by sizing on the extracted wires. repair_timing estimates again the
 # nets of the cells that it changes, and from placement they read less load
 # than their extracted wires: on R38's route one pass read -0.155 ns on its
@@ -368,12 +397,7 @@ puts "limit repair: [dict size $limit_sized] drivers sized, $limit_buffered buff
 # such a pass resized 10 cells and left the worst slack at -0.450 ns (an STA
 # session of our own), so this repairs the paths that sizing can help and
 # reports the truth about the others.
-proc print_extracted_slack {label} {
-  puts [format "%s: setup %.3f ns (slow), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" $label \
-    [corner_slack slow max] [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
-    [corner_slack slow min] [corner_slack fast min]]
-}
-print_extracted_slack "extracted, after the limit repair"
+print_extracted_slack "extracted, before sizing"
 if {[corner_slack slow max] < 0} {
   est::set_parasitics_src detailed_routing
   repair_timing -setup -sequence "sizeup" -skip_pin_swap -setup_margin 0.05

@@ -52,9 +52,10 @@ $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 # ECO on the routed database, on extracted wires with the tech LEF's via
 # resistance: SRAM clock buffers on the clk tree (a check and repair of R27's
 # fault); the balance of the clock groups, off unless CLOCK_REBALANCE=1 (R29);
-# drivers of pins over a slew or load limit; setup by sizing (R39)
+# drivers of pins over a slew or load limit (read 4% heavier); useful skew
+# with hold repair; setup by sizing on the extraction (R39, R40)
 $(BUILD)/stap_top/5_1_clock.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_clock_top.tcl flow/clock_balance.tcl \
-  flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
+  flow/useful_skew.tcl flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_top/5_1_clock.odb: $(BUILD)/stap_top/5_1_clock.stamp
