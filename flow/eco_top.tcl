@@ -22,9 +22,6 @@
 # sample mouth at -1.670 ns, where sign-off on R29's routed top found
 # -0.451 ns (R30).
 
-source $flow_dir/clock_balance.tcl
-source $flow_dir/useful_skew.tcl
-
 proc print_slack {label} {
   puts [format "%s: setup %.3f ns (slow), %.3f ns (fast), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" \
     $label [corner_slack slow max] [corner_slack fast max] \
@@ -271,22 +268,6 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   estimate_groute
   repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap"
   print_slack "setup repaired"
-
-  # Useful skew (skew_groups in useful_skew.tcl) after sizing, on this
-  # estimate: groups whose inputs still fail setup while the paths that they
-  # launch have room get buffer stages in front of their clock gate or leaf
-  # buffer, at 0.14 ns a stage (the tree stage's first figure for a leaf
-  # balance stage), to cover the miss plus 0.1 ns while leaving 0.2 ns of the
-  # outputs' room. Taken before sizing, on R38's tree database, it asked for
-  # 34 stages on 10 groups (7 in front of the wbuf gate) against misses that
-  # sizing then mostly repairs, and hold fell to -0.634 ns. The hold repair
-  # below takes the hold misses that it makes, and the legal placement places
-  # the new buffers. The second round adds stages where a group still fails.
-  global_route -start_incremental
-  skew_groups skew 0.14 0.1 0.2
-  global_connect
-  reroute_changes
-  print_slack "useful skew"
 
   # Long wires left on failing paths. The spine's crossing with the channels is
   # crowded, and the global router clears it by detours: a solver adder bit

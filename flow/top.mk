@@ -35,7 +35,7 @@ $(BUILD)/stap_top/4_cts.odb: $(BUILD)/stap_top/4_cts.stamp
 # met hold (R35). The setting is part of the stage's stamp.
 TOP_ECO ?= 1
 $(BUILD)/stap_top/5_0_global_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/groute_top.tcl flow/eco_top.tcl flow/antenna_top.tcl \
-  flow/kit_vias.tcl flow/clock_balance.tcl flow/useful_skew.tcl $(top_back_end) $(top_part_libs) FORCE
+  flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo "TOP_ECO=$(TOP_ECO)"; } >$@.new; \
 	  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
@@ -53,7 +53,7 @@ $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 # resistance: SRAM clock buffers on the clk tree (a check and repair of R27's
 # fault); the balance of the clock groups, off unless CLOCK_REBALANCE=1 (R29);
 # drivers of pins over a slew or load limit (read 4% heavier); useful skew
-# with hold repair; setup by sizing on the extraction (R39, R40)
+# with hold repair; setup by sizing on the extraction (R39, R41)
 $(BUILD)/stap_top/5_1_clock.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_clock_top.tcl flow/clock_balance.tcl \
   flow/useful_skew.tcl flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
