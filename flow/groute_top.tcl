@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
 source $flow_dir/fence_top.tcl
 source $flow_dir/antenna_top.tcl
-source $flow_dir/kit_vias.tcl
 
 # The partitions are timed by the views of the routed partition, or by those
 # in PART_VIEWS
@@ -32,11 +31,14 @@ set clock_tree_built 1
 load_top_corners $build_dir/4_cts.odb
 set_dont_use $dont_use_cells
 
-# The estimate on the global route takes the tech LEF's via resistance, which
-# sign-off's extraction uses, in place of setRC.tcl's tenth of it
-# (kit_vias.tcl). With setRC.tcl's figures the stage's ECO worked on a view
-# that the routed top's extraction read about 0.3 ns worse (R38, R39).
-kit_via_estimate
+# The estimate on the global route keeps setRC.tcl's via resistance, a tenth
+# of the tech LEF's, although extraction takes the LEF's (kit_vias.tcl).
+# setRC.tcl's figures are a correlation of this estimate with extraction, and
+# the global router's layer changes are not the detailed route's vias. With
+# the LEF's figures (R42) the estimate read -0.770 ns after the global route,
+# as before (-0.793 ns in R38), but after the first round's legal placement
+# and incremental route it read -3.013 ns, and after the second round's
+# long-wire buffers -5.545 ns, where R38 read -0.233 and -0.180 ns.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

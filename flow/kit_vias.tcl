@@ -10,9 +10,8 @@
 #
 # Each cut layer's resistance is read from the tech LEF and set in the
 # database before extraction; a cut layer without one stops the stage. The
-# global-route estimate takes its via resistance from set_layer_rc instead,
-# which setRC.tcl sets to the same tenth, so the top's global route stage sets
-# it there from the same figures (kit_via_estimate).
+# global-route estimate takes its via resistance from set_layer_rc, which
+# setRC.tcl also sets to a tenth; it keeps those figures (groute_top.tcl, R42).
 proc kit_cut_resistances {} {
   global tech_lef
   set channel [open $tech_lef]
@@ -51,14 +50,4 @@ proc kit_via_resistance {} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   puts "via resistance from the tech LEF: $found"
-}
-
-# set_layer_rc takes kilohms, as setRC.tcl's 2.0E-3 for 2 ohm shows. Cont has
-# no entry in setRC.tcl and is left as it is.
-proc kit_via_estimate {} {
-  set found [kit_cut_resistances]
-  foreach layer {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
-    set_layer_rc -via $layer -resistance [expr {[dict get $found $layer] / 1000.0}]
-  }
-  puts "via resistance of the estimate from the tech LEF: [dict remove $found Cont]"
 }
