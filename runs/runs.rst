@@ -51,6 +51,9 @@ R36   stap_top  antenna repair   n/a       n/a       n/a    n/a       0     n/a 
 R37   stap_top  filled GDS       -0.533    -31.47    met    0         0     n/a           r36_r39_top_eco_extraction
 R38   stap_top  filled GDS       -0.460    -29.06    met    0         0     n/a           r36_r39_top_eco_extraction
 R39   stap_top  filled GDS       -0.450    -23.31    met    0         0     712,604 um2   r36_r39_top_eco_extraction
+R40   stap_top  global route     -5.623    -557.63   met    n/a       n/a   n/a           r40_r43_useful_skew
+R41   stap_top  filled GDS       -0.318    -2.13     met    0         0     713,852 um2   r40_r43_useful_skew
+R42   stap_top  global route     -3.013    -78.69    met    n/a       n/a   n/a           r40_r43_useful_skew
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -90,4 +93,8 @@ tried again on R35's routed database, which ended with no violation. R37 to
 R39 give sign-off's figures: R37 is the top rebuilt with the timing ECO by
 default, R38 adds the ECO's load and slew margins on R37's tree stage, and
 R39 is R38's route after the routed ECO on extracted wires, the first top
-build whose flow reads the kit's via resistance in its extraction.
+build whose flow reads the kit's via resistance in its extraction. R40 and R42 were
+trials in the global route stage, stopped in its ECO's second round; they
+give its estimate after the first round's legal placement and incremental
+route, and their changes were not kept. R41 is R39's route after the routed
+ECO with useful skew and hold repair, with sign-off's figures.

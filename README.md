@@ -17,18 +17,18 @@ partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
 +0.102 ns, hold 0.051 ns), and R29 and R34 built it again from clean build
 folders with the same sign-off figures. The top is routed to a filled GDS
 with no router or antenna violation and clean DRC and LVS. Its sign-off run
-on R39 says SIGNOFF OPEN (28 groups passed) and leaves open only setup (-0.450 ns on 66 of 10,330 endpoints, in the
-solver), three outputs 5 to 11 fF over their 600 fF load limit, and the
-record, each listed in `signoff/pending`; hold, slew, clocks (clock slew
-146 ps against 150, port skew within its limit), crossings, power and IR
-pass. R39 is the first top build with the timing ECO on the global route
-as the default (`TOP_ECO ?= 1`), `repair_design` with 30% load and slew
-margins in it, and an ECO on the routed database that repairs load and slew
-limits and sizes for setup on extracted wires. It also found why the flow's
-own timing read 0.3 ns better than sign-off: the platform's `setRC.tcl`
-sets the via cuts to a tenth of the tech LEF's resistance, and the flow
-extracted with that; the top's routed stages now extract with the LEF's
-figures and read sign-off's setup to the picosecond (R38, R39).
+on R41 leaves open only setup (-0.318 ns on 11 of 10,330 endpoints, TNS
+-2.13 ns, all in the solver's row, term and col counter loop) and the
+record, each listed in `signoff/pending`; hold, slew, load, fanout, clocks
+(clock slew 147 ps against 150), crossings, power and IR pass. That run
+said SIGNOFF FAIL with 27 groups passed, the one failure being the
+electrical row in `signoff/pending` that nothing failed under any more; the
+row is removed. R41 is R39's route with the routed ECO's new steps: useful
+skew (buffer stages in front of a clock gate or leaf whose registers are
+captured early and have room on their outputs), hold repair by delay cells,
+sizing on a view held on the extraction, and the load limits read 4%
+heavier (R40 to R43). The loop that is left fails on both sides of its
+registers, so no clock shift closes it; it needs shorter next-state logic.
 `make signoff` ran end to end from a clean checkout in R34 (3 h 24 min on
 eight cores) with the earlier flow; it has not been run end to end since.
 
