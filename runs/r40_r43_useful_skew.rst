@@ -68,8 +68,9 @@ its gate's clock pin or its leaf buffer (``add_chain_before`` of
 0.1 ns, and no more than fit in the outputs' room less 0.2 ns. A group
 whose outputs fail too is left alone.
 
-Run in the global route stage's ECO (clone of 8058694 and 6122cf4 with a
-copy of the main build folder, eight threads, through ``make``):
+Run in the global route stage's ECO, in a clone with a copy of the main
+build folder, eight threads, through ``make`` (at 8058694, then at 806e884,
+whose global route stage is that of 6122cf4):
 
 - before the repair rounds, on the unrepaired estimate (-0.770 ns), it
   asked for 34 stages on 10 groups, 7 of them in front of the wbuf gate,
@@ -182,6 +183,41 @@ repeats R38's, and its database is byte for byte R38's
 repeatable from the same tree database, and R34's difference lies in the
 tree stage or before it.
 
+R44: the partition's balancing before mapping, at the top (trial)
+-----------------------------------------------------------------
+
+The top's synthesis maps with ``+strash;dch;map -B 0.9;topo;stime -c;upsize
+-c;dnsize -c``. ABC's own report of it reads a delay of 116.2 ns with the
+library's "50k" wire load, or 14.2 ns without wire loads
+(``u_solver.u_mac.s_code[1]`` into an adder, through a ``nor2_1`` driving
+198 loads), so every path of a cycle counts as far from critical, as it
+did at the partition before R24. The partition's script balances first
+(``&if -g``, ``&synch2``). A clone of e6c5fbe with only that script at the
+top too (``flow/synth.tcl``), synthesized and placed by the Makefile's
+commands run directly on seven cores, against R37's placement (the head's),
+in an STA session of our own on each ``3_place.odb`` (placement
+parasitics, ideal clocks, func, slow):
+
+=================================== ============ ============
+Worst setup slack into (ns)         R37          R44
+=================================== ============ ============
+``u_solver.row``                    +0.130       +0.407
+``u_solver.term``                   +0.124       +0.534
+``u_solver.col``                    +0.274       +0.427
+``u_solver.chunk``                  +0.221       +0.787
+``u_solver.state``                  +0.480       +0.603
+``u_solver.work_din``               +0.034       +0.072
+``u_solver.u_mac.l_sum``            +0.199       +0.258
+whole top                           +0.034       +0.072
+=================================== ============ ============
+
+The synthesized top grows from 29,741 to 30,302 cells (569,335 to 571,964
+um2 with the partitions' area unknown to it), and the floorplan's outline,
+worked out from the cell area, from 2,720.64 to 2,724.48 um wide. The
+counter loop's endpoints gain 0.28 to 0.41 ns at placement, about what R41
+misses by; whether it holds after the tree, the route and extraction needs a
+full top build from synthesis, which did not fit in the time left here.
+
 What is left
 ------------
 
@@ -204,5 +240,5 @@ before their inputs fail (``col[3]`` has +0.058 ns); it would not close the
 loop. The worst path runs through 31 cells from ``col[0]`` to ``row[0]``,
 in the next-state logic of ``stap_solver``'s sequencer; the netlist's nets
 on it carry no RTL names, and which RTL signals it follows was not traced.
-It needs that logic shortened, in the RTL or in its synthesis; neither was
-tried here.
+It needs that logic shortened, in the RTL or in its synthesis; R44 above is
+the first step of the second.

@@ -73,8 +73,8 @@ R26's partition views: scan-shift, bist-gatesim and report-routed at
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 (R09); 29,741 in the synthesis statistics of R29 | R09, R29 |
 | Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
-| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R39 |
-| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.3% of the free core routed, decap and fill excluded | R22, R39 |
+| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R41 |
+| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.4% of the free core routed, decap and fill excluded | R22, R41 |
 | Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R38 |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
@@ -91,19 +91,19 @@ R26's partition views: scan-shift, bist-gatesim and report-routed at
 | RTL against netlist, equivalence (part) | pass | pass | R26 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
-| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow, and 3.719 to 3.796 ns after the ECO's feed stage on `u_part1/clk` (R38); routed and extracted: top registers 3.500 to 4.811 ns slow, the latest a partition clk pin | R38, R39 |
-| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 322 nets routed again, 0 violations, antenna 0 | R38, R39 |
-| Top clock: routed arrival spread | reported | 1.312 ns slow, 0.800 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 0.489 ns, port skew 0.238 ns, clock slew 146.041 ps against 150 | R39 |
-| Top setup and hold, every mode and corner | no violation | setup -0.450 ns (func, bist, 66 endpoints, TNS -23.31 ns; `u_solver.col[0]_reg` to `u_solver.work_din[17]_reg`, captured on a gated clock 0.58 ns early), hold met (worst +0.034 ns, fast); flat, on the sign-off runs' netlists and parasitics: the same setup, hold +0.104 ns slow and +0.034 ns fast | R39 |
-| Slew, capacitance, fanout (top) | Liberty's limits | 3 outputs over the load limit at the slow corner (`snap_data[47]_reg/Q` 611.1 fF against 600, `snap_data[52]_reg/Q` 605 fF); slew and fanout met | R39 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.38%, 168.6 um (40 groups) | R39 |
-| Top router and antenna violations | 0 | 0 and 0 | R39 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack, electrical and record, each listed in `signoff/pending` (see Open items) | R39 |
-| Top DRC and LVS | clean | clean | R39 |
-| Top power, workload at typical | reported | 147.9 mW | R39 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.559% VDD and 0.540% VSS; sum 0.613% and 0.573% | R26, R39 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R39 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R39 |
+| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow, and 3.719 to 3.796 ns after the ECO's feed stage on `u_part1/clk` (R38); routed and extracted: top registers 3.517 to 4.815 ns slow, the latest a partition clk pin, with the gated groups that useful skew made later on purpose | R38, R41 |
+| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 292 nets routed again, 0 violations, antenna 0 | R38, R41 |
+| Top clock: routed arrival spread | reported | 1.298 ns slow, 0.791 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 0.814 ns (0.489 ns in R39, before the skew chains), port skew 0.450 ns, clock slew 147.141 ps against 150 | R41 |
+| Top setup and hold, every mode and corner | no violation | setup -0.318 ns (func, bist, 11 endpoints, TNS -2.13 ns; `u_solver.col[0]_reg` to `u_solver.row[0]_reg`, the solver's counter loop), hold met (worst +0.033 ns, fast); flat, on the sign-off runs' netlists and parasitics: the same setup, hold +0.171 ns slow and +0.033 ns fast | R41 |
+| Slew, capacitance, fanout (top) | Liberty's limits | met | R41 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.37%, 168.6 um (40 groups) | R41 |
+| Top router and antenna violations | 0 | 0 and 0 | R41 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: the failure is the stale electrical row, now removed; open slack and record, each listed in `signoff/pending` (see Open items) | R41 |
+| Top DRC and LVS | clean | clean | R41 |
+| Top power, workload at typical | reported | 148.0 mW | R41 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.560% VDD and 0.540% VSS; sum 0.614% and 0.574% | R26, R41 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R41 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R41 |
 
 ## Layout
 
@@ -139,7 +139,7 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-gds` | the partition from its sources to the filled GDS |
 | `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing), with the flow of 192fd7b; not since |
 | `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
-| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair; the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits, setup sizing) and its incremental route; final views |
+| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair; the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits read 4% heavier, useful skew, hold repair, setup sizing held on the extraction) and its incremental route; final views |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39 |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
 | `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics (through `make`, those of the sign-off runs), the routed-database figures, and the IR split between the levels |
@@ -150,37 +150,46 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off of R39 leaves these open, each listed in `signoff/pending`
+- Top sign-off of R41 leaves these open, each listed in `signoff/pending`
   with its figure:
-  - setup -0.450 ns on 66 endpoints in func and bist (TNS -23.31 ns). The
-    worst paths run from `u_solver.col[0]_reg` to `u_solver.work_din[*]_reg`,
-    whose gated clock arrives 0.58 ns before the launching register's. Hold
-    into those registers has only +0.11 ns at the fast corner (R38, read in
-    an STA session of our own on sign-off's parasitics, not kept), and
-    their data pins take the short paths too, so a later gated clock would
-    need hold cells on the same pins; this was not tried;
-  - three register outputs over their 600 fF load limit at the slow corner
-    (up to 611.1 fF). The routed ECO checks the limits without a margin, and
-    these lay under it on its view and over it after its legal placement
-    and route;
+  - setup -0.318 ns on 11 endpoints in func and bist (TNS -2.13 ns): the
+    solver's `row` and `term` registers, fed by its `col`, `state` and
+    `segment` registers through about 30 cells of the sequencer's
+    next-state logic. The registers that launch these paths have room only
+    at their inputs (+0.06 to +0.33 ns) and those that capture them only at
+    their outputs (-0.08 to +0.14 ns), so no clock shift closes the loop,
+    and sizing on the extraction took it only from -0.420 to -0.339 ns on
+    the stage's view. It needs that logic shortened, in the RTL or in its
+    synthesis. R44 synthesized and placed the top with the partition's
+    balancing script before ABC's mapping: at placement the loop's
+    endpoints gained 0.28 to 0.41 ns (`row` +0.130 to +0.407 ns, `term`
+    +0.124 to +0.534 ns), about what R41 misses by, for 561 more cells and
+    a die 3.84 um wider. It has not been taken through the tree, the route
+    and sign-off, and the flow at the head does not use it;
   - the top has no rows in `runs/signoff.csv` yet.
-- The routed ECO's `repair_timing` estimates the nets of the cells that it
-  changes from placement, which reads less load than their extracted wires
-  (-0.155 ns on its view, -0.404 ns on the extraction read again, R39), and
-  its pin swaps leave the read SPEF stale for the swapped pins (STA-1651).
-  Its three rounds took setup from -0.460 to -0.378 ns on its view, and
-  sign-off read -0.450 ns after the route.
-- The global route stage's estimate still uses the platform's via
-  resistance (a tenth of the tech LEF's); only the top's routed stages
-  extract with the LEF's figures. The final stage's own report reads its
-  nominal extraction at both corners (-0.155 ns on R39, where sign-off reads
-  -0.450 ns); flat timing through `make` reads the sign-off runs' parasitics
-  instead.
-- Found by reading, not mended: the timing ECO's own limit-buffer parser
-  (`limit_violators` in `flow/eco_top.tcl`) lets the dashed line under each
-  report table swallow the first, worst, violator. Mending it changes the
-  global route stage and needs a new build; in R38 `repair_design` ran
-  before it and left no pin over a limit on the estimate.
+- R41's routed ECO, final stage and GDS ran by the Makefile's commands in a
+  clone, on R39's route, and not through `make`, which would have built the
+  global route again for a change that R43 then showed to leave it byte for
+  byte the same. R43 runs the head's flow through `make` from the tree
+  stage.
+- Useful skew (`flow/useful_skew.tcl`) counts 0.14 ns a stage, the tree
+  stage's first figure, and takes whole stages; its hold repair puts delay
+  cells where the routed database has room, and the legaliser moved one
+  cell 204.3 um in R41. In the global route stage's ECO the same skew,
+  with that round's hold repair and incremental route, ended in congestion
+  and -5.623 ns (R40), so it runs on the routed database only.
+- The global route stage's estimate keeps the platform's via resistance (a
+  tenth of the tech LEF's): with the LEF's figures it read -3.013 ns after
+  the ECO's first round where the platform's read -0.233 ns (R42). The
+  routed stages extract with the LEF's figures, as sign-off does. The
+  final stage's own report reads its nominal extraction at both corners
+  (-0.012 ns on R41, where sign-off reads -0.318 ns); flat timing through
+  `make` reads the sign-off runs' parasitics instead.
+- The timing ECO's own limit parser is mended at the top (it let the
+  dashed line under each report table swallow the first violator); in R43
+  it found no violator either, and the global route repeated R38's. The
+  partition's ECO (`flow/eco_part.tcl`) has the same pattern and is not
+  mended, since the change would rebuild the signed-off partition.
 - The route stage's antenna repair with the output bank's fence taken down
   (R36) ran on R35's routed database only; R37 to R39 had no antenna
   violation after their detailed routes, so it did not run in them.
@@ -189,9 +198,9 @@ from a clean checkout by `make`.
   next, and the global route and everything after it then differ (sign-off
   setup -2.670 ns in R29 against -1.691 ns in R34, from the same netlist and
   placement). The likely source is the power-grid analysis before decap
-  insertion; this was not proven. R39's stages ran in three build folders
-  and two checkouts (see Targets and results); `make signoff` has not run
-  end to end on this flow.
+  insertion; this was not proven. From the same tree database the global
+  route stage repeats byte for byte (R43 against R38). `make signoff` has
+  not run end to end on this flow.
 - Top ECO weaknesses: `repair_design` stops on RSZ-0074 on a route read
   back from the database, so the routed ECO sizes drivers and places its
   own buffers beside them, and the timing ECO's own limit buffers follow
@@ -209,7 +218,7 @@ from a clean checkout by `make`.
   a faulty macro, which the bench cannot make (R25). The earlier draw's
   survivors are discussed in R06.
 - Weaknesses found and not mended: the top's legal placement may move a new
-  cell up to 1,000 um (204.3 um in R39's routed ECO); the cause in the legaliser that moved the output bank's
+  cell up to 1,000 um (204.3 um in R39's and R41's routed ECO); the cause in the legaliser that moved the output bank's
   registers 730 um along the strip was not found (R22), only avoided by
   locking the placed cells; the incremental global router crashed after the
   top's hold repair (signal 11), so the route stage now routes globally
