@@ -1,5 +1,5 @@
-R40 to R43: useful skew on the routed top, an honest sizing view, and two trials on the global route
-=====================================================================================================
+R40 to R44: useful skew on the routed top, an honest sizing view, two trials on the global route and one on the top's synthesis
+===============================================================================================================================
 
 R39 left the top with setup -0.450 ns on 66 endpoints (TNS -23.31 ns),
 every one in the solver, three outputs up to 11 fF over their 600 fF load
@@ -181,7 +181,15 @@ top-route`` (eight threads): every figure of the global route stage's log
 repeats R38's, and its database is byte for byte R38's
 (``5_0_global_route.odb``, sha256 b5dd6ebb...). So the global route is
 repeatable from the same tree database, and R34's difference lies in the
-tree stage or before it.
+tree stage or before it. The detailed route then repeated R38's, violation
+count by violation count, and its ``5_route.odb`` is byte for byte R39's.
+``make top-gds`` (64d7b8d) ran the routed ECO with every figure of R41's
+log, and its ``final.odb`` is byte for byte R41's.
+
+``make signoff-top`` at 64d7b8d, with the electrical row out of
+``signoff/pending``: SIGNOFF OPEN, 28 passed, open slack and record, with
+R41's figures (setup -0.318 ns on 11 endpoints, TNS -2.13 ns; hold +0.033
+ns; clock slew 147.141 ps; power 148.0 mW; IR 0.560%). DRC and LVS pass.
 
 R44: the partition's balancing before mapping, at the top (trial)
 -----------------------------------------------------------------

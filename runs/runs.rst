@@ -54,6 +54,7 @@ R39   stap_top  filled GDS       -0.450    -23.31    met    0         0     712,
 R40   stap_top  global route     -5.623    -557.63   met    n/a       n/a   n/a           r40_r43_useful_skew
 R41   stap_top  filled GDS       -0.318    -2.13     met    0         0     713,852 um2   r40_r43_useful_skew
 R42   stap_top  global route     -3.013    -78.69    met    n/a       n/a   n/a           r40_r43_useful_skew
+R43   stap_top  filled GDS       -0.318    -2.13     met    0         0     713,852 um2   r40_r43_useful_skew
 R44   stap_top  placement        +0.072    0         n/a    n/a       n/a   n/a           r40_r43_useful_skew
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
@@ -98,7 +99,9 @@ build whose flow reads the kit's via resistance in its extraction. R40 and R42 w
 trials in the global route stage, stopped in its ECO's second round; they
 give its estimate after the first round's legal placement and incremental
 route, and their changes were not kept. R41 is R39's route after the routed
-ECO with useful skew and hold repair, with sign-off's figures. R44 is a
+ECO with useful skew and hold repair, with sign-off's figures; R43 is the
+same flow through ``make`` from R37's tree stage, whose route and final
+database are byte for byte R39's and R41's. R44 is a
 placement with the balancing synthesis script at the top, by the Makefile's
 commands outside ``make``; its figures are from an STA session of our own on
 its placement, and its change was not kept.

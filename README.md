@@ -17,18 +17,20 @@ partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
 +0.102 ns, hold 0.051 ns), and R29 and R34 built it again from clean build
 folders with the same sign-off figures. The top is routed to a filled GDS
 with no router or antenna violation and clean DRC and LVS. Its sign-off run
-on R41 leaves open only setup (-0.318 ns on 11 of 10,330 endpoints, TNS
--2.13 ns, all in the solver's row, term and col counter loop) and the
-record, each listed in `signoff/pending`; hold, slew, load, fanout, clocks
-(clock slew 147 ps against 150), crossings, power and IR pass. That run
-said SIGNOFF FAIL with 27 groups passed, the one failure being the
-electrical row in `signoff/pending` that nothing failed under any more; the
-row is removed. R41 is R39's route with the routed ECO's new steps: useful
-skew (buffer stages in front of a clock gate or leaf whose registers are
-captured early and have room on their outputs), hold repair by delay cells,
-sizing on a view held on the extraction, and the load limits read 4%
-heavier (R40 to R43). The loop that is left fails on both sides of its
-registers, so no clock shift closes it; it needs shorter next-state logic.
+on R43 says SIGNOFF OPEN (28 groups passed) and leaves open only setup
+(-0.318 ns on 11 of 10,330 endpoints, TNS -2.13 ns, all in the solver's
+row, term and col counter loop) and the record, each listed in
+`signoff/pending`; hold, slew, load, fanout, clocks (clock slew 147 ps
+against 150), crossings, power and IR pass. R43 is the head's flow through
+`make` from the tree stage; its global route and detailed route repeat
+R38's byte for byte, and its final database is R41's, where the routed ECO's
+new steps were first run: useful skew (buffer stages in front of a clock
+gate or leaf whose registers are captured early and have room on their
+outputs), hold repair by delay cells, sizing on a view held on the
+extraction, and the load limits read 4% heavier (R40 to R44). The loop that
+is left fails on both sides of its registers, so no clock shift closes it;
+R44 shows that the partition's balancing synthesis script, used at the top,
+gains about what it misses at placement.
 `make signoff` ran end to end from a clean checkout in R34 (3 h 24 min on
 eight cores) with the earlier flow; it has not been run end to end since.
 
@@ -50,17 +52,15 @@ are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
 figures in `runs/signoff.csv`) and from the project's own scripts on its
 routed database; R29 and R34 rebuilt the partition from clean build folders,
 and their sign-off runs, scan shift, memory BIST and routed figures repeated
-them. Top figures are from R39, built in stages through `make` with eight
-threads each: the floorplan to the tree stage at e35c0f5 in the main build
-folder (R37), the global and detailed route at a9143f0 in a clone with a
-copy of that folder (R38), and the routed ECO, final stage and GDS at
-44d890c (R39); every stage's inputs are the same at the head, so `make
-top-gds` there has nothing to redo. Then `make signoff-top` at 62f5ae6,
-run again at 1cc3a97 once the stale clocks row was out of
-`signoff/pending`, and the project's own checks through `make` against
-R26's partition views: scan-shift, bist-gatesim and report-routed at
-44d890c, flat-timing and ir-split at 62f5ae6. R33 (TOP_ECO=0) and R34
-(`make signoff` from a clean checkout at 192fd7b) are in their records.
+them. Top figures are from R43: the floorplan to the tree stage at e35c0f5
+in the main build folder (R37), then `make top-route`, `make top-gds`,
+`make signoff-top` and the project's own checks (flat-timing, ir-split,
+report-routed, scan-shift, bist-gatesim) through `make` at e6c5fbe to
+64d7b8d in a clone with a copy of that folder, eight threads; every stage's
+inputs are the same at the head. R41 ran the same routed ECO by the
+Makefile's commands outside `make` on R39's route and gave the same final
+database. R33 (TOP_ECO=0) and R34 (`make signoff` from a clean checkout at
+192fd7b) are in their records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,8 +73,8 @@ R26's partition views: scan-shift, bist-gatesim and report-routed at
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 (R09); 29,741 in the synthesis statistics of R29 | R09, R29 |
 | Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
-| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R41 |
-| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.4% of the free core routed, decap and fill excluded | R22, R41 |
+| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R43 |
+| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.4% of the free core routed, decap and fill excluded | R22, R43 |
 | Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R38 |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
@@ -91,19 +91,19 @@ R26's partition views: scan-shift, bist-gatesim and report-routed at
 | RTL against netlist, equivalence (part) | pass | pass | R26 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
-| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow, and 3.719 to 3.796 ns after the ECO's feed stage on `u_part1/clk` (R38); routed and extracted: top registers 3.517 to 4.815 ns slow, the latest a partition clk pin, with the gated groups that useful skew made later on purpose | R38, R41 |
-| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 292 nets routed again, 0 violations, antenna 0 | R38, R41 |
-| Top clock: routed arrival spread | reported | 1.298 ns slow, 0.791 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 0.814 ns (0.489 ns in R39, before the skew chains), port skew 0.450 ns, clock slew 147.141 ps against 150 | R41 |
-| Top setup and hold, every mode and corner | no violation | setup -0.318 ns (func, bist, 11 endpoints, TNS -2.13 ns; `u_solver.col[0]_reg` to `u_solver.row[0]_reg`, the solver's counter loop), hold met (worst +0.033 ns, fast); flat, on the sign-off runs' netlists and parasitics: the same setup, hold +0.171 ns slow and +0.033 ns fast | R41 |
-| Slew, capacitance, fanout (top) | Liberty's limits | met | R41 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.37%, 168.6 um (40 groups) | R41 |
-| Top router and antenna violations | 0 | 0 and 0 | R41 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: the failure is the stale electrical row, now removed; open slack and record, each listed in `signoff/pending` (see Open items) | R41 |
-| Top DRC and LVS | clean | clean | R41 |
-| Top power, workload at typical | reported | 148.0 mW | R41 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.560% VDD and 0.540% VSS; sum 0.614% and 0.574% | R26, R41 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R41 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R41 |
+| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow, and 3.719 to 3.796 ns after the ECO's feed stage on `u_part1/clk` (R38); routed and extracted: top registers 3.517 to 4.815 ns slow, the latest a partition clk pin, with the gated groups that useful skew made later on purpose | R38, R43 |
+| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 292 nets routed again, 0 violations, antenna 0 | R38, R43 |
+| Top clock: routed arrival spread | reported | 1.298 ns slow, 0.791 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 0.814 ns (0.489 ns in R39, before the skew chains), port skew 0.450 ns, clock slew 147.141 ps against 150 | R43 |
+| Top setup and hold, every mode and corner | no violation | setup -0.318 ns (func, bist, 11 endpoints, TNS -2.13 ns; `u_solver.col[0]_reg` to `u_solver.row[0]_reg`, the solver's counter loop), hold met (worst +0.033 ns, fast); flat, on the sign-off runs' netlists and parasitics: the same setup, hold +0.171 ns slow and +0.033 ns fast | R43 |
+| Slew, capacitance, fanout (top) | Liberty's limits | met | R43 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.37%, 168.6 um (40 groups) | R43 |
+| Top router and antenna violations | 0 | 0 and 0 | R43 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack and record, each listed in `signoff/pending` (see Open items) | R43 |
+| Top DRC and LVS | clean | clean | R43 |
+| Top power, workload at typical | reported | 148.0 mW | R43 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.560% VDD and 0.540% VSS; sum 0.614% and 0.574% | R26, R43 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R43 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R43 |
 
 ## Layout
 
@@ -150,7 +150,7 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off of R41 leaves these open, each listed in `signoff/pending`
+- Top sign-off of R43 leaves these open, each listed in `signoff/pending`
   with its figure:
   - setup -0.318 ns on 11 endpoints in func and bist (TNS -2.13 ns): the
     solver's `row` and `term` registers, fed by its `col`, `state` and
@@ -167,11 +167,8 @@ from a clean checkout by `make`.
     a die 3.84 um wider. It has not been taken through the tree, the route
     and sign-off, and the flow at the head does not use it;
   - the top has no rows in `runs/signoff.csv` yet.
-- R41's routed ECO, final stage and GDS ran by the Makefile's commands in a
-  clone, on R39's route, and not through `make`, which would have built the
-  global route again for a change that R43 then showed to leave it byte for
-  byte the same. R43 runs the head's flow through `make` from the tree
-  stage.
+- R43's tree stage is R37's (e35c0f5), and `make signoff` has not run end
+  to end on the head's flow; R43 ran from the tree stage through `make`.
 - Useful skew (`flow/useful_skew.tcl`) counts 0.14 ns a stage, the tree
   stage's first figure, and takes whole stages; its hold repair puts delay
   cells where the routed database has room, and the legaliser moved one
