@@ -196,7 +196,10 @@ from a clean checkout by `make`.
   setup -2.670 ns in R29 against -1.691 ns in R34, from the same netlist and
   placement). The likely source is the power-grid analysis before decap
   insertion; this was not proven. From the same tree database the global
-  route stage repeats byte for byte (R43 against R38). `make signoff` has
+  route stage repeats byte for byte (R43 against R38). Two syntheses of
+  the top with the same script gave netlists with the same cells, type by
+  type, whose alias assignments name different nets (1,867 lines of
+  difference); whether that reaches the placement was not checked. `make signoff` has
   not run end to end on this flow.
 - Top ECO weaknesses: `repair_design` stops on RSZ-0074 on a route read
   back from the database, so the routed ECO sizes drivers and places its
