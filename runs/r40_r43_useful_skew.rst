@@ -223,8 +223,48 @@ The synthesized top grows from 29,741 to 30,302 cells (569,335 to 571,964
 um2 with the partitions' area unknown to it), and the floorplan's outline,
 worked out from the cell area, from 2,720.64 to 2,724.48 um wide. The
 counter loop's endpoints gain 0.28 to 0.41 ns at placement, about what R41
-misses by; whether it holds after the tree, the route and extraction needs a
-full top build from synthesis, which did not fit in the time left here.
+misses by.
+
+The clone then took it on through the tree, global route (with its ECO),
+detailed route, routed ECO, final and GDS stages and ``signoff run
+signoff/stap_top.toml -j 7``, all by the Makefile's commands run directly on
+seven cores, with the flow of 7b9eb85 and the changed synthesis script. Its
+tree and everything after it are a new layout, not R37's.
+
+- Tree stage after repair: setup +0.017 ns, hold +0.105 ns slow and +0.065
+  ns fast (placement estimate).
+- Global route: -1.042 ns, and -0.131 ns after the ECO's two rounds (R38:
+  -0.793 and -0.187 ns). Detailed route: 0 violations, no antenna
+  violation.
+- Routed ECO: 80 pins over a limit, then none; extracted -0.772 ns (TNS
+  -43.92 ns); useful skew 33 stages on 12 groups (the worst path could not
+  be helped); 60 delay cells for hold (+0.051 ns fast); sizing of 6 cells
+  to -0.011 ns (TNS -0.01 ns) on the view held on the extraction; legal
+  placement (one cell moved 228.7 um); 313 nets routed again with 0
+  violations. The final stage's own report: +0.211 ns.
+- Sign-off: setup -0.046 ns in func and bist on 5 endpoints (TNS -0.112 ns,
+  ``u_solver.floor_q[7]_reg`` to ``u_solver.u_rsqrt.value_q[11]_reg``), the
+  counter loop no longer among them; output hold -0.020 ns at the fast
+  corner on 21 of 429 outputs (``bf_data[314]``); 2 pins over their load
+  limit (``place15755/X`` 614.9 fF against 600, ``beat_data[28]_reg/Q``
+  302.4 fF against 300); port skew 0.546 ns against 0.5 on
+  ``u_sample_port.mouth_valid_reg`` (4.495 ns against a mean of 3.949 ns);
+  clock slew 295.93 ps against 150 on ``u_solver.length_q[0]_reg/CLK`` at
+  the typical corner. The pending rows (R41's) did not cover these, so the
+  run failed on electrical and clocks as well.
+- Own checks on R44 (the Makefile's commands run directly): routed figures
+  PASS (utilization 55.1%, decap 3.37%, farthest cell 169.0 um from a
+  spare group, clk arrivals 3.414 to 5.081 ns slow); scan shift PASS (80
+  chains of 125 to 198 flops); memory BIST PASS (18 of 18).
+
+What was read of the new misses: the west channel's group that holds the
+sample port's mouth registers took 4 skew stages in the routed ECO, which
+put ``mouth_valid_reg`` 0.546 ns after the mean, so the skew step needs to
+leave port registers alone or hold them within the port skew limit;
+``u_solver.length_q[0]_reg`` hangs on a ``read_gclk`` leaf net whose wires
+span about 800 um in the new layout, which is the clock slew miss; the two
+load misses and the output hold on ``bf_data`` were not traced. The
+synthesis change is not in the flow at the head, whose build is R43.
 
 What is left
 ------------
@@ -248,5 +288,6 @@ before their inputs fail (``col[3]`` has +0.058 ns); it would not close the
 loop. The worst path runs through 31 cells from ``col[0]`` to ``row[0]``,
 in the next-state logic of ``stap_solver``'s sequencer; the netlist's nets
 on it carry no RTL names, and which RTL signals it follows was not traced.
-It needs that logic shortened, in the RTL or in its synthesis; R44 above is
-the first step of the second.
+It needs that logic shortened, in the RTL or in its synthesis; R44 above
+shortened it by synthesis and left -0.046 ns elsewhere, with new misses of
+the skew step.

@@ -55,7 +55,7 @@ R40   stap_top  global route     -5.623    -557.63   met    n/a       n/a   n/a 
 R41   stap_top  filled GDS       -0.318    -2.13     met    0         0     713,852 um2   r40_r43_useful_skew
 R42   stap_top  global route     -3.013    -78.69    met    n/a       n/a   n/a           r40_r43_useful_skew
 R43   stap_top  filled GDS       -0.318    -2.13     met    0         0     713,852 um2   r40_r43_useful_skew
-R44   stap_top  placement        +0.072    0         n/a    n/a       n/a   n/a           r40_r43_useful_skew
+R44   stap_top  filled GDS       -0.046    -0.11     -0.020 0         0     714,161 um2   r40_r43_useful_skew
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -101,7 +101,8 @@ give its estimate after the first round's legal placement and incremental
 route, and their changes were not kept. R41 is R39's route after the routed
 ECO with useful skew and hold repair, with sign-off's figures; R43 is the
 same flow through ``make`` from R37's tree stage, whose route and final
-database are byte for byte R39's and R41's. R44 is a
-placement with the balancing synthesis script at the top, by the Makefile's
-commands outside ``make``; its figures are from an STA session of our own on
-its placement, and its change was not kept.
+database are byte for byte R39's and R41's. R44 is the
+top built from a synthesis with the balancing script, by the Makefile's
+commands outside ``make``, with sign-off's figures; its hold column is the
+output hold at the fast corner, and its change is not in the flow at the
+head.

@@ -29,8 +29,9 @@ gate or leaf whose registers are captured early and have room on their
 outputs), hold repair by delay cells, sizing on a view held on the
 extraction, and the load limits read 4% heavier (R40 to R44). The loop that
 is left fails on both sides of its registers, so no clock shift closes it;
-R44 shows that the partition's balancing synthesis script, used at the top,
-gains about what it misses at placement.
+R44, a top built from a synthesis with the partition's balancing script,
+took setup to -0.046 ns at sign-off but opened five small misses of its own,
+and is not in the head's flow.
 `make signoff` ran end to end from a clean checkout in R34 (3 h 24 min on
 eight cores) with the earlier flow; it has not been run end to end since.
 
@@ -160,12 +161,16 @@ from a clean checkout by `make`.
     their outputs (-0.08 to +0.14 ns), so no clock shift closes the loop,
     and sizing on the extraction took it only from -0.420 to -0.339 ns on
     the stage's view. It needs that logic shortened, in the RTL or in its
-    synthesis. R44 synthesized and placed the top with the partition's
-    balancing script before ABC's mapping: at placement the loop's
-    endpoints gained 0.28 to 0.41 ns (`row` +0.130 to +0.407 ns, `term`
-    +0.124 to +0.534 ns), about what R41 misses by, for 561 more cells and
-    a die 3.84 um wider. It has not been taken through the tree, the route
-    and sign-off, and the flow at the head does not use it;
+    synthesis. R44 built the top from a synthesis with the partition's
+    balancing script before ABC's mapping (561 more cells, a die 3.84 um
+    wider): at placement the loop's endpoints gained 0.28 to 0.41 ns, and
+    its sign-off read setup -0.046 ns on 5 endpoints in `u_rsqrt`, the loop
+    no longer among them, but also output hold -0.020 ns on 21 outputs,
+    two load misses of up to 14.9 fF, port skew 0.546 ns against 0.5 (the
+    routed ECO's skew in front of the west channel's leaf that clocks the
+    sample port's mouth) and clock slew 296 ps on one register of a long
+    gated-clock leaf net. It ran outside `make`, and the flow at the head
+    does not use it;
   - the top has no rows in `runs/signoff.csv` yet.
 - R43's tree stage is R37's (e35c0f5), and `make signoff` has not run end
   to end on the head's flow; R43 ran from the tree stage through `make`.
