@@ -250,8 +250,10 @@ tree and everything after it are a new layout, not R37's.
   302.4 fF against 300); port skew 0.546 ns against 0.5 on
   ``u_sample_port.mouth_valid_reg`` (4.495 ns against a mean of 3.949 ns);
   clock slew 295.93 ps against 150 on ``u_solver.length_q[0]_reg/CLK`` at
-  the typical corner. The pending rows (R41's) did not cover these, so the
-  run failed on electrical and clocks as well.
+  the typical corner. The pending rows (R41's) did not cover these: SIGNOFF
+  FAIL, 26 passed, failed clocks and electrical, open slack and record.
+  DRC, LVS, equivalence, gate-level simulation and mutants passed; power
+  148.2 mW, IR drop 0.545%, clock skew 1.045 ns.
 - Own checks on R44 (the Makefile's commands run directly): routed figures
   PASS (utilization 55.1%, decap 3.37%, farthest cell 169.0 um from a
   spare group, clk arrivals 3.414 to 5.081 ns slow); scan shift PASS (80
