@@ -372,9 +372,24 @@ proc print_extracted_slack {label} {
 # -0.203 ns and this repair brought it to +0.050 ns in 3 s, with setup at
 # -0.353 ns before and after. The chain buffers and delay cells are placed
 # legally and routed with the stage's other changes.
+#
+# Groups with registers on the data ports' paths (the specification's ports
+# sample_*, dsnap_*, bf_*, ring_in_* and ring_out_*) keep their clock
+# (useful_skew.tcl). The port budgets count from the mean clock arrival at
+# the registers, through a reference pin that the SDC picks when it is read
+# (at_mean_arrival), so a skew moves them. In R44 the stage kept the budgets
+# that it had read before its skew and its hold repair read the outputs met
+# (+0.051 ns at the fast corner, the worst of all), while sign-off, which
+# reads the SDC on the final database, took u_solver.u_mac.l_sum[10]_reg/CLK,
+# below a gate that the skew had delayed by one stage, and found 21 bf_data
+# outputs up to 0.020 ns short of hold at the fast corner. So the SDC is read
+# again after the skew, before the hold repair and the sizing.
 print_extracted_slack "extracted, before useful skew"
-if {[skew_groups skew_eco 0.14 0.1 0.2]} {
+set held_registers [port_registers {sample_* dsnap_* bf_* ring_in_* ring_out_*}]
+puts "useful skew: [dict size $held_registers] registers on the data ports' paths keep their clock"
+if {[skew_groups skew_eco 0.14 0.1 0.2 $held_registers]} {
   global_connect
+  read_sdc $flow_dir/sdc/$level.sdc
   read_extracted
   print_extracted_slack "extracted, after useful skew"
 }

@@ -76,16 +76,17 @@ foreach file $slow_files {
   lappend liberty_args -liberty $file
 }
 
-# The partition is balanced before it is mapped (SOP balancing, then
+# Both levels are balanced before they are mapped (SOP balancing, then
 # delay-driven rewriting). The mapper takes its required time from the slowest
 # path of the whole netlist and recovers area on every shorter one, and
 # without the balancing the carries of the updater's multipliers and of the
-# lanes' accumulators came out as chains of 20 to 40 NAND stages (R24). The
-# balancing costs about 6% of the partition's cell area.
-set abc_script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
-if {$level eq "stap_part"} {
-  set abc_script "+strash;&get,-n;&st;&if,-g,-K,6;&synch2;&if,-g,-K,6;&synch2;&put;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
-}
+# lanes' accumulators came out as chains of 20 to 40 NAND stages (R24), and
+# the top's solver kept a counter loop (row, term, col) that no later stage
+# closed (R43: -0.318 ns at sign-off). With the balancing the top's loop
+# endpoints gained 0.28 to 0.41 ns at placement and the loop met at sign-off
+# (R44). The balancing costs about 6% of the partition's cell area and 2% of
+# the top's cells (30,302 against 29,741 in R44).
+set abc_script "+strash;&get,-n;&st;&if,-g,-K,6;&synch2;&if,-g,-K,6;&synch2;&put;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraints \
   -D [expr {round($clock_period * 1000)}]
 

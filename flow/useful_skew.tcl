@@ -21,7 +21,11 @@
 # misses that a later clock makes are left to the hold repair that follows
 # (repair_timing -hold), which puts its delay cells on the short path's own
 # branch where the long path's pin has no setup room. Slacks are the worst
-# over the loaded corners. Returns the stages added.
+# over the loaded corners. A group that holds a register on a data port's
+# path (port_registers) is left alone: sign-off holds those registers' clock
+# arrivals within 0.5 ns of their mean, and in R44 four stages in front of the
+# west channel's leaf put u_sample_port.mouth_valid_reg 0.546 ns after it.
+# Returns the stages added.
 proc pin_slack {inst iterm min_max} {
   set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
   if {[llength $pin] != 1} {
@@ -34,7 +38,56 @@ proc pin_slack {inst iterm min_max} {
   return $slack
 }
 
-proc skew_groups {name stage_delay setup_margin room_margin} {
+# Registers on the paths of the data ports that match patterns: those that
+# the ports' inputs reach through logic and those that reach their outputs,
+# found on the database's connections
+proc port_registers {patterns} {
+  set block [ord::get_db_block]
+  set forward {}
+  set backward {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend forward [$bterm getNet]
+      } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        lappend backward [$bterm getNet]
+      }
+    }
+  }
+  if {![llength $forward] || ![llength $backward]} {
+    error "no data ports match $patterns"
+  }
+  set registers [dict create]
+  foreach {queue direction} [list $forward forward $backward backward] {
+    set seen [dict create]
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {[$next getNet] eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+          if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend queue [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc skew_groups {name stage_delay setup_margin room_margin {fixed {}}} {
   set block [ord::get_db_block]
   set units [dict create]
   foreach inst [$block getInsts] {
@@ -68,6 +121,15 @@ proc skew_groups {name stage_delay setup_margin room_margin} {
       }
     }
     if {$in_setup >= 0} continue
+    set held [llength [lmap inst $members {
+      if {![dict exists $fixed [$inst getName]]} continue
+      set inst
+    }]]
+    if {$held} {
+      puts [format "useful skew: %s (%d cells), inputs %.3f ns: left alone, %d port registers" $root \
+        [llength $members] $in_setup $held]
+      continue
+    }
     set wanted [expr {int(ceil((-$in_setup + $setup_margin) / $stage_delay))}]
     set room [expr {int(floor(($out_setup - $room_margin) / $stage_delay))}]
     set stages [expr {min($wanted, $room)}]
