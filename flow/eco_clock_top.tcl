@@ -34,7 +34,7 @@ proc load_top_corners {odb} {
 # Extracted parasitics, as in the ECO stage: the rules hold the nominal
 # corner only, so the slow and fast corners read it with capacitance scaled by
 # 1.12 and 0.88, the max and min RC that sign-off times them at, and the limit
-# repair reads a copy at 1.1648 (read_limit_view).
+# repair reads a copy at 1.232 (read_limit_view).
 proc extract_to {spef} {
   kit_via_resistance
   define_process_corner -ext_model_index 0 nominal
@@ -43,7 +43,7 @@ proc extract_to {spef} {
 }
 
 proc scale_spef {spef} {
-  foreach {corner scale} {slow 1.12 fast 0.88 limit 1.1648} {
+  foreach {corner scale} {slow 1.12 fast 0.88 limit 1.232} {
     set scaled [file rootname $spef]_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
     if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" $scaled}]} {
@@ -52,12 +52,49 @@ proc scale_spef {spef} {
   }
 }
 
+# Clock-pin slew at the typical corner, which sign-off holds to 150 ps. The
+# stage's own views are the slow and fast corners, and slews do not scale
+# from one to the other alike: on R44's sign-off parasitics the pin over the
+# limit (u_solver.length_q[0]_reg/CLK, 296 ps typical) read 396 ps slow, and
+# pins that passed read up to 256 ps slow. So the session that extracts the
+# route times the clock pins at the typical corner on that extraction and
+# lists each register, gate or macro clock pin over 135 ps (10% for what the
+# stage's reroute moves), with its slew, for repair_clock_slews.
+proc report_clock_slews {spef file} {
+  global part_views
+  foreach lib [liberty_files typ] {
+    read_liberty $lib
+  }
+  read_liberty $part_views/stap_part_typ.lib
+  set ::clock_tree_built 1
+  read_constraints
+  read_spef $spef
+  set channel [open $file w]
+  set count 0
+  set over 0
+  foreach pin [get_pins -quiet -hierarchical {*/CLK */A_CLK}] {
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.135} {
+      set iterm [sta::sta_to_db_pin $pin]
+      puts $channel "[[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew"
+      incr over
+    }
+  }
+  close $channel
+  if {!$count} {
+    error "no clock pins timed at the typical corner"
+  }
+  puts "clock pins over 135 ps at the typical corner: $over of $count"
+}
+
 # Extraction rewrites the database's wires, which the detailed router then
 # rejects (DRT-1010), so the routed database is extracted in a session of its
 # own, which is this script started again.
 if {[info exists ::env(CLOCK_EXTRACT_ONLY)]} {
   read_db $build_dir/5_route.odb
   extract_to $build_dir/5_1_clock_before.spef
+  report_clock_slews $build_dir/5_1_clock_before.spef $build_dir/5_1_clock_slews.txt
   exit
 }
 set ::env(CLOCK_EXTRACT_ONLY) 1
@@ -75,10 +112,16 @@ proc read_extracted {} {
   }
 }
 
-# The limit repair reads the slow corner 4% heavier (1.12 x 1.04): in R39
+# The limit repair reads the slow corner 10% heavier (1.12 x 1.10). In R39
 # the nets that the stage routed again after its limit check ended up to
 # 1.85% over the load limit at sign-off (snap_data[47]_reg/Q, 611.1 fF
-# against 600), with nothing over it on the stage's own view.
+# against 600), with nothing over it on the stage's own view, and with 4% in
+# R44 two nets still ended over (net15755, 614.9 fF against 600, read at
+# 596.0 fF here; beat_data[28], 302.4 fF against 300, read at 290.4 fF):
+# sign-off extracts the final database with the same rules, and between the
+# two, the stage's reroute moves wires that it does not patch. Of R44's nets
+# over 50 fF, 10% read more than 2.4% heavier at sign-off and 1% more than
+# 11%.
 proc read_limit_view {} {
   global build_dir
   estimate_parasitics -placement
@@ -299,63 +342,138 @@ foreach inst [$block getInsts] {
 set limit_sized [dict create]
 set limit_buffered 0
 set limit_skipped [dict create]
-read_limit_view
-for {set limit_round 1} {$limit_round <= 5} {incr limit_round} {
-  set pins [limit_pins]
-  puts "limit round $limit_round: [llength $pins] pins over a slew or load limit"
-  if {![llength $pins]} break
-  set drivers [dict create]
-  foreach name $pins {
-    set found [get_pins -quiet $name]
-    if {[llength $found] != 1} {
-      dict set limit_skipped $name "not one pin"
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $found]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      dict set limit_skipped $name "not a signal net"
-      continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
-      dict set limit_skipped $name "driven by a port or a macro"
-      continue
-    }
-    dict set drivers [[$driver getInst] getName] $driver
-  }
-  if {![dict size $drivers]} break
-  dict for {name driver} $drivers {
-    set inst [$driver getInst]
-    set larger [next_size [$inst getMaster]]
-    if {$larger ne ""} {
-      $inst swapMaster $larger
-      if {[$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-      }
-      dict set limit_sized $name [$larger getName]
-      continue
-    }
-    set net [$driver getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] limit_eco_buffer_$limit_buffered]
-    set feed [odb::dbNet_create $block limit_eco_net_$limit_buffered]
-    $driver disconnect
-    $driver connect $feed
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    lassign [$driver getAvgXY] ok x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr limit_buffered
-  }
-  global_connect
+proc repair_limits {label} {
+  global limit_sized limit_buffered limit_skipped block
   read_limit_view
+  for {set limit_round 1} {$limit_round <= 5} {incr limit_round} {
+    set pins [limit_pins]
+    puts "$label, limit round $limit_round: [llength $pins] pins over a slew or load limit"
+    if {![llength $pins]} break
+    set drivers [dict create]
+    foreach name $pins {
+      set found [get_pins -quiet $name]
+      if {[llength $found] != 1} {
+        dict set limit_skipped $name "not one pin"
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $found]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        dict set limit_skipped $name "not a signal net"
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+        dict set limit_skipped $name "driven by a port or a macro"
+        continue
+      }
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+    if {![dict size $drivers]} break
+    dict for {name driver} $drivers {
+      set inst [$driver getInst]
+      set larger [next_size [$inst getMaster]]
+      if {$larger ne ""} {
+        $inst swapMaster $larger
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+          $inst setPlacementStatus PLACED
+        }
+        dict set limit_sized $name [$larger getName]
+        continue
+      }
+      set net [$driver getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] limit_eco_buffer_$limit_buffered]
+      set feed [odb::dbNet_create $block limit_eco_net_$limit_buffered]
+      $driver disconnect
+      $driver connect $feed
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      lassign [$driver getAvgXY] ok x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr limit_buffered
+    }
+    global_connect
+    read_limit_view
+  }
+  read_extracted
+  dict for {name reason} $limit_skipped {
+    puts "limit pin left: $name ($reason)"
+  }
+  puts "limit repair: [dict size $limit_sized] drivers sized, $limit_buffered buffers"
 }
-read_extracted
-dict for {name reason} $limit_skipped {
-  puts "limit pin left: $name ($reason)"
+repair_limits "extracted"
+
+# Clock-pin slew (report_clock_slews). The pins on the list that one clock
+# net drives move to a new sg13g2_buf_8 at their middle, which that net then
+# drives in their place. In R44 the one pin over the limit was a register
+# that the tree stage had hung on a leaf with five loads 900 um away
+# (u_solver.length_q[0]_reg at 1518, 1393, placed there before the tree, the
+# others at y 244 to 497), so the leaf's wire, not its driver, made the slew.
+# The new net is estimated from placement until the stage routes it.
+proc repair_clock_slews {file} {
+  global block
+  if {![file exists $file]} {
+    error "no clock slew list $file"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {$line eq ""} continue
+    # Fields split on white space, since the names keep their escapes
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} {
+      error "unread line in $file: $line"
+    }
+    lassign $fields inst_name pin_name slew
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "no pin $inst_name/$pin_name for $file"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "$inst_name/$pin_name has no net"
+    }
+    dict lappend nets [$net getName] $iterm
+    puts [format "clock pin %s/%s: %.0f ps at the typical corner" $inst_name $pin_name [expr {1000 * $slew}]]
+  }
+  set added 0
+  dict for {name iterms} $nets {
+    set net [$block findNet $name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_slew_eco_$added]
+    set feed [odb::dbNet_create $block clknet_slew_eco_$added]
+    $feed setSigType [$net getSigType]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    $buffer setLocation [expr {round($sum_x / double([llength $iterms]))}] \
+      [expr {round($sum_y / double([llength $iterms]))}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "clock slew repair: $added buffers"
+  if {$added} {
+    global_connect
+    read_extracted
+  }
 }
-puts "limit repair: [dict size $limit_sized] drivers sized, $limit_buffered buffers"
+repair_clock_slews $build_dir/5_1_clock_slews.txt
 
 proc print_extracted_slack {label} {
   puts [format "%s: setup %.3f ns (slow), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" $label \
@@ -420,6 +538,10 @@ if {[corner_slack slow max] < 0} {
   read_extracted
   print_extracted_slack "extracted, after sizing"
 }
+
+# The limits again, for the nets of the hold repair's delay cells and of the
+# resized cells, which read from placement
+repair_limits "after hold repair and sizing"
 
 # Legal placement of the new and resized cells; a resized cell that was fixed
 # (FIRM) must move too
