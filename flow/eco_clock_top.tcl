@@ -1,8 +1,29 @@
 # ECO on the routed database, on extracted wires: SRAM clock buffers back on
 # the clk tree, the clock groups balanced again (off unless CLOCK_REBALANCE is
-# 1), the drivers of pins over their slew or load limit, useful skew with hold
-# repair, and setup by sizing; then the changed nets are routed again. The
-# database keeps the name of the clock stage.
+# 1), the drivers of pins over their slew or load limit, clock-pin slew,
+# useful skew with hold repair, and setup by sizing; then the changed nets are
+# routed again.
+#
+# It runs twice. The first pass (ECO_INPUT 5_route, ECO_OUTPUT 5_1_clock)
+# takes the detailed route; the second (5_1_clock to 5_2_eco, ECO_SKEW 0)
+# takes the first's routed database, extracted again, and repairs what the
+# first one's reroute moved, with no useful skew. In R44 the first pass read
+# its worst setup at -0.011 ns after sizing, with one endpoint under its
+# 0.05 ns margin, and sign-off read -0.046 ns on five: the reroute of 313
+# nets and the legal placement of 154 cells had moved the wires of others
+# (u_solver.floor_q[7], 147 fF on the stage's extraction and 157 fF on
+# sign-off's, both nominal).
+set eco_input 5_route
+set eco_output 5_1_clock
+set eco_skew 1
+# New cells and nets are named with the pass's tag (ECO_TAG, eco2 in the
+# second pass)
+set eco_tag eco
+foreach {name variable} {ECO_INPUT eco_input ECO_OUTPUT eco_output ECO_SKEW eco_skew ECO_TAG eco_tag} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
@@ -92,23 +113,23 @@ proc report_clock_slews {spef file} {
 # rejects (DRT-1010), so the routed database is extracted in a session of its
 # own, which is this script started again.
 if {[info exists ::env(CLOCK_EXTRACT_ONLY)]} {
-  read_db $build_dir/5_route.odb
-  extract_to $build_dir/5_1_clock_before.spef
-  report_clock_slews $build_dir/5_1_clock_before.spef $build_dir/5_1_clock_slews.txt
+  read_db $build_dir/$eco_input.odb
+  extract_to $build_dir/${eco_output}_before.spef
+  report_clock_slews $build_dir/${eco_output}_before.spef $build_dir/${eco_output}_slews.txt
   exit
 }
 set ::env(CLOCK_EXTRACT_ONLY) 1
 exec openroad -no_init -no_splash -threads 1 -exit [info script] >@ stdout 2>@ stderr
 unset ::env(CLOCK_EXTRACT_ONLY)
-scale_spef $build_dir/5_1_clock_before.spef
+scale_spef $build_dir/${eco_output}_before.spef
 
 # The routed database with its extracted parasitics at the slow and fast
 # corners' scale. New nets are estimated from placement.
 proc read_extracted {} {
-  global build_dir
+  global build_dir eco_output
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_1_clock_before_$corner.spef
+    read_spef -corner $corner $build_dir/${eco_output}_before_$corner.spef
   }
 }
 
@@ -123,14 +144,14 @@ proc read_extracted {} {
 # over 50 fF, 10% read more than 2.4% heavier at sign-off and 1% more than
 # 11%.
 proc read_limit_view {} {
-  global build_dir
+  global build_dir eco_output
   estimate_parasitics -placement
-  read_spef -corner slow $build_dir/5_1_clock_before_limit.spef
-  read_spef -corner fast $build_dir/5_1_clock_before_fast.spef
+  read_spef -corner slow $build_dir/${eco_output}_before_limit.spef
+  read_spef -corner fast $build_dir/${eco_output}_before_fast.spef
 }
 
 set clock_tree_built 1
-load_top_corners $build_dir/5_route.odb
+load_top_corners $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 
 # Pins of every net, with each instance's master, location and orientation,
@@ -343,7 +364,7 @@ set limit_sized [dict create]
 set limit_buffered 0
 set limit_skipped [dict create]
 proc repair_limits {label} {
-  global limit_sized limit_buffered limit_skipped block
+  global limit_sized limit_buffered limit_skipped block eco_tag
   read_limit_view
   for {set limit_round 1} {$limit_round <= 5} {incr limit_round} {
     set pins [limit_pins]
@@ -382,8 +403,8 @@ proc repair_limits {label} {
         continue
       }
       set net [$driver getNet]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] limit_eco_buffer_$limit_buffered]
-      set feed [odb::dbNet_create $block limit_eco_net_$limit_buffered]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] limit_${eco_tag}_buffer_$limit_buffered]
+      set feed [odb::dbNet_create $block limit_${eco_tag}_net_$limit_buffered]
       $driver disconnect
       $driver connect $feed
       [$buffer findITerm A] connect $feed
@@ -412,7 +433,7 @@ repair_limits "extracted"
 # others at y 244 to 497), so the leaf's wire, not its driver, made the slew.
 # The new net is estimated from placement until the stage routes it.
 proc repair_clock_slews {file} {
-  global block
+  global block eco_tag
   if {![file exists $file]} {
     error "no clock slew list $file"
   }
@@ -453,8 +474,8 @@ proc repair_clock_slews {file} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_slew_eco_$added]
-    set feed [odb::dbNet_create $block clknet_slew_eco_$added]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_slew_${eco_tag}_$added]
+    set feed [odb::dbNet_create $block clknet_slew_${eco_tag}_$added]
     $feed setSigType [$net getSigType]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $feed
@@ -473,7 +494,7 @@ proc repair_clock_slews {file} {
     read_extracted
   }
 }
-repair_clock_slews $build_dir/5_1_clock_slews.txt
+repair_clock_slews $build_dir/${eco_output}_slews.txt
 
 proc print_extracted_slack {label} {
   puts [format "%s: setup %.3f ns (slow), TNS %.2f ns (slow), hold %.3f ns (slow), %.3f ns (fast)" $label \
@@ -505,7 +526,9 @@ proc print_extracted_slack {label} {
 print_extracted_slack "extracted, before useful skew"
 set held_registers [port_registers {sample_* dsnap_* bf_* ring_in_* ring_out_*}]
 puts "useful skew: [dict size $held_registers] registers on the data ports' paths keep their clock"
-if {[skew_groups skew_eco 0.14 0.1 0.2 $held_registers]} {
+if {!$eco_skew} {
+  puts "useful skew: off in this pass (ECO_SKEW is 0)"
+} elseif {[skew_groups skew_eco 0.14 0.1 0.2 $held_registers]} {
   global_connect
   read_sdc $flow_dir/sdc/$level.sdc
   read_extracted
@@ -577,7 +600,7 @@ dict for {name entries} [net_pins] {
   incr patched
 }
 puts "rerouting $patched nets"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_clock_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/${eco_output}_congestion.rpt
 
 # Nets left with router markers lose their wires and take new guides from an
 # incremental global route, and the detailed router runs again. In R29 the
@@ -609,22 +632,22 @@ proc drc_nets {report} {
 
 # The router runs only where a net changed. A report from an earlier run of
 # the stage must not count.
-file delete -force $build_dir/eco_clock_drc.rpt
+file delete -force $build_dir/${eco_output}_drc.rpt
 if {$patched} {
   set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
-  detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -verbose 1
 
   set rounds 0
-  while {[check_antennas -report_file $build_dir/eco_clock_antennas.rpt] && $rounds < 3} {
+  while {[check_antennas -report_file $build_dir/${eco_output}_antennas.rpt] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
-    detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -verbose 1
     incr rounds
   }
 
   set rounds 0
-  while {[drc_markers $build_dir/eco_clock_drc.rpt] && $rounds < 2} {
+  while {[drc_markers $build_dir/${eco_output}_drc.rpt] && $rounds < 2} {
     global_route -start_incremental
-    foreach name [drc_nets $build_dir/eco_clock_drc.rpt] {
+    foreach name [drc_nets $build_dir/${eco_output}_drc.rpt] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ {}} $name]]
@@ -634,16 +657,16 @@ if {$patched} {
       odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $build_dir/eco_clock_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -verbose 1
     incr rounds
   }
 }
 
-set markers [drc_markers $build_dir/eco_clock_drc.rpt]
+set markers [drc_markers $build_dir/${eco_output}_drc.rpt]
 set antennas [check_antennas]
 puts "router violations $markers, antenna violations $antennas"
 if {$markers || $antennas} {
   error "clock ECO routing left $markers router and $antennas antenna violations"
 }
 
-write_stage 5_1_clock
+write_stage $eco_output

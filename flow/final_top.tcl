@@ -25,7 +25,7 @@ proc load_top_corners {odb} {
 }
 
 set clock_tree_built 1
-load_top_corners $build_dir/5_1_clock.odb
+load_top_corners $build_dir/5_2_eco.odb
 
 # Plain fill cells in every gap. Decap went in before routing, because IHP's
 # decap cells used as fill break M1.b.

@@ -1,11 +1,12 @@
 # Top clock tree, routing, final stages and GDS
 
-.PHONY: top-cts top-groute top-route top-clock top-final top-gds
+.PHONY: top-cts top-groute top-route top-clock top-eco2 top-final top-gds
 
 top-cts: $(BUILD)/stap_top/4_cts.odb
 top-groute: $(BUILD)/stap_top/5_0_global_route.odb
 top-route: $(BUILD)/stap_top/5_route.odb
 top-clock: $(BUILD)/stap_top/5_1_clock.odb
+top-eco2: $(BUILD)/stap_top/5_2_eco.odb
 top-final: $(BUILD)/stap_top/final.odb
 top-gds: $(BUILD)/stap_top/final.gds
 
@@ -52,8 +53,9 @@ $(BUILD)/stap_top/5_route.odb: $(BUILD)/stap_top/5_route.stamp
 # ECO on the routed database, on extracted wires with the tech LEF's via
 # resistance: SRAM clock buffers on the clk tree (a check and repair of R27's
 # fault); the balance of the clock groups, off unless CLOCK_REBALANCE=1 (R29);
-# drivers of pins over a slew or load limit (read 4% heavier); useful skew
-# with hold repair; setup by sizing on the extraction (R39, R41)
+# drivers of pins over a slew or load limit (read 10% heavier); clock-pin slew
+# at the typical corner; useful skew with hold repair; setup by sizing on the
+# extraction (R39, R41, R45)
 $(BUILD)/stap_top/5_1_clock.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_clock_top.tcl flow/clock_balance.tcl \
   flow/useful_skew.tcl flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
@@ -61,7 +63,17 @@ $(BUILD)/stap_top/5_1_clock.stamp: $(BUILD)/stap_top/5_route.odb flow/eco_clock_
 $(BUILD)/stap_top/5_1_clock.odb: $(BUILD)/stap_top/5_1_clock.stamp
 	$(top_env) $(call run_top_back_end,flow/eco_clock_top.tcl,$(@D)/eco_clock.log)
 
-$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_1_clock.odb flow/final_top.tcl flow/route_image.py \
+# The same ECO again on the first pass's routed database, extracted again,
+# without useful skew, for what the first pass's reroute moved (R45)
+$(BUILD)/stap_top/5_2_eco.stamp: $(BUILD)/stap_top/5_1_clock.odb flow/eco_clock_top.tcl flow/clock_balance.tcl \
+  flow/useful_skew.tcl flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
+	@$(update_stamp)
+
+$(BUILD)/stap_top/5_2_eco.odb: $(BUILD)/stap_top/5_2_eco.stamp
+	$(top_env) ECO_INPUT=5_1_clock ECO_OUTPUT=5_2_eco ECO_SKEW=0 ECO_TAG=eco2 \
+	  $(call run_top_back_end,flow/eco_clock_top.tcl,$(@D)/eco2.log)
+
+$(BUILD)/stap_top/final.stamp: $(BUILD)/stap_top/5_2_eco.odb flow/final_top.tcl flow/route_image.py \
   flow/kit_vias.tcl $(top_back_end) $(top_part_libs) FORCE
 	@$(update_stamp)
 
