@@ -286,6 +286,11 @@ puts "SRAM clock buffers moved: $moved"
 # the time a build has. The timing ECO repairs the skew that the routed tree
 # has instead.
 read_extracted
+# The port budgets count from a reference pin that the SDC picks from the
+# clock arrivals when it is read (at_mean_arrival), and load_top_corners read
+# it before any parasitics, so it is read again on the extraction, as
+# sign-off reads it
+read_sdc $flow_dir/sdc/$level.sdc
 set before [lsort -real [all_arrivals [group_arrivals slow]]]
 set after $before
 if {[info exists ::env(CLOCK_REBALANCE)] && $::env(CLOCK_REBALANCE)} {
@@ -560,6 +565,23 @@ if {[corner_slack slow max] < 0} {
   print_extracted_slack "extracted, sizing on its own view"
   read_extracted
   print_extracted_slack "extracted, after sizing"
+}
+
+# Register skew (useful_skew.tcl) for the registers that sizing left short,
+# then the hold repair again. The parasitics source goes back to placement
+# first, as for the first hold repair.
+est::set_parasitics_src placement
+if {[corner_slack slow max] < 0 && [skew_registers skew_reg_$eco_tag 0.14 0.1 0.2 $held_registers]} {
+  global_connect
+  read_sdc $flow_dir/sdc/$level.sdc
+  read_extracted
+  print_extracted_slack "extracted, after register skew"
+  unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  repair_timing -hold -hold_margin 0.05
+  set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  global_connect
+  read_extracted
+  print_extracted_slack "extracted, after its hold repair"
 }
 
 # The limits again, for the nets of the hold repair's delay cells and of the

@@ -143,3 +143,79 @@ proc skew_groups {name stage_delay setup_margin room_margin {fixed {}}} {
   puts "useful skew: $added stages on $moved groups"
   return $added
 }
+
+# Register skew
+#
+# What sizing leaves is often one register: in R45's first pass every
+# endpoint met but u_solver.u_rsqrt.a_ext[21]_reg/D, at -0.012 ns on the
+# second pass's extraction, while the paths that it launches had 0.64 ns to
+# spare and its hold had 0.47 ns at the fast corner; its group, the rsqrt's
+# input gate, had no room (+0.039 ns on its outputs). So a register whose
+# inputs fail setup and whose outputs have room gets stages of its own
+# between its clock net and its clock pin, as skew_groups sizes them. A port
+# register (fixed) is left alone. The buffers and nets are named as
+# add_chain_before names them. Returns the stages added.
+proc skew_registers {name stage_delay setup_margin room_margin {fixed {}}} {
+  global balance_index
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![dict exists $balance_index $name]} {
+    dict set balance_index $name 0
+  }
+  set chains {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [is_clock_gate $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set in_setup 1e6
+    set out_setup 1e6
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {[[$iterm getMTerm] getName] eq "CLK"} continue
+      if {[$iterm isInputSignal]} {
+        set in_setup [expr {min($in_setup, [pin_slack $inst $iterm max])}]
+      } elseif {[$iterm isOutputSignal]} {
+        set out_setup [expr {min($out_setup, [pin_slack $inst $iterm max])}]
+      }
+    }
+    if {$in_setup >= 0} continue
+    if {[dict exists $fixed [$inst getName]]} {
+      puts [format "register skew: %s, inputs %.3f ns: left alone, a port register" [$inst getName] $in_setup]
+      continue
+    }
+    set wanted [expr {int(ceil((-$in_setup + $setup_margin) / $stage_delay))}]
+    set room [expr {int(floor(($out_setup - $room_margin) / $stage_delay))}]
+    set stages [expr {min($wanted, $room)}]
+    puts [format "register skew: %s, inputs %.3f ns, outputs %.3f ns: %d stages" [$inst getName] \
+      $in_setup $out_setup [expr {max(0, $stages)}]]
+    if {$stages > 0} {
+      lappend chains $inst $stages
+    }
+  }
+  # The chains are made after every register has been read, so that one
+  # chain does not move the slacks that the next is judged on
+  set added 0
+  foreach {inst stages} $chains {
+    set clock [$inst findITerm CLK]
+    set from [$clock getNet]
+    $clock disconnect
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set index [dict get $balance_index $name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_${name}_$index]
+      set next [odb::dbNet_create $block clk_${name}_$index]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm X] connect $next
+      $buffer setLocation $x [expr {round($y + 4 * ($stage + 1) * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set from $next
+      dict incr balance_index $name
+    }
+    $clock connect $from
+    incr added $stages
+  }
+  puts "register skew: $added stages on [expr {[llength $chains] / 2}] registers"
+  return $added
+}
