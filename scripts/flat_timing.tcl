@@ -69,6 +69,29 @@ if {[llength $mismatches] > 5} {
   fail "spef: [expr {[llength $mismatches] - 5}] more warnings"
 }
 
+# The port budgets count from a reference pin that the SDC picks when it is
+# read (at_mean_arrival). Read once, before the parasitics, it took
+# u_part2/u_tap_line.newest[0]_reg/CLK on R46, at 4.591 ns slow against the
+# top port registers' mean of 3.949 ns that sign-off counts from, and every
+# port budget moved by the difference. So the SDC is read again on the
+# parasitics, and the parasitics again after it, since a load that the SDC
+# sets after them is timed wrongly until they are read again.
+if {!$estimate} {
+  sta::redirect_string_begin
+  read_sdc $flow_dir/sdc/stap_top.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(TOP_SPEF)
+  foreach instance $partitions {
+    read_spef -path $instance $::env(PART_SPEF)
+  }
+  set again [sta::redirect_string_end]
+  foreach line [split $again \n] {
+    if {[regexp {Warning|Error|WARNING|ERROR} $line]} {
+      fail "sdc and spef read again: $line"
+    }
+  }
+}
+
 # Every driver with a load annotated. Outputs left open (dummy clock loads,
 # spare cells) have no net to annotate and are passed over.
 sta::redirect_string_begin
