@@ -56,6 +56,8 @@ R41   stap_top  filled GDS       -0.318    -2.13     met    0         0     713,
 R42   stap_top  global route     -3.013    -78.69    met    n/a       n/a   n/a           r40_r43_useful_skew
 R43   stap_top  filled GDS       -0.318    -2.13     met    0         0     713,852 um2   r40_r43_useful_skew
 R44   stap_top  filled GDS       -0.046    -0.11     -0.020 0         0     714,161 um2   r40_r43_useful_skew
+R45   stap_top  filled GDS       -0.013    -0.01     met    0         0     715,618 um2   r45_r46_top_closure
+R46   stap_top  filled GDS       +0.058    0         met    0         0     716,360 um2   r45_r46_top_closure
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -104,5 +106,9 @@ same flow through ``make`` from R37's tree stage, whose route and final
 database are byte for byte R39's and R41's. R44 is the
 top built from a synthesis with the balancing script, by the Makefile's
 commands outside ``make``, with sign-off's figures; its hold column is the
-output hold at the fast corner, and its change is not in the flow at the
-head.
+output hold at the fast corner. R45 is R44's route after the mended routed
+ECO in two passes, by the Makefile's commands outside ``make``, with
+sign-off's figures; R46 is the head's flow through ``make`` from the top's
+synthesis (with R44's script, now the flow's), whose global route and
+detailed route are byte for byte R44's, with the recorded sign-off run's
+figures.

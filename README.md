@@ -12,28 +12,25 @@ macros.
 ![routed partition](runs/stap_part_route.png)
 ![routed top](runs/stap_top_route.png)
 
-**Status: not signed off.** The design is complete at full size. The
-partition is signed off: its sign-off run R26 says SIGNOFF PASS (setup
-+0.102 ns, hold 0.051 ns), and R29 and R34 built it again from clean build
-folders with the same sign-off figures. The top is routed to a filled GDS
-with no router or antenna violation and clean DRC and LVS. Its sign-off run
-on R43 says SIGNOFF OPEN (28 groups passed) and leaves open only setup
-(-0.318 ns on 11 of 10,330 endpoints, TNS -2.13 ns, all in the solver's
-row, term and col counter loop) and the record, each listed in
-`signoff/pending`; hold, slew, load, fanout, clocks (clock slew 147 ps
-against 150), crossings, power and IR pass. R43 is the head's flow through
-`make` from the tree stage; its global route and detailed route repeat
-R38's byte for byte, and its final database is R41's, where the routed ECO's
-new steps were first run: useful skew (buffer stages in front of a clock
-gate or leaf whose registers are captured early and have room on their
-outputs), hold repair by delay cells, sizing on a view held on the
-extraction, and the load limits read 4% heavier (R40 to R44). The loop that
-is left fails on both sides of its registers, so no clock shift closes it;
-R44, a top built from a synthesis with the partition's balancing script,
-took setup to -0.046 ns at sign-off but opened five small misses of its own,
-and is not in the head's flow.
-`make signoff` ran end to end from a clean checkout in R34 (3 h 24 min on
-eight cores) with the earlier flow; it has not been run end to end since.
+**Status: both levels pass sign-off.** The partition's sign-off run R26
+says SIGNOFF PASS (setup +0.102 ns, hold 0.051 ns), and R29 and R34 built it
+again from clean build folders with the same figures. The top's recorded
+sign-off run on R46 says SIGNOFF PASS: setup +0.058 ns and hold +0.034 ns in
+every mode and corner, no slew, load or fanout miss, clock slew 117.94 ps
+against 150, port skew 0.419 ns against 0.5, DRC (862 rules and density)
+and LVS clean, power 148.20 mW, IR drop 0.544%, and its figures are in
+`runs/signoff.csv`. R46 is the head's flow through `make` from the top's
+synthesis, with the partition of the main build folder. Two changes closed
+it (R44 to R46): the top is now synthesized with the partition's balancing
+script, which removed the solver's counter loop that no later stage could
+close (R43: -0.318 ns), and the routed ECO now reads the port budgets,
+clock-pin slews and loads as sign-off does, skews single registers that
+sizing leaves short, and runs a second pass on its own routed database.
+The project's own flat timing of the top with the partitions' netlists
+fails on port paths only, since its port budgets count from another mean
+(see Open items). `make signoff` ran end to end from a clean checkout in
+R34 (3 h 24 min on eight cores) with an earlier flow; it has not been run
+end to end on this one.
 
 **RTL freeze** is declared at commit 064c635. Later RTL changes need a
 reason from a report, a review or a failing test. One has been made since:
@@ -53,15 +50,15 @@ are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
 figures in `runs/signoff.csv`) and from the project's own scripts on its
 routed database; R29 and R34 rebuilt the partition from clean build folders,
 and their sign-off runs, scan shift, memory BIST and routed figures repeated
-them. Top figures are from R43: the floorplan to the tree stage at e35c0f5
-in the main build folder (R37), then `make top-route`, `make top-gds`,
-`make signoff-top` and the project's own checks (flat-timing, ir-split,
-report-routed, scan-shift, bist-gatesim) through `make` at e6c5fbe to
-64d7b8d in a clone with a copy of that folder, eight threads; every stage's
-inputs are the same at the head. R41 ran the same routed ECO by the
-Makefile's commands outside `make` on R39's route and gave the same final
-database. R33 (TOP_ECO=0) and R34 (`make signoff` from a clean checkout at
-192fd7b) are in their records.
+them. Top figures are from R46: the top from its synthesis through `make
+top-gds` at f91e128 to 1530179, then `make signoff-top`, the project's own
+checks through `make` (handoff, scan-shift, bist-gatesim, flat-timing,
+report-routed, ir-split) and `signoff run signoff/stap_top.toml --record`
+at 4682cf0, in a clone with a copy of the main build folder (the partition
+of R26's flow), eight threads on eight cores. Flat timing was run again at
+the head with the SDC read again on the parasitics. R45 is the same routed
+ECO, without the register skew, on R44's route; R33 (TOP_ECO=0) and R34
+(`make signoff` from a clean checkout at 192fd7b) are in their records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,12 +68,12 @@ database. R33 (TOP_ECO=0) and R34 (`make signoff` from a clean checkout at
 | Refresh after the epoch mark | at most 35,000 cycles | 28,927 | bench `workload` |
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
 | Partition cells after synthesis | at most 54,000 (planned 18,000) | 20,436 | R24 |
-| Top cells after synthesis | at most 45,000 (planned 15,000) | 29,563 (R09); 29,741 in the synthesis statistics of R29 | R09, R29 |
+| Top cells after synthesis | at most 45,000 (planned 15,000) | 30,302 in the synthesis statistics (the balancing script; 29,741 without it in R29) | R46 |
 | Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
-| Die, routed | about 2,310 x 1,816 um | 2,720.64 x 1,821.96 um | R29, R43 |
-| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.4% of the free core routed, decap and fill excluded | R22, R43 |
-| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R38 |
+| Die, routed | about 2,310 x 1,816 um | 2,724.48 x 1,821.96 um | R46 |
+| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.3% of the free core routed, decap and fill excluded | R22, R46 |
+| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R46 |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
 | Setup and hold, every mode and corner (part) | no violation | setup +0.102 ns (func, bist), hold 0.051 ns | R26 |
@@ -92,19 +89,20 @@ database. R33 (TOP_ECO=0) and R34 (`make signoff` from a clean checkout at
 | RTL against netlist, equivalence (part) | pass | pass | R26 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
-| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow, and 3.719 to 3.796 ns after the ECO's feed stage on `u_part1/clk` (R38); routed and extracted: top registers 3.517 to 4.815 ns slow, the latest a partition clk pin, with the gated groups that useful skew made later on purpose | R38, R43 |
-| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 292 nets routed again, 0 violations, antenna 0 | R38, R43 |
-| Top clock: routed arrival spread | reported | 1.298 ns slow, 0.791 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 0.814 ns (0.489 ns in R39, before the skew chains), port skew 0.450 ns, clock slew 147.141 ps against 150 | R43 |
-| Top setup and hold, every mode and corner | no violation | setup -0.318 ns (func, bist, 11 endpoints, TNS -2.13 ns; `u_solver.col[0]_reg` to `u_solver.row[0]_reg`, the solver's counter loop), hold met (worst +0.033 ns, fast); flat, on the sign-off runs' netlists and parasitics: the same setup, hold +0.171 ns slow and +0.033 ns fast | R43 |
-| Slew, capacitance, fanout (top) | Liberty's limits | met | R43 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.37%, 168.6 um (40 groups) | R43 |
-| Top router and antenna violations | 0 | 0 and 0 | R43 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack and record, each listed in `signoff/pending` (see Open items) | R43 |
-| Top DRC and LVS | clean | clean | R43 |
-| Top power, workload at typical | reported | 148.0 mW | R43 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.560% VDD and 0.540% VSS; sum 0.614% and 0.574% | R26, R43 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R43 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R43 |
+| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow (R38); routed and extracted: top registers 3.404 to 5.064 ns slow, mean 3.857 ns, the latest a partition clk pin, with the gated groups and one register that useful skew made later on purpose | R38, R46 |
+| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 498 and then 116 nets routed again, 0 violations, antenna 0 | R46 |
+| Top clock: routed arrival spread | reported | 1.660 ns slow, 0.966 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 1.060 ns, port skew 0.419 ns, clock slew 117.94 ps against 150 | R46 |
+| Top setup and hold, every mode and corner | no violation | setup +0.058 ns (func, bist; `u_solver.alpha_wide[49]_reg` to `u_solver.u_rsqrt.value_q[11]_reg`), hold +0.034 ns (fast), output hold +0.046 ns (fast) | R46 |
+| Top flat timing with the partitions' netlists and parasitics | no violation | FAIL on port paths only: setup -0.129 ns (input ports into the despread and sample ports), hold -0.015 ns slow and -0.031 ns fast (bf_data outputs); its port budgets count from a mean that takes in partition registers (see Open items) | R46 |
+| Slew, capacitance, fanout (top) | Liberty's limits | met | R46 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.36%, 169.0 um (40 groups) | R46 |
+| Top router and antenna violations | 0 | 0 and 0 | R46 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | R46 |
+| Top DRC and LVS | clean | clean | R46 |
+| Top power, workload at typical | reported | 148.2 mW | R46 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.544% VDD and 0.536% VSS; sum 0.598% and 0.570% | R26, R46 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 125 to 198 flops | R46 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R46 |
 
 ## Layout
 
@@ -140,8 +138,8 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-gds` | the partition from its sources to the filled GDS |
 | `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing), with the flow of 192fd7b; not since |
 | `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
-| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair; the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits read 4% heavier, useful skew, hold repair, setup sizing held on the extraction) and its incremental route; final views |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39 |
+| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair; the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits read 10% heavier, clock-pin slew at the typical corner, useful skew on groups without port registers, hold repair, setup sizing held on the extraction, register skew, the SDC read again on the extraction) and its incremental route; the same ECO again on its own routed database without group skew; final views |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39 and R46 |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
 | `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics (through `make`, those of the sign-off runs), the routed-database figures, and the IR split between the levels |
 | `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
@@ -151,33 +149,31 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- Top sign-off of R43 leaves these open, each listed in `signoff/pending`
-  with its figure:
-  - setup -0.318 ns on 11 endpoints in func and bist (TNS -2.13 ns): the
-    solver's `row` and `term` registers, fed by its `col`, `state` and
-    `segment` registers through about 30 cells of the sequencer's
-    next-state logic. The registers that launch these paths have room only
-    at their inputs (+0.06 to +0.33 ns) and those that capture them only at
-    their outputs (-0.08 to +0.14 ns), so no clock shift closes the loop,
-    and sizing on the extraction took it only from -0.420 to -0.339 ns on
-    the stage's view. It needs that logic shortened, in the RTL or in its
-    synthesis. R44 built the top from a synthesis with the partition's
-    balancing script before ABC's mapping (561 more cells, a die 3.84 um
-    wider): at placement the loop's endpoints gained 0.28 to 0.41 ns, and
-    its sign-off read setup -0.046 ns on 5 endpoints in `u_rsqrt`, the loop
-    no longer among them, but also output hold -0.020 ns on 21 outputs,
-    two load misses of up to 14.9 fF, port skew 0.546 ns against 0.5 (the
-    routed ECO's skew in front of the west channel's leaf that clocks the
-    sample port's mouth) and clock slew 296 ps on one register of a long
-    gated-clock leaf net. It ran outside `make`, and the flow at the head
-    does not use it;
-  - the top has no rows in `runs/signoff.csv` yet.
-- R43's tree stage is R37's (e35c0f5), and `make signoff` has not run end
-  to end on the head's flow; R43 ran from the tree stage through `make`.
+- `signoff/pending` is empty: both levels pass sign-off (R26, R46).
+- The project's own flat timing of R46 (the top with the four partitions'
+  netlists and parasitics, every mode at the slow and fast corners) fails
+  on port paths: setup -0.129 ns from `dsnap_valid` into the despread port
+  and from the sample inputs into the sample port's mouth, hold -0.015 ns
+  slow and -0.031 ns fast on `bf_data` outputs. The SDC's port budgets
+  count from the mean clock arrival at the registers on the ports' paths,
+  and in the flat netlist that mean takes in partition registers: the
+  reference pin is `u_part1/cfg_out_shift_q[1]_reg/CLK` at 4.350 ns slow,
+  where sign-off, with each partition a macro, counts from 3.949 ns. Which
+  mean is right for a flat view was not settled, so the check stays a
+  listed miss. Between registers the flat view agrees with sign-off (func
+  mode, read in sessions of our own: setup +0.06 ns, hold +0.03 ns fast).
+  The check first read the SDC before the parasitics, which put
+  the reference at 4.591 ns (-0.371 ns setup, -0.233 ns hold); it now
+  reads it again on them.
+- `make signoff` has not run end to end on the head's flow (R34 ran an
+  earlier one); R46 ran the top from its synthesis through `make` with the
+  partition of the main build folder.
 - Useful skew (`flow/useful_skew.tcl`) counts 0.14 ns a stage, the tree
   stage's first figure, and takes whole stages; its hold repair puts delay
   cells where the routed database has room, and the legaliser moved one
-  cell 204.3 um in R41. In the global route stage's ECO the same skew,
+  cell 229.1 um in R46's first routed ECO pass. Register skew (R46: one
+  stage on `u_solver.u_rsqrt.a_ext[21]_reg`) delays a single register's
+  clock on purpose. In the global route stage's ECO the same skew,
   with that round's hold repair and incremental route, ended in congestion
   and -5.623 ns (R40), so it runs on the routed database only.
 - The global route stage's estimate keeps the platform's via resistance (a
@@ -185,7 +181,7 @@ from a clean checkout by `make`.
   the ECO's first round where the platform's read -0.233 ns (R42). The
   routed stages extract with the LEF's figures, as sign-off does. The
   final stage's own report reads its nominal extraction at both corners
-  (-0.012 ns on R41, where sign-off reads -0.318 ns); flat timing through
+  (+0.212 ns on R45, where sign-off reads -0.0125 ns); flat timing through
   `make` reads the sign-off runs' parasitics instead.
 - The timing ECO's own limit parser is mended at the top (it let the
   dashed line under each report table swallow the first violator); in R43
@@ -204,14 +200,18 @@ from a clean checkout by `make`.
   route stage repeats byte for byte (R43 against R38). Two syntheses of
   the top with the same script gave netlists with the same cells, type by
   type, whose alias assignments name different nets (1,867 lines of
-  difference); whether that reaches the placement was not checked. `make signoff` has
-  not run end to end on this flow.
+  difference). R46's top, synthesized again a day after R44's with the
+  same ABC script, had a global route and a detailed route byte for byte
+  R44's, so that run repeated from synthesis on.
 - Top ECO weaknesses: `repair_design` stops on RSZ-0074 on a route read
   back from the database, so the routed ECO sizes drivers and places its
-  own buffers beside them, and the timing ECO's own limit buffers follow
+  own buffers beside them; `repair_timing -sequence sizeup,buffer` on the
+  routed database stopped the tool (signal 11 in
+  `GlobalRouter::getPinGridPositions`, R45), so the routed ECO only sizes;
+  and the timing ECO's own limit buffers follow
   `repair_design` on the global route; on R29's congested route those
   buffers made timing worse (R32).
-- The die is 2,720.64 x 1,821.96 um against the planned 2,310 x 1,816 um: the weight
+- The die is 2,724.48 x 1,821.96 um against the planned 2,310 x 1,816 um: the weight
   solver makes the spine wide, the plan's 56% spine density did not route, and
   the strip had to be 60 um (R14, R16).
 - Mutants at the top: 27 of 30 are caught over all modules and 17 of 20 in the
@@ -223,7 +223,8 @@ from a clean checkout by `make`.
   a faulty macro, which the bench cannot make (R25). The earlier draw's
   survivors are discussed in R06.
 - Weaknesses found and not mended: the top's legal placement may move a new
-  cell up to 1,000 um (204.3 um in R39's and R41's routed ECO); the cause in the legaliser that moved the output bank's
+  cell far (1,016.4 um in R44's and R46's global route ECO, 229.1 um in
+  R46's routed ECO); the cause in the legaliser that moved the output bank's
   registers 730 um along the strip was not found (R22), only avoided by
   locking the placed cells; the incremental global router crashed after the
   top's hold repair (signal 11), so the route stage now routes globally
