@@ -257,3 +257,8 @@ stap_top: 29 passed**; not applicable: lock (the clone has no locked limits
 beside it; CI compares them), frozen, rebuilt, faults, and record, whose 21
 figures it wrote to ``runs/signoff.csv``. Every figure is the same as in
 ``make signoff-top``'s run above.
+
+Then, at d2519dd with that file committed, ``signoff run
+signoff/stap_top.toml -j 7`` in the clone again: **SIGNOFF PASS stap_top:
+30 passed**, the record's 23 items within their bounds; not applicable:
+lock, frozen, rebuilt, faults.

@@ -18,8 +18,9 @@ again from clean build folders with the same figures. The top's recorded
 sign-off run on R46 says SIGNOFF PASS: setup +0.058 ns and hold +0.034 ns in
 every mode and corner, no slew, load or fanout miss, clock slew 117.94 ps
 against 150, port skew 0.419 ns against 0.5, DRC (862 rules and density)
-and LVS clean, power 148.20 mW, IR drop 0.544%, and its figures are in
-`runs/signoff.csv`. R46 is the head's flow through `make` from the top's
+and LVS clean, power 148.20 mW, IR drop 0.544%; its figures are in
+`runs/signoff.csv`, and a later run compared them: SIGNOFF PASS, 30
+passed (the locked limits are compared by CI, the run's clone had none). R46 is the head's flow through `make` from the top's
 synthesis, with the partition of the main build folder. Two changes closed
 it (R44 to R46): the top is now synthesized with the partition's balancing
 script, which removed the solver's counter loop that no later stage could
@@ -97,7 +98,7 @@ ECO, without the register skew, on R44's route; R33 (TOP_ECO=0) and R34
 | Slew, capacitance, fanout (top) | Liberty's limits | met | R46 |
 | Top decap share, spare coverage | at least 3%, within 200 um | 3.36%, 169.0 um (40 groups) | R46 |
 | Top router and antenna violations | 0 | 0 and 0 | R46 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | R46 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), recorded in `runs/signoff.csv` and compared by a second run | R46 |
 | Top DRC and LVS | clean | clean | R46 |
 | Top power, workload at typical | reported | 148.2 mW | R46 |
 | Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.544% VDD and 0.536% VSS; sum 0.598% and 0.570% | R26, R46 |
