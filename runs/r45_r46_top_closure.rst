@@ -262,3 +262,55 @@ Then, at d2519dd with that file committed, ``signoff run
 signoff/stap_top.toml -j 7`` in the clone again: **SIGNOFF PASS stap_top:
 30 passed**, the record's 23 items within their bounds; not applicable:
 lock, frozen, rebuilt, faults.
+
+R47: ``make signoff`` from a clean checkout (not finished)
+----------------------------------------------------------
+
+``make signoff`` at 1530179 (the flow of the head; later commits change
+only flat timing, the pending list and the records) in a fresh clone with an
+empty build folder and the locked limits beside it, on cores 8 to 14
+(``BACK_END_CPUS=9-14 TOP_BACK_END_CPUS=8-14 CHECK_CORES=8-14
+CHECK_JOBS=7``). Its ``levels`` step built both levels to GDS in 2 h 50 min.
+Once it had started ``signoff-part``, the top's sign-off run was started by
+hand on cores 0 to 6 beside it, with ``signoff run
+signoff/stap_top.toml -j 7``, and the loop of ``make signoff`` was stopped
+so that it would not start a second top run into the same folder. The
+remaining steps (hand-off, fourstate, scan shift, BIST, flat timing, routed
+figures, IR split) were not run.
+
+- Partition: ``synth.v`` and ``final.odb`` byte for byte those of the main
+  build folder (R26's lineage); its GDS differs (the writer's date).
+  ``signoff run signoff/stap_part.toml``: **SIGNOFF PASS stap_part, 29
+  passed**, lock compared, record within its bounds (setup +0.102 ns, hold
+  +0.051 ns).
+- Top: ``synth.v`` differs from R46's in its net aliases, and
+  ``3_place.odb`` is byte for byte R46's; the tree stage's ``4_cts.odb``
+  differs (the known repeatability fault), and so does everything after it.
+  Global route stage ECO -0.156 ns (R46: -0.131 ns). Routed ECO: -0.213 ns
+  on the route's extraction (R46: -0.772 ns); useful skew 11 stages on 6
+  groups, hold repair 86 delay cells, sizing to +0.060 ns, no register
+  skew needed; the second pass +0.032 ns, hold repair 18 cells; 0 router
+  and antenna violations after each pass; farthest legal move 246.1 um.
+- Top sign-off, stopped during its DRC to leave the cores to CI, so it has
+  no verdict line: every timing item met (slack's only failure is the
+  clone's stale pending row, which 4682cf0 removes); electrical, clocks'
+  port skew, crossings, equivalence, gate-level simulation, power, IR, rtl
+  and mutants pass; but clock slew 254.36 ps against 150 at the typical
+  corner on ``u_solver.length_q[0]_reg/CLK``, the register of R44's miss.
+  Its LVS item for the partition's inside errored ("nothing shows that
+  this macro is clean"), because the partition's run that it reads was in
+  progress beside it; a run after the partition's would have read it.
+
+Why the clock-slew repair missed it: the stage lists the slow pins and
+moves all those that one net drives to one new buffer at their middle.
+The leaf ``clknet_4_5_0_u_solver.read_gclk`` is the same in R46 and R47:
+``length_q[0]_reg`` at (1506, 1391) and ``steer_im[12,19,20,23]_reg`` at y
+242 to 268 um. In R47 the four ``steer_im`` pins were just over 135 ps
+(143 to 144 ps), so they were listed with ``length_q[0]`` (249 ps), and the
+buffer went to the middle of the five, near the four, which left the far
+register on a long wire: 292 ps before the second pass, whose list paired
+it with the same four pins again. In R46 the ``steer_im`` pins were under
+135 ps in the first pass, so the buffer went beside ``length_q[0]``. The
+repair should cluster the listed pins by place and give each cluster its
+own buffer. This was found after R46 passed and is not mended; it is
+listed in the README.

@@ -13,7 +13,7 @@ macros.
 ![routed top](runs/stap_top_route.png)
 
 **Status: both levels pass sign-off.** The partition's sign-off run R26
-says SIGNOFF PASS (setup +0.102 ns, hold 0.051 ns), and R29 and R34 built it
+says SIGNOFF PASS (setup +0.102 ns, hold 0.051 ns), and R29, R34 and R47 built it
 again from clean build folders with the same figures. The top's recorded
 sign-off run on R46 says SIGNOFF PASS: setup +0.058 ns and hold +0.034 ns in
 every mode and corner, no slew, load or fanout miss, clock slew 117.94 ps
@@ -29,9 +29,12 @@ clock-pin slews and loads as sign-off does, skews single registers that
 sizing leaves short, and runs a second pass on its own routed database.
 The project's own flat timing of the top with the partitions' netlists
 fails on port paths only, since its port budgets count from another mean
-(see Open items). `make signoff` ran end to end from a clean checkout in
-R34 (3 h 24 min on eight cores) with an earlier flow; it has not been run
-end to end on this one.
+(see Open items). The flow is not yet robust: `make signoff` from a clean
+checkout (R47, flow of the head, stopped in the top's sign-off run)
+rebuilt the partition byte for byte and passed its sign-off, but its top,
+which differs from R46's from the tree stage on (a known repeatability
+fault), met timing and failed clock slew on one pin (254.36 ps against
+150), which the routed ECO's clock-slew repair missed (see Open items).
 
 **RTL freeze** is declared at commit 064c635. Later RTL changes need a
 reason from a report, a review or a failing test. One has been made since:
@@ -166,9 +169,20 @@ from a clean checkout by `make`.
   The check first read the SDC before the parasitics, which put
   the reference at 4.591 ns (-0.371 ns setup, -0.233 ns hold); it now
   reads it again on them.
-- `make signoff` has not run end to end on the head's flow (R34 ran an
-  earlier one); R46 ran the top from its synthesis through `make` with the
-  partition of the main build folder.
+- `make signoff` from a clean checkout on the head's flow (R47) ran its
+  `levels` step (2 h 50 min on seven cores) and both sign-off runs, the
+  top's by hand beside the partition's and stopped during its DRC; the
+  later steps were not run.
+  Partition: byte for byte the main build folder's `final.odb`, SIGNOFF
+  PASS. Top: a different build from the tree stage on, timing met in every
+  mode and corner, but SIGNOFF FAIL on clock slew, 254.36 ps against 150
+  on `u_solver.length_q[0]_reg/CLK` (and on the clone's stale pending row).
+  The routed ECO's clock-slew repair moves every listed pin of a net to one
+  buffer at their middle; there four pins near 140 ps, 900 um from the slow
+  one, were listed with it, and the buffer went near them. It should
+  cluster the pins by place. Not mended, since R46 was built with the
+  repair as it is; so the head's flow does not yet give a passing top from
+  a clean checkout every time.
 - Useful skew (`flow/useful_skew.tcl`) counts 0.14 ns a stage, the tree
   stage's first figure, and takes whole stages; its hold repair puts delay
   cells where the routed database has room, and the legaliser moved one
