@@ -431,12 +431,81 @@ proc repair_limits {label} {
 repair_limits "extracted"
 
 # Clock-pin slew (report_clock_slews). The pins on the list that one clock
-# net drives move to a new sg13g2_buf_8 at their middle, which that net then
-# drives in their place. In R44 the one pin over the limit was a register
-# that the tree stage had hung on a leaf with five loads 900 um away
-# (u_solver.length_q[0]_reg at 1518, 1393, placed there before the tree, the
-# others at y 244 to 497), so the leaf's wire, not its driver, made the slew.
-# The new net is estimated from placement until the stage routes it.
+# net drives are grouped by place, and each group moves to a new
+# sg13g2_buf_8 at its middle, which that net then drives in their place. In
+# R44 the one pin over the limit was a register that the tree stage had hung
+# on a leaf with five loads 900 um away (u_solver.length_q[0]_reg at 1518,
+# 1393, placed there before the tree, the others at y 244 to 497), so the
+# leaf's wire, not its driver, made the slew. The new net is estimated from
+# placement until the stage routes it.
+#
+# Groups: two listed pins of a net share a buffer when a chain of listed
+# pins, each within 300 um (x plus y) of the next, joins them. In R47 the
+# repair put all listed pins of a net on one buffer at their middle: four
+# pins at 140 to 144 ps near y 250 and u_solver.length_q[0]_reg/CLK at y
+# 1391 on clknet_4_5_0_u_solver.read_gclk, so the buffer stood 900 um from
+# the far pin, which read 292 ps after the pass and 254 ps at sign-off. The
+# widest group that the repair had fixed (R46's first pass, 5 pins on
+# clknet_4_7_0_u_solver.read_gclk) spans 248 um, so 300 um keeps such
+# groups whole and parts pins that lie a leaf's length apart. The buffers
+# are numbered net by net in list order, and groups in the order of their
+# first listed pin.
+proc slew_groups {iterms distance} {
+  set count [llength $iterms]
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend points [list $x $y]
+  }
+  # Group index of each pin, merged until no two groups hold pins within
+  # the distance of each other
+  set group {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group $i
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $points $i] xi yi
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $points $j] xj yj
+        set gi [lindex $group $i]
+        set gj [lindex $group $j]
+        if {$gi == $gj || abs($xi - $xj) + abs($yi - $yj) > $distance} continue
+        set low [expr {min($gi, $gj)}]
+        set high [expr {max($gi, $gj)}]
+        for {set k 0} {$k < $count} {incr k} {
+          if {[lindex $group $k] == $high} {
+            lset group $k $low
+          }
+        }
+        set changed 1
+      }
+    }
+  }
+  # Groups in the order of their first pin, each as its pins and their middle
+  set groups {}
+  foreach first [lsort -integer -unique $group] {
+    set members {}
+    set sum_x 0
+    set sum_y 0
+    for {set k 0} {$k < $count} {incr k} {
+      if {[lindex $group $k] != $first} continue
+      lappend members [lindex $iterms $k]
+      lassign [lindex $points $k] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set n [llength $members]
+    lappend groups [list $members [expr {round($sum_x / double($n))}] [expr {round($sum_y / double($n))}]]
+  }
+  return $groups
+}
+
 proc repair_clock_slews {file} {
   global block eco_tag
   if {![file exists $file]} {
@@ -466,32 +535,27 @@ proc repair_clock_slews {file} {
     dict lappend nets [$net getName] $iterm
     puts [format "clock pin %s/%s: %.0f ps at the typical corner" $inst_name $pin_name [expr {1000 * $slew}]]
   }
+  set dbu [$block getDbUnitsPerMicron]
   set added 0
   dict for {name iterms} $nets {
     set net [$block findNet $name]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        lassign [[$iterm getInst] getLocation] x y
+    foreach group [slew_groups $iterms [expr {300 * $dbu}]] {
+      lassign $group members x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_slew_${eco_tag}_$added]
+      set feed [odb::dbNet_create $block clknet_slew_${eco_tag}_$added]
+      $feed setSigType [$net getSigType]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $feed
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $feed
       }
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "clock slew buffer %s on %s: %d pins, at %.1f %.1f um" [$buffer getName] $name \
+        [llength $members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr added
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_slew_${eco_tag}_$added]
-    set feed [odb::dbNet_create $block clknet_slew_${eco_tag}_$added]
-    $feed setSigType [$net getSigType]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $feed
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-    $buffer setLocation [expr {round($sum_x / double([llength $iterms]))}] \
-      [expr {round($sum_y / double([llength $iterms]))}]
-    $buffer setPlacementStatus PLACED
-    incr added
   }
   puts "clock slew repair: $added buffers"
   if {$added} {
