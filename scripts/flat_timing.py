@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -43,6 +44,35 @@ def estimate_top(odb, out, corners):
         if status:
             sys.exit(f"flat timing: FAIL, estimate of {odb} at {corner} stopped with status {status}")
     return netlist, os.path.join(out, "top_estimate_{corner}.spef")
+
+
+# The port budgets' reference pins as a sign-off run applied them, one pin a
+# clock in each mode and corner, from the SDC that its timing session wrote
+# (OpenSTA's write_sdc)
+REFERENCE = re.compile(r"^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(.+?)\}\] ")
+CLOCKS = ("clk", "ring_clk")
+
+
+def signoff_references(path):
+    """Return ({clock: pin}, [problems]) for a sign-off run's effective SDC."""
+    if not os.path.isfile(path):
+        return {}, [f"no sign-off SDC {path}"]
+    pins = {clock: set() for clock in CLOCKS}
+    with open(path) as handle:
+        for line in handle:
+            if "-reference_pin" not in line:
+                continue
+            match = REFERENCE.match(line)
+            if not match:
+                return {}, [f"unread reference line in {path}: {line.strip()[:120]}"]
+            clock, pin = match.groups()
+            if clock not in pins:
+                return {}, [f"reference pin for unknown clock {clock} in {path}"]
+            pins[clock].add(pin)
+    problems = [f"{clock}: {len(found)} reference pins in {path}" for clock, found in pins.items() if len(found) != 1]
+    if problems:
+        return {}, problems
+    return {clock: next(iter(found)) for clock, found in pins.items()}, []
 
 
 def read_result(path):
@@ -103,14 +133,26 @@ def main():
         return 1
 
     # One session for each mode and corner
-    results, failures = {}, []
+    results, failures, references = {}, [], {}
     started = time.time()
     for mode in arguments.modes:
         for corner in arguments.corners:
             stem = os.path.join(arguments.out, f"{mode}_{corner}")
             if os.path.exists(stem + ".txt"):
                 os.remove(stem + ".txt")
+            pins = {}
+            if not arguments.estimate_top:
+                if not arguments.signoff_top:
+                    failures.append(f"{mode} {corner}: no sign-off run to take the port budgets' reference pins from")
+                    continue
+                pins, problems = signoff_references(
+                    os.path.join(arguments.signoff_top, "timing", mode, CORNERS[corner], "effective.sdc"))
+                if problems:
+                    failures += [f"{mode} {corner}: {problem}" for problem in problems]
+                    continue
+                references[mode, corner] = pins
             environment = dict(os.environ, CORNER=corner, SIGNOFF_MODE=mode, RESULT_FILE=stem + ".txt",
+                               REFERENCE_PINS=" ".join(f"{clock} {pin}" for clock, pin in pins.items()),
                                BUILD_DIR=arguments.out, TOP_NETLIST=arguments.top_netlist,
                                TOP_SPEF=corner_file(arguments.top_spef, corner),
                                PART_NETLIST=arguments.part_netlist,
@@ -144,6 +186,11 @@ def main():
         lines.append(f"{mode:6} {slack(mode, 'slow', 'setup_wns'):>15} {slack(mode, 'slow', 'setup_tns'):>15} "
                      f"{slack(mode, 'slow', 'hold_wns'):>14} {slack(mode, 'fast', 'setup_wns'):>15} "
                      f"{slack(mode, 'fast', 'hold_wns'):>14}")
+    if references:
+        lines.append("")
+        lines.append("port budgets counted from the sign-off run's reference pins:")
+        for (mode, corner), pins in references.items():
+            lines.append(f"  {mode} {corner}: " + ", ".join(f"{clock} {pin}" for clock, pin in pins.items()))
     lines.append("")
     lines += failures
     verdict = "FAIL" if failures else ("ESTIMATE" if arguments.estimate_top else "PASS")

@@ -36,13 +36,56 @@ foreach instance $partitions {
   }
 }
 
-# Constraints. With both trees built the port budgets count from the mean
-# arrival at the registers. A top timed on placement estimates has no tree, so
-# its clocks stay ideal, as in the flow's own reports at placement.
+# Constraints. With both trees built the port budgets count from a register
+# pin near the mean clock arrival at the port registers, which the SDC picks
+# when it is read (at_mean_arrival). On the flat netlist that measure takes
+# in the partitions' registers on the test ports' paths, whose clocks arrive
+# after the partition's own tree: on R46 at the slow corner it took
+# u_part1/cfg_out_shift_q[1]_reg/CLK at 4.350 ns, where sign-off, which sees
+# each partition through its Liberty view, counted from
+# u_solver.work_q[27]_reg/CLK at 3.949 ns, and every port budget of the flat
+# view moved by 0.40 ns (setup -0.129 ns at dsnap_valid, hold -0.015 ns at
+# bf_data[139]). So the flat view counts the budgets from the pins that the
+# sign-off run took in the same mode and corner (flat_timing.py reads them
+# from the SDC that the run wrote), and the two views time the same
+# constraints: any difference between them is in the partitions' views. The
+# SDC is read once, in a copy in which each at_mean_arrival call names its
+# clock's sign-off pin, before the parasitics, since a load that the SDC sets
+# after them is timed wrongly until they are read again.
+#
+# A top timed on placement estimates has no tree, so its clocks stay ideal,
+# as in the flow's own reports at placement, and the SDC is read as it is.
 set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)}]
 set clock_tree_built [expr {!$estimate}]
+set sdc_file [require $flow_dir/sdc/stap_top.sdc]
+if {!$estimate} {
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  set references [dict create {*}$::env(REFERENCE_PINS)]
+  foreach clock {clk ring_clk} {
+    if {![dict exists $references $clock]} {
+      error "no sign-off reference pin for $clock"
+    }
+    set pin [dict get $references $clock]
+    if {[llength [get_pins -quiet $pin]] != 1} {
+      error "sign-off reference pin $pin for $clock is not one pin of the flat netlist"
+    }
+    set call "\[at_mean_arrival $clock\]"
+    set count [regsub -all -- [string map {[ \\[ ] \\]} $call] $text \
+      "\[list -clock $clock -reference_pin \[get_pins [list $pin]\]\]" text]
+    if {$count != 1} {
+      error "$call is in the SDC $count times, not once"
+    }
+  }
+  set sdc_file $::env(BUILD_DIR)/${mode}_${corner}.sdc
+  set channel [open $sdc_file w]
+  puts $channel "# Written by scripts/flat_timing.tcl from flow/sdc/stap_top.sdc: the port\n# budgets count from the sign-off run's reference pins.\n"
+  puts -nonewline $channel $text
+  close $channel
+}
 sta::redirect_string_begin
-read_sdc [require $flow_dir/sdc/stap_top.sdc]
+read_sdc $sdc_file
 set messages [sta::redirect_string_end]
 foreach line [split $messages \n] {
   if {[regexp {Warning|Error|WARNING|ERROR} $line]} {
@@ -53,8 +96,7 @@ if {!$estimate} {
   set_propagated_clock [all_clocks]
 }
 
-# Parasitics, read after the constraints so that the port loads are timed
-# with them
+# Parasitics
 sta::redirect_string_begin
 read_spef [require $::env(TOP_SPEF)]
 foreach instance $partitions {
@@ -68,27 +110,10 @@ foreach line [lrange $mismatches 0 4] {
 if {[llength $mismatches] > 5} {
   fail "spef: [expr {[llength $mismatches] - 5}] more warnings"
 }
-
-# The port budgets count from a reference pin that the SDC picks when it is
-# read (at_mean_arrival). Read once, before the parasitics, it took
-# u_part2/u_tap_line.newest[0]_reg/CLK on R46, at 4.591 ns slow against the
-# top port registers' mean of 3.949 ns that sign-off counts from, and every
-# port budget moved by the difference. So the SDC is read again on the
-# parasitics, and the parasitics again after it, since a load that the SDC
-# sets after them is timed wrongly until they are read again.
 if {!$estimate} {
-  sta::redirect_string_begin
-  read_sdc $flow_dir/sdc/stap_top.sdc
-  set_propagated_clock [all_clocks]
-  read_spef $::env(TOP_SPEF)
-  foreach instance $partitions {
-    read_spef -path $instance $::env(PART_SPEF)
-  }
-  set again [sta::redirect_string_end]
-  foreach line [split $again \n] {
-    if {[regexp {Warning|Error|WARNING|ERROR} $line]} {
-      fail "sdc and spef read again: $line"
-    }
+  dict for {clock pin} $references {
+    puts [format "%s reference pin %s: late arrival %.3f ns, derated" $clock $pin \
+      [get_property [get_pins $pin] arrival_max_rise]]
   }
 }
 
