@@ -852,9 +852,10 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLAT
     -load_pins [get_pins $pin] -location [beside_pin $iterm [expr {$halo + 2}]]
 }
 
+# Cell orientation for wire length (optimize_mirroring) runs at the start of
+# the global route stage (groute_top.tcl), not here: see there.
 global_connect
 legalize_new_cells $masters
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 puts [format "after repair: setup %.3f ns (slow), hold %.3f ns (slow) and %.3f ns (fast)" \
