@@ -852,8 +852,13 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLAT
     -load_pins [get_pins $pin] -location [beside_pin $iterm [expr {$halo + 2}]]
 }
 
-# Cell orientation for wire length (optimize_mirroring) runs at the start of
-# the global route stage (groute_top.tcl), not here: see there.
+# No cell mirroring here (optimize_mirroring; the placement stage runs it).
+# Its result depends on the order of the tool's own objects in memory when
+# it runs, not only on the database: from one tree database it gave HPWL
+# 2853355.5 um in some sessions and 2853357.0 um in others (R46 and R47's
+# tree stages; R50's sessions of our own, which differed only in the steps
+# and file names before it), and everything after it then differed. That
+# mirroring shortened the wires by 1.2%.
 global_connect
 legalize_new_cells $masters
 check_placement -verbose

@@ -31,17 +31,6 @@ set clock_tree_built 1
 load_top_corners $build_dir/4_cts.odb
 set_dont_use $dont_use_cells
 
-# Cell orientation for wire length, on the database just read. In the tree
-# stage, after its multi-threaded repair, optimize_mirroring gave different
-# results from the same input: R46 and R47 read the same 3_place.odb and
-# logged the same lines up to it (HPWL before 2888508.2 um), then 2853355.5
-# and 2853357.0 um after it, so every later stage differed. On a database
-# just read it gave the same result three times (3_place.odb, an OpenROAD
-# session of our own). The tree stage's databases from two runs are compared
-# in runs/ (R50).
-optimize_mirroring
-check_placement -verbose
-
 # The estimate on the global route keeps setRC.tcl's via resistance, a tenth
 # of the tech LEF's, although extraction takes the LEF's (kit_vias.tcl).
 # setRC.tcl's figures are a correlation of this estimate with extraction, and
