@@ -59,6 +59,11 @@ R44   stap_top  filled GDS       -0.046    -0.11     -0.020 0         0     714,
 R45   stap_top  filled GDS       -0.013    -0.01     met    0         0     715,618 um2   r45_r46_top_closure
 R46   stap_top  filled GDS       +0.058    0         met    0         0     716,360 um2   r45_r46_top_closure
 R47   stap_top  filled GDS       met       0         met    0         0     n/a           r45_r46_top_closure
+R49   stap_top  routed ECO       +0.060    0         0.050  n/a       0     n/a           r48_r52_repeatable_top
+R50   stap_top  tree             n/a       n/a       n/a    n/a       n/a   n/a           r48_r52_repeatable_top
+R51   stap_top  antenna repair   -0.057    -0.06     0.100  0         2     n/a           r48_r52_repeatable_top
+R51b  stap_top  filled GDS       +0.058    0         met    0         0     717,546 um2   r48_r52_repeatable_top
+R52   both      filled GDS       n/a       n/a       n/a    0         0     717,546 um2   r48_r52_repeatable_top
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -116,3 +121,16 @@ figures. R47 is ``make signoff`` from a clean checkout on the head's flow,
 stopped during its top sign-off run's DRC; its setup and hold columns say
 that every item of that run's slack group was met (the run ended before
 its report).
+R48 was ``make signoff`` from a clean checkout, stopped after 27 minutes
+in the partition's route; it has no row. R49 is R47's route through the
+routed ECO's first pass with the grouped clock-slew repair, stopped in the
+second pass; its figures are the stage's own view of the first pass
+(hold at the fast corner). R50 is two runs of the tree stage and of the
+global route stage's opening in sessions of our own, whose databases were
+compared. R51 is the head's top from the tree stage in the main build
+folder, stopped by its route stage; its WNS, TNS and hold are the global
+route stage's estimate after its ECO, and its DRC column counts the nets
+with antenna violations left. R51b is R51 again from the route stage, with
+the recorded sign-off run's figures. R52 is ``make signoff`` in a fresh
+clone, continued after the route stage's fix; its databases are byte for
+byte R51b's, so it has no sign-off figures of its own.

@@ -12,29 +12,28 @@ macros.
 ![routed partition](runs/stap_part_route.png)
 ![routed top](runs/stap_top_route.png)
 
-**Status: both levels pass sign-off.** The partition's sign-off run R26
-says SIGNOFF PASS (setup +0.102 ns, hold 0.051 ns), and R29, R34 and R47 built it
-again from clean build folders with the same figures. The top's recorded
-sign-off run on R46 says SIGNOFF PASS: setup +0.058 ns and hold +0.034 ns in
-every mode and corner, no slew, load or fanout miss, clock slew 117.94 ps
-against 150, port skew 0.419 ns against 0.5, DRC (862 rules and density)
-and LVS clean, power 148.20 mW, IR drop 0.544%; its figures are in
-`runs/signoff.csv`, and a later run compared them: SIGNOFF PASS, 30
-passed (the locked limits are compared by CI, the run's clone had none). R46 is the head's flow through `make` from the top's
-synthesis, with the partition of the main build folder. Two changes closed
-it (R44 to R46): the top is now synthesized with the partition's balancing
-script, which removed the solver's counter loop that no later stage could
-close (R43: -0.318 ns), and the routed ECO now reads the port budgets,
-clock-pin slews and loads as sign-off does, skews single registers that
-sizing leaves short, and runs a second pass on its own routed database.
-The project's own flat timing of the top with the partitions' netlists
-fails on port paths only, since its port budgets count from another mean
-(see Open items). The flow is not yet robust: `make signoff` from a clean
-checkout (R47, flow of the head, stopped in the top's sign-off run)
-rebuilt the partition byte for byte and passed its sign-off, but its top,
-which differs from R46's from the tree stage on (a known repeatability
-fault), met timing and failed clock slew on one pin (254.36 ps against
-150), which the routed ECO's clock-slew repair missed (see Open items).
+**Status: both levels pass sign-off on the head's flow.** The partition's
+sign-off run R26 says SIGNOFF PASS (setup +0.102 ns, hold 0.051 ns), and
+R29, R34, R47 and R52 built it again from clean build folders, byte for byte
+the same database since R47. The top R51b, built by the head's flow
+through `make` from its tree stage on, has a recorded sign-off run that
+says SIGNOFF PASS, 30 passed: setup +0.058 ns and hold +0.043 ns in every
+mode and corner, no slew, load or fanout miss, clock slew 114.51 ps against
+150, port skew 0.351 ns against 0.5, DRC (862 rules and density) and LVS
+clean, power 148.19 mW, IR drop 0.542%; its figures are in
+`runs/signoff.csv`. Three changes came after R46 (the top that passed
+first, on the flow of ffc0b88; record `runs/r48_r52_repeatable_top.rst`):
+the routed ECO's clock-slew repair gives each group of slow pins its own
+buffer (R47 had missed clock slew, 254.36 ps, with one buffer for a net's
+pins 1,150 um apart); the top no longer mirrors cells after placement,
+whose result depended on what the tool's session had done before it and
+made two builds of the top from one netlist differ (R46 against R47); and
+the route stage gives a gate that its antenna repair cannot mend a larger
+cell. A clean clone (R52) built the same top: its tree, global route,
+detailed route, ECO and final databases are byte for byte R51b's. The
+project's flat timing of the top with the partitions' netlists now counts
+the port budgets from the reference pins of the top's sign-off run and
+agrees with it (see the results).
 
 **RTL freeze** is declared at commit 064c635. Later RTL changes need a
 reason from a report, a review or a failing test. One has been made since:
@@ -54,15 +53,15 @@ are from sign-off run R26 (`signoff run signoff/stap_part.toml --record`,
 figures in `runs/signoff.csv`) and from the project's own scripts on its
 routed database; R29 and R34 rebuilt the partition from clean build folders,
 and their sign-off runs, scan shift, memory BIST and routed figures repeated
-them. Top figures are from R46: the top from its synthesis through `make
-top-gds` at f91e128 to 1530179, then `make signoff-top`, the project's own
-checks through `make` (handoff, scan-shift, bist-gatesim, flat-timing,
-report-routed, ir-split) and `signoff run signoff/stap_top.toml --record`
-at 4682cf0, in a clone with a copy of the main build folder (the partition
-of R26's flow), eight threads on eight cores. Flat timing was run again at
-the head with the SDC read again on the parasitics. R45 is the same routed
-ECO, without the register skew, on R44's route; R33 (TOP_ECO=0) and R34
-(`make signoff` from a clean checkout at 192fd7b) are in their records.
+them. Top figures are from R51b: the top from its tree stage through `make
+build/stap_top/final.gds` at 71274d9 in the main build folder (the
+synthesis and placement of R46, which a clean clone, R52, repeated byte
+for byte), then `signoff run signoff/stap_top.toml --record` and the
+project's own checks through `make` (flat-timing, ir-split, report-routed,
+scan-shift, bist-gatesim, handoff), eight threads on cores 0 to 7. R46 is
+the first top that passed sign-off, on the flow of ffc0b88; its figures
+are in its record. R33 (TOP_ECO=0) and R34 (`make signoff` from a clean
+checkout at 192fd7b) are in their records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,9 +74,9 @@ ECO, without the register skew, on R44's route; R33 (TOP_ECO=0) and R34
 | Top cells after synthesis | at most 45,000 (planned 15,000) | 30,302 in the synthesis statistics (the balancing script; 29,741 without it in R29) | R46 |
 | Partition utilization (plan's definition) | 56% | 62.6% routed (planned density 58.9%) | R26 |
 | Partition outline | about 980 x 888 um | 983.52 x 892.08 um, fixed | R18, R24 |
-| Die, routed | about 2,310 x 1,816 um | 2,724.48 x 1,821.96 um | R46 |
-| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.3% of the free core routed, decap and fill excluded | R22, R46 |
-| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R46 |
+| Die, routed | about 2,310 x 1,816 um | 2,724.48 x 1,821.96 um | R46, R51b |
+| Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.4% of the free core routed, decap and fill excluded | R22, R51b |
+| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R51b |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
 | Setup and hold, every mode and corner (part) | no violation | setup +0.102 ns (func, bist), hold 0.051 ns | R26 |
@@ -93,18 +92,18 @@ ECO, without the register skew, on R44's route; R33 (TOP_ECO=0) and R34
 | RTL against netlist, equivalence (part) | pass | pass | R26 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R26 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | 4 macros, 4 of 4 faults caught | R26 |
-| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow (R38); routed and extracted: top registers 3.404 to 5.064 ns slow, mean 3.857 ns, the latest a partition clk pin, with the gated groups and one register that useful skew made later on purpose | R38, R46 |
-| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations, antenna 0; routed ECO: 498 and then 116 nets routed again, 0 violations, antenna 0 | R46 |
-| Top clock: routed arrival spread | reported | 1.660 ns slow, 0.966 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 1.060 ns, port skew 0.419 ns, clock slew 117.94 ps against 150 | R46 |
-| Top setup and hold, every mode and corner | no violation | setup +0.058 ns (func, bist; `u_solver.alpha_wide[49]_reg` to `u_solver.u_rsqrt.value_q[11]_reg`), hold +0.034 ns (fast), output hold +0.046 ns (fast) | R46 |
-| Top flat timing with the partitions' netlists and parasitics | no violation | FAIL on port paths only: setup -0.129 ns (input ports into the despread and sample ports), hold -0.015 ns slow and -0.031 ns fast (bf_data outputs); its port budgets count from a mean that takes in partition registers (see Open items) | R46 |
-| Slew, capacitance, fanout (top) | Liberty's limits | met | R46 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.36%, 169.0 um (40 groups) | R46 |
-| Top router and antenna violations | 0 | 0 and 0 | R46 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), recorded in `runs/signoff.csv` and compared by a second run | R46 |
-| Top DRC and LVS | clean | clean | R46 |
-| Top power, workload at typical | reported | 148.2 mW | R46 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.544% VDD and 0.536% VSS; sum 0.598% and 0.570% | R26, R46 |
+| Top clock: top registers against partition registers | balanced to the partition views | global route stage: top registers 3.744 ns mean against partition registers 3.640 to 3.796 ns slow (R38); routed and extracted: top registers and partition clk pins 3.550 to 5.073 ns slow, mean 3.943 ns, the latest a partition clk pin, with the gated groups that useful skew made later on purpose | R38, R51b |
+| Top global route and detailed route | 0 overflow before detailed routing | 0 overflow before the timing ECO (not checked after its incremental routes); detailed route 0 violations; antenna 50 nets after the detailed route, 0 after four repair rounds, the third of which gave one buffer a larger cell; routed ECO: 889 and then 12 nets routed again, 0 violations, antenna 0 | R51b |
+| Top clock: routed arrival spread | reported | 1.522 ns slow, 0.907 ns fast (registers and partition clk pins, latest `u_part0/clk`); sign-off clock skew 0.996 ns, port skew 0.351 ns, clock slew 114.51 ps against 150 | R51b |
+| Top setup and hold, every mode and corner | no violation | setup +0.058 ns (func, bist; `dsnap_valid` to `u_despread_port.index[3]_reg`), hold +0.043 ns (fast, output `bf_data[287]`), registers +0.051 ns (fast) | R51b |
+| Top flat timing with the partitions' netlists and parasitics | no violation | PASS in every mode: setup +0.058 ns, hold +0.043 ns fast, with the port budgets counted from the sign-off run's reference pins (R46's, at 165ee84: +0.058 and +0.034 ns, as its sign-off) | R51b, R46 |
+| Slew, capacitance, fanout (top) | Liberty's limits | met | R51b |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.35%, 169.0 um (40 groups) | R51b |
+| Top router and antenna violations | 0 | 0 and 0 | R51b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), recorded in `runs/signoff.csv` (R46 passed on the earlier flow, recorded and compared) | R51b |
+| Top DRC and LVS | clean | clean | R51b |
+| Top power, workload at typical | reported | 148.19 mW | R51b |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.542% VDD and 0.536% VSS; sum 0.596% and 0.570% | R26, R51b |
 | Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 125 to 198 flops | R46 |
 | Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R46 |
 
@@ -140,12 +139,12 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
-| `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing), with the flow of 192fd7b; not since |
+| `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing), with the flow of 192fd7b; on the head's flow, R52 ran it in a fresh clone, stopped in the top's route stage and went on after the route stage's fix (see Open items) |
 | `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
-| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair; the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits read 10% heavier, clock-pin slew at the typical corner, useful skew on groups without port registers, hold repair, setup sizing held on the extraction, register skew, the SDC read again on the extraction) and its incremental route; the same ECO again on its own routed database without group skew; final views |
+| `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair (up to five rounds, from the third with larger cells for the gates still over their ratio); the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits read 10% heavier, clock-pin slew at the typical corner with one buffer for each group of slow pins, useful skew on groups without port registers, hold repair, setup sizing held on the extraction, register skew, the SDC read again on the extraction) and its incremental route; the same ECO again on its own routed database without group skew; final views |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39 and R46 |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
-| `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics (through `make`, those of the sign-off runs), the routed-database figures, and the IR split between the levels |
+| `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics (through `make`, those of the sign-off runs, with the port budgets counted from the reference pins that the top's sign-off run took), the routed-database figures, and the IR split between the levels |
 | `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
 
 `build/` holds every result and is not committed. Every result can be rebuilt
@@ -153,41 +152,39 @@ from a clean checkout by `make`.
 
 ## Open items
 
-- `signoff/pending` is empty: both levels pass sign-off (R26, R46).
-- The project's own flat timing of R46 (the top with the four partitions'
-  netlists and parasitics, every mode at the slow and fast corners) fails
-  on port paths: setup -0.129 ns from `dsnap_valid` into the despread port
-  and from the sample inputs into the sample port's mouth, hold -0.015 ns
-  slow and -0.031 ns fast on `bf_data` outputs. The SDC's port budgets
-  count from the mean clock arrival at the registers on the ports' paths,
-  and in the flat netlist that mean takes in partition registers: the
-  reference pin is `u_part1/cfg_out_shift_q[1]_reg/CLK` at 4.350 ns slow,
-  where sign-off, with each partition a macro, counts from 3.949 ns. Which
-  mean is right for a flat view was not settled, so the check stays a
-  listed miss. Between registers the flat view agrees with sign-off (func
-  mode, read in sessions of our own: setup +0.06 ns, hold +0.03 ns fast).
-  The check first read the SDC before the parasitics, which put
-  the reference at 4.591 ns (-0.371 ns setup, -0.233 ns hold); it now
-  reads it again on them.
-- `make signoff` from a clean checkout on the head's flow (R47) ran its
-  `levels` step (2 h 50 min on seven cores) and both sign-off runs, the
-  top's by hand beside the partition's and stopped during its DRC; the
-  later steps were not run.
-  Partition: byte for byte the main build folder's `final.odb`, SIGNOFF
-  PASS. Top: a different build from the tree stage on, timing met in every
-  mode and corner, but SIGNOFF FAIL on clock slew, 254.36 ps against 150
-  on `u_solver.length_q[0]_reg/CLK` (and on the clone's stale pending row).
-  The routed ECO's clock-slew repair moves every listed pin of a net to one
-  buffer at their middle; there four pins near 140 ps, 900 um from the slow
-  one, were listed with it, and the buffer went near them. It should
-  cluster the pins by place. Not mended, since R46 was built with the
-  repair as it is; so the head's flow does not yet give a passing top from
-  a clean checkout every time.
+- `signoff/pending` is empty. The partition passes sign-off (R26); the top
+  passed in R46, on the flow before the three changes of
+  `runs/r48_r52_repeatable_top.rst`, and the head's top is R51b (see the
+  status above).
+- `make signoff` from a clean checkout has not run end to end on the
+  head's flow. R52 ran it in a fresh clone at 6425c39 and was stopped in
+  the top's route stage (the antenna fault below); the clone then took
+  71274d9 and `make signoff` went on from that stage, keeping every stage
+  whose inputs were unchanged. Its partition (`final.odb`) and its top up
+  to the global route (`3_place.odb`, `4_cts.odb`,
+  `5_0_global_route.odb`) are byte for byte those of the main build folder
+  (R51).
+- The placement stage still runs `optimize_mirroring`, whose result can
+  depend on what the session did before it (R50: two results from one
+  tree database). Its `3_place.odb` has been byte for byte the same in
+  R45/R46, R47 and R52, built in three folders, but nothing guarantees it.
+- The route stage's antenna repair adds diodes that did not lower two
+  nets' ratios in R51 (`place15802/A` at 282.43 and four output bank
+  registers at 223.37, against 200). From its third round it now gives a
+  gate still over its ratio a larger cell; registers keep theirs, and R51b
+  needed a fourth round for them, in which the repair's diodes sufficed.
+  A register whose net the diodes cannot mend would still stop the stage
+  after five rounds.
+- The routed ECO's clock-slew repair groups a net's listed pins by place
+  (chains of pins within 300 um) and gives each group a buffer. The 300 um
+  comes from the groups that it had to fix (R46's widest spans 248 um)
+  and from R47's far pin (1,150 um from the others); a group wider than a
+  buffer can drive within the limit is not split further.
 - Useful skew (`flow/useful_skew.tcl`) counts 0.14 ns a stage, the tree
   stage's first figure, and takes whole stages; its hold repair puts delay
   cells where the routed database has room, and the legaliser moved one
-  cell 229.1 um in R46's first routed ECO pass. Register skew (R46: one
-  stage on `u_solver.u_rsqrt.a_ext[21]_reg`) delays a single register's
+  cell 229.1 um in R46's first routed ECO pass and 234.7 um in R51b's. Register skew (R46: one
+  stage on `u_solver.u_rsqrt.a_ext[21]_reg`; none in R51b) delays a single register's
   clock on purpose. In the global route stage's ECO the same skew,
   with that round's hold repair and incremental route, ended in congestion
   and -5.623 ns (R40), so it runs on the routed database only.
@@ -204,20 +201,15 @@ from a clean checkout by `make`.
   partition's ECO (`flow/eco_part.tcl`) has the same pattern and is not
   mended, since the change would rebuild the signed-off partition.
 - The route stage's antenna repair with the output bank's fence taken down
-  (R36) ran on R35's routed database only; R37 to R39 had no antenna
-  violation after their detailed routes, so it did not run in them.
-- A build of the top from the same files does not repeat exactly (R34):
-  the tree stage names its decap cells in another order from one run to the
-  next, and the global route and everything after it then differ (sign-off
-  setup -2.670 ns in R29 against -1.691 ns in R34, from the same netlist and
-  placement). The likely source is the power-grid analysis before decap
-  insertion; this was not proven. From the same tree database the global
-  route stage repeats byte for byte (R43 against R38). Two syntheses of
-  the top with the same script gave netlists with the same cells, type by
-  type, whose alias assignments name different nets (1,867 lines of
-  difference). R46's top, synthesized again a day after R44's with the
-  same ABC script, had a global route and a detailed route byte for byte
-  R44's, so that run repeated from synthesis on.
+  (R36) has run on R35's routed database and in R51, R51b and R52, where
+  its fence handling worked (cells inside the fence joined the bank).
+- A build of the top from the same files did not repeat exactly (R29
+  against R34, R46 against R47). The cause found is the cell mirroring
+  after the tree (R50); the tree stage and the global route stage now
+  repeat byte for byte across build folders (R51, R52). Two syntheses of
+  the top with the same script give netlists whose alias assignments name
+  different nets (R46 against R47 and R52); their placed databases were
+  the same.
 - Top ECO weaknesses: `repair_design` stops on RSZ-0074 on a route read
   back from the database, so the routed ECO sizes drivers and places its
   own buffers beside them; `repair_timing -sequence sizeup,buffer` on the
@@ -238,8 +230,8 @@ from a clean checkout by `make`.
   a faulty macro, which the bench cannot make (R25). The earlier draw's
   survivors are discussed in R06.
 - Weaknesses found and not mended: the top's legal placement may move a new
-  cell far (1,016.4 um in R44's and R46's global route ECO, 229.1 um in
-  R46's routed ECO); the cause in the legaliser that moved the output bank's
+  cell far (1,016.4 um in R44's and R46's global route ECO and 855.5 um in
+  R51b's, 229.1 um and 234.7 um in R46's and R51b's routed ECO); the cause in the legaliser that moved the output bank's
   registers 730 um along the strip was not found (R22), only avoided by
   locking the placed cells; the incremental global router crashed after the
   top's hold repair (signal 11), so the route stage now routes globally
