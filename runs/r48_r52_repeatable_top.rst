@@ -210,7 +210,9 @@ The project's own checks through ``make`` on R51b: flat timing PASS in
 every mode (setup +0.058 ns, hold +0.043 ns fast; below), IR split PASS
 (0.596% and 0.570%), routed figures PASS (utilization 55.4%, decap 3.35%,
 farthest spare 169.0 um, clock spread 1.522 ns slow and 0.907 ns fast);
-scan shift, memory BIST and the hand-off views as in the README.
+scan shift PASS (80 chains of 125 to 198 flops, and the partition's 12),
+memory BIST PASS (18 macros, every macro's fault caught), hand-off views
+written (one session for each corner and mode).
 
 R52: ``make signoff`` in a clean clone
 --------------------------------------
@@ -240,6 +242,11 @@ Database                       R52          main (R46 lineage, R51b)
 top's ``synth.v`` differs in its alias lines (the known synthesis
 difference), and its placed database does not. So the top of a fresh
 folder is R51b's, which sign-off passed.
+
+R52's ``signoff-part`` step said ``SIGNOFF PASS stap_part: 29 passed``.
+Its ``signoff-top`` step was stopped about two minutes in, to leave the
+cores to CI, and its later steps (hand-off views, fourstate, scan shift,
+BIST, flat timing, routed figures, IR split) were not run in the clone.
 
 Flat timing on sign-off's reference
 -----------------------------------

@@ -133,4 +133,5 @@ route stage's estimate after its ECO, and its DRC column counts the nets
 with antenna violations left. R51b is R51 again from the route stage, with
 the recorded sign-off run's figures. R52 is ``make signoff`` in a fresh
 clone, continued after the route stage's fix; its databases are byte for
-byte R51b's, so it has no sign-off figures of its own.
+byte R51b's; its partition sign-off run passed, and its top sign-off run was
+stopped at its start.

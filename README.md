@@ -104,8 +104,8 @@ checkout at 192fd7b) are in their records.
 | Top DRC and LVS | clean | clean | R51b |
 | Top power, workload at typical | reported | 148.19 mW | R51b |
 | Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.542% VDD and 0.536% VSS; sum 0.596% and 0.570% | R26, R51b |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 125 to 198 flops | R46 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R46 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 125 to 198 flops | R51b |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught | R51b |
 
 ## Layout
 
@@ -142,7 +142,7 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing), with the flow of 192fd7b; on the head's flow, R52 ran it in a fresh clone, stopped in the top's route stage and went on after the route stage's fix (see Open items) |
 | `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
 | `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair (up to five rounds, from the third with larger cells for the gates still over their ratio); the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits read 10% heavier, clock-pin slew at the typical corner with one buffer for each group of slow pins, useful skew on groups without port registers, hold repair, setup sizing held on the extraction, register skew, the SDC read again on the extraction) and its incremental route; the same ECO again on its own routed database without group skew; final views |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39 and R46 |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39, R46 and R51b |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
 | `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics (through `make`, those of the sign-off runs, with the port budgets counted from the reference pins that the top's sign-off run took), the routed-database figures, and the IR split between the levels |
 | `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
@@ -160,10 +160,13 @@ from a clean checkout by `make`.
   head's flow. R52 ran it in a fresh clone at 6425c39 and was stopped in
   the top's route stage (the antenna fault below); the clone then took
   71274d9 and `make signoff` went on from that stage, keeping every stage
-  whose inputs were unchanged. Its partition (`final.odb`) and its top up
-  to the global route (`3_place.odb`, `4_cts.odb`,
-  `5_0_global_route.odb`) are byte for byte those of the main build folder
-  (R51).
+  whose inputs were unchanged. Its partition (`final.odb`) and every top
+  database from placement to `final.odb` are byte for byte those of the
+  main build folder (R51b), and its partition sign-off run said SIGNOFF
+  PASS, 29 passed. It was stopped at the start of its top sign-off run,
+  to leave the cores to CI, so its later steps (the top's sign-off on the
+  same databases as R51b, hand-off views and the project's checks) were
+  not run in the clone.
 - The placement stage still runs `optimize_mirroring`, whose result can
   depend on what the session did before it (R50: two results from one
   tree database). Its `3_place.odb` has been byte for byte the same in
