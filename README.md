@@ -100,7 +100,7 @@ checkout at 192fd7b) are in their records.
 | Slew, capacitance, fanout (top) | Liberty's limits | met | R51b |
 | Top decap share, spare coverage | at least 3%, within 200 um | 3.35%, 169.0 um (40 groups) | R51b |
 | Top router and antenna violations | 0 | 0 and 0 | R51b |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), recorded in `runs/signoff.csv`; no later run has compared that record yet (R46 passed on the earlier flow, recorded and compared) | R51b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), recorded in `runs/signoff.csv`; a second run on the same databases compared the record and passed (31 passed, all 23 recorded figures within their bands) | R51b, R54 |
 | Top DRC and LVS | clean | clean | R51b |
 | Top power, workload at typical | reported | 148.19 mW | R51b |
 | Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.054% VDD and 0.034% VSS, top 0.542% VDD and 0.536% VSS; sum 0.596% and 0.570% | R26, R51b |
