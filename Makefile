@@ -23,7 +23,7 @@ short = $(subst stap_,,$*)
 common := flow/common.tcl
 sdc = flow/sdc/$*.sdc
 
-.PHONY: all ci-flow check-floorplan check-cases cases fourstate report-modes clean-part clean-top
+.PHONY: all ci-flow check-floorplan check-cases cases fourstate solver-l-busy report-modes clean-part clean-top
 .PHONY: part-synth part-floorplan part-pdn part-global-place part-place part-abstract
 .PHONY: part-cts part-route part-eco part-final part-gds
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place
@@ -219,6 +219,11 @@ report-modes:
 # Four-state reset check (Icarus) on the synthesized netlists of both levels
 fourstate: $(BUILD)/stap_top/synth.v $(BUILD)/stap_part/synth.v
 	scripts/fourstate.sh $^
+
+# Proof on the solver alone that its l_busy interlock needs no K_L24 term at
+# result pipe stage 4, with three controls that must fail
+solver-l-busy:
+	python3 scripts/solver_l_busy.py --out $(BUILD)/solver_l_busy
 
 clean-part:
 	rm -rf $(BUILD)/stap_part

@@ -65,6 +65,7 @@ R51   stap_top  antenna repair   -0.057    -0.06     0.100  0         2     n/a 
 R51b  stap_top  filled GDS       +0.058    0         met    0         0     717,546 um2   r48_r52_repeatable_top
 R52   both      filled GDS       n/a       n/a       n/a    0         0     717,546 um2   r48_r52_repeatable_top
 R54   stap_top  sign-off         +0.058    0         0.043  0         0     717,546 um2   r48_r52_repeatable_top
+R55   stap_top  proof            n/a       n/a       n/a    n/a       n/a   n/a           r55_solver_interlock
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -140,3 +141,5 @@ R54 is a second sign-off run of the top on R51b's databases in the main
 build folder (``make signoff-top`` at 83bef70), which compared R51b's
 record: SIGNOFF PASS, 31 passed, with the record check's 23 figures
 within their bands.
+R55 is the project's proof on the solver alone that the top's control
+survivor in ``l_busy`` is equivalent, with its three controls.

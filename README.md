@@ -78,7 +78,7 @@ checkout at 192fd7b) are in their records.
 | Top utilization (plan's definition) | 48% in the spine | 46.7% placed (R22); 55.4% of the free core routed, decap and fill excluded | R22, R51b |
 | Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, with the top's own layer adjustments, before the timing ECO) | R26, R51b |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.1% and 96.9% (top) | sign-off coverage runs, RTL of 064c635 |
-| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw) | R25 |
+| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (this draw); the control survivor in the solver's `l_busy` is proved equivalent by `make solver-l-busy` | R25, R54, R55 |
 | Setup and hold, every mode and corner (part) | no violation | setup +0.102 ns (func, bist), hold 0.051 ns | R26 |
 | Slew, capacitance, fanout (part) | Liberty's limits | met | R26 |
 | Static IR drop at 1x (part) | 0.8% | 0.054% (partition's own share, ideal supplies on its TopMetal1 pins) | R26 |
@@ -135,7 +135,7 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through global placement, `signoff run --early` on both levels and the floorplan check |
+| `bash .ci/run` | the CI: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the solver interlock proof, the partition through global placement, `signoff run --early` on both levels and the floorplan check |
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
@@ -145,6 +145,7 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39, R46 and R51b |
 | `scripts/scan_shift.py`, `scripts/bist_gatesim.py` | scan shift through every chain and memory BIST over every macro on gate-level netlists (Verilator) |
 | `scripts/flat_timing.py`, `scripts/report_routed.py`, `scripts/ir_split.py` | flat timing of the top with the partitions' netlists and parasitics (through `make`, those of the sign-off runs, with the port budgets counted from the reference pins that the top's sign-off run took), the routed-database figures, and the IR split between the levels |
+| `make solver-l-busy` | proof on the solver alone (sby, abc pdr) that its `l_busy` interlock needs no `K_L24` term at result pipe stage 4, with three controls that must fail |
 | `python3 model/gen_cases.py all` | regenerates `tests/cases/` |
 
 `build/` holds every result and is not committed. Every result can be rebuilt
@@ -231,7 +232,16 @@ from a clean checkout by `make`.
   constant and the solver accumulator without reset are proved equivalent to
   the design, and the BIST sequencer's fail output stuck at 0 shows only with
   a faulty macro, which the bench cannot make (R25). The earlier draw's
-  survivors are discussed in R06.
+  survivors are discussed in R06. Of the three control survivors, two
+  change one partition BIST engine that `mbist_done` does not wait on
+  (R25), and the third drops the `K_L24` compare at result pipe stage 4 of
+  the solver's `l_busy`. `make solver-l-busy` proves that this one never
+  changes `issue`, because `mac_recent` holds the only pass that could see
+  the difference (R55); the mutant check's own proof on the flat top does
+  not decide it, so the check still lists it. In a probe with random stalls
+  forced into the solver's `issue` (a scratch copy, not a state that the
+  ports can cause), 28 of 40 runs at 50% failed, some with weights that
+  match no expected set; that was not looked into (R55).
 - Weaknesses found and not mended: the top's legal placement may move a new
   cell far (1,016.4 um in R44's and R46's global route ECO and 855.5 um in
   R51b's, 229.1 um and 234.7 um in R46's and R51b's routed ECO); the cause in the legaliser that moved the output bank's
