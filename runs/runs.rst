@@ -64,7 +64,8 @@ R50   stap_top  tree             n/a       n/a       n/a    n/a       n/a   n/a 
 R51   stap_top  antenna repair   -0.057    -0.06     0.100  0         2     n/a           r48_r52_repeatable_top
 R51b  stap_top  filled GDS       +0.058    0         met    0         0     717,546 um2   r48_r52_repeatable_top
 R52   both      filled GDS       n/a       n/a       n/a    0         0     717,546 um2   r48_r52_repeatable_top
-R54   stap_top  sign-off         +0.058    0         0.043  0         0     717,546 um2   r48_r52_repeatable_top
+R53   both      sign-off         +0.058    0         0.043  0         0     717,546 um2   r53_clean_make_signoff
+R54   stap_top  sign-off         +0.058    0         0.043  0         0     717,546 um2   r53_clean_make_signoff
 R55   stap_top  proof            n/a       n/a       n/a    n/a       n/a   n/a           r55_solver_interlock
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
@@ -137,9 +138,11 @@ the recorded sign-off run's figures. R52 is ``make signoff`` in a fresh
 clone, continued after the route stage's fix; its databases are byte for
 byte R51b's; its partition sign-off run passed, and its top sign-off run was
 stopped at its start.
-R54 is a second sign-off run of the top on R51b's databases in the main
-build folder (``make signoff-top`` at 83bef70), which compared R51b's
-record: SIGNOFF PASS, 31 passed, with the record check's 23 figures
-within their bands.
+R53 is ``make signoff`` from a clean checkout at 83bef70, run without a
+stop; every step passed, and its databases are byte for byte R51b's; its
+figures are the top's. R54 is a second sign-off run of the top on R51b's
+databases in the main build folder (``make signoff-top`` at 83bef70), which
+compared R51b's record: SIGNOFF PASS, 31 passed, with the record check's 23
+figures within their bands.
 R55 is the project's proof on the solver alone that the top's control
 survivor in ``l_busy`` is equivalent, with its three controls.

@@ -14,8 +14,8 @@ macros.
 
 **Status: both levels pass sign-off on the head's flow.** The partition's
 sign-off run R26 says SIGNOFF PASS (setup +0.102 ns, hold 0.051 ns), and
-R29, R34, R47 and R52 built it again from clean build folders, byte for byte
-the same database since R47. The top R51b, built by the head's flow
+R29, R34, R47, R52 and R53 built it again from clean build folders, byte for
+byte the same database since R47. The top R51b, built by the head's flow
 through `make` from its tree stage on, has a recorded sign-off run that
 says SIGNOFF PASS, 30 passed: setup +0.058 ns and hold +0.043 ns in every
 mode and corner, no slew, load or fanout miss, clock slew 114.51 ps against
@@ -29,8 +29,14 @@ pins 1,150 um apart); the top no longer mirrors cells after placement,
 whose result depended on what the tool's session had done before it and
 made two builds of the top from one netlist differ (R46 against R47); and
 the route stage gives a gate that its antenna repair cannot mend a larger
-cell. A clean clone (R52) built the same top: its tree, global route,
-detailed route, ECO and final databases are byte for byte R51b's. The
+cell. `make signoff` from a clean checkout at 83bef70 (R53) ran end to end
+in 4 h 20 min on nine cores and every step passed: both sign-off runs
+(SIGNOFF PASS, the top's comparing R51b's record), the hand-off views and
+all of the project's own checks. Its partition and every top database from
+placement to `final.odb` are byte for byte R51b's, and its GDS files equal
+R51b's by `strmcmp`. A second top sign-off run on R51b's databases (R54)
+also compared the record and passed. Later commits add the solver
+interlock proof to CI and change no flow stage. The
 project's flat timing of the top with the partitions' netlists now counts
 the port budgets from the reference pins of the top's sign-off run and
 agrees with it (see the results).
@@ -58,7 +64,9 @@ build/stap_top/final.gds` at 71274d9 in the main build folder (the
 synthesis and placement of R46, which a clean clone, R52, repeated byte
 for byte), then `signoff run signoff/stap_top.toml --record` and the
 project's own checks through `make` (flat-timing, ir-split, report-routed,
-scan-shift, bist-gatesim, handoff), eight threads on cores 0 to 7. R46 is
+scan-shift, bist-gatesim, handoff), eight threads on cores 0 to 7. R53,
+`make signoff` from a clean checkout at 83bef70, built the same databases
+and repeated every one of these figures (`runs/r53_clean_make_signoff.rst`). R46 is
 the first top that passed sign-off, on the flow of ffc0b88; its figures
 are in its record. R33 (TOP_ECO=0) and R34 (`make signoff` from a clean
 checkout at 192fd7b) are in their records.
@@ -139,7 +147,7 @@ project's sign-off; only SIGNOFF PASS is signed off. It also needs Yosys with
 | `make part-place`, `make top-place` | the flow of one level through placement |
 | `make ci-flow` | the partition through global placement with the CI failure rules |
 | `make part-gds` | the partition from its sources to the filled GDS |
-| `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. It ran end to end from a clean checkout in R34 (3 h 24 min on eight cores; failed: flat-timing), with the flow of 192fd7b; on the head's flow, R52 ran it in a fresh clone, stopped in the top's route stage and went on after the route stage's fix (see Open items) |
+| `make signoff` | both levels to GDS (two jobs), both sign-off runs, the hand-off views and the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split); each step runs even when an earlier one fails, and the target fails if any did. R53 ran it from a clean checkout at 83bef70 without a stop, 4 h 20 min on nine cores, and every step passed |
 | `make top-gds`, `make top-congestion` | the top from its sources to the filled GDS, and the global-route estimate of the placed top |
 | `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2`, `top-final` | the top's stages after placement, one database each: clock tree; global route with antenna repair and the timing ECO on its parasitics (partition clock feeds, sizing, long wires, `repair_design` with 30% margins, load limits, hold; `TOP_ECO=0` leaves it out); detailed route with antenna repair (up to five rounds, from the third with larger cells for the gates still over their ratio); the ECO on the routed database with extracted wires (SRAM clock check, load and slew limits read 10% heavier, clock-pin slew at the typical corner with one buffer for each group of slow pins, useful skew on groups without port registers, hold repair, setup sizing held on the extraction, register skew, the SDC read again on the extraction) and its incremental route; the same ECO again on its own routed database without group skew; final views |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode of both routed levels, in `build/handoff/`; written for both levels in R34, and the top's again for R39, R46 and R51b |
@@ -155,23 +163,12 @@ from a clean checkout by `make`.
 
 - `signoff/pending` is empty. The partition passes sign-off (R26); the top
   passed in R46, on the flow before the three changes of
-  `runs/r48_r52_repeatable_top.rst`, and the head's top is R51b (see the
-  status above).
-- `make signoff` from a clean checkout has not run end to end on the
-  head's flow. R52 ran it in a fresh clone at 6425c39 and was stopped in
-  the top's route stage (the antenna fault below); the clone then took
-  71274d9 and `make signoff` went on from that stage, keeping every stage
-  whose inputs were unchanged. Its partition (`final.odb`) and every top
-  database from placement to `final.odb` are byte for byte those of the
-  main build folder (R51b), and its partition sign-off run said SIGNOFF
-  PASS, 29 passed. It was stopped at the start of its top sign-off run,
-  to leave the cores to CI, so its later steps (the top's sign-off on the
-  same databases as R51b, hand-off views and the project's checks) were
-  not run in the clone.
+  `runs/r48_r52_repeatable_top.rst`, and the head's top is R51b, which
+  R53 rebuilt from a clean checkout (see the status above).
 - The placement stage still runs `optimize_mirroring`, whose result can
   depend on what the session did before it (R50: two results from one
   tree database). Its `3_place.odb` has been byte for byte the same in
-  R45/R46, R47 and R52, built in three folders, but nothing guarantees it.
+  R45/R46, R47, R52 and R53, built in four folders, but nothing guarantees it.
 - The route stage's antenna repair adds diodes that did not lower two
   nets' ratios in R51 (`place15802/A` at 282.43 and four output bank
   registers at 223.37, against 200). From its third round it now gives a
