@@ -45,6 +45,18 @@ ir-split: scripts/ir_split.py
 	python3 scripts/ir_split.py --part $(BUILD)/signoff/stap_part/report.json \
 	  --top $(BUILD)/signoff/stap_top/report.json
 
+# Port timing of each level's hand-off Liberty view against the routed level
+# with its sign-off run's parasitics, at every corner. It follows the
+# hand-off views and is not a step of signoff.
+.PHONY: liberty-check
+liberty-check:
+	status=0; for level in stap_part stap_top; do \
+	  for corner in slow typ fast; do \
+	    taskset -c $(CHECK_CORES) python3 scripts/liberty_check.py --build $(BUILD) --level $$level \
+	      --corner $$corner --out $(BUILD)/liberty_check || status=1; \
+	  done; \
+	done; exit $$status
+
 # Sign-off runs. The partition goes first, since the top's levels check reads
 # its run.
 signoff-part: $(BUILD)/stap_part/final.gds
