@@ -5,18 +5,22 @@ Integration of stap_top
 one hard block on IHP SG13G2 that holds the sample port, the spine, the weight
 solver, the register ring node and four copies of the partition ``stap_part``,
 with 18 SRAM macros inside. It runs its core at 140 MHz on ``clk`` and its ring
-node at 25 MHz on ``ring_clk``. The ports are specified in the interface
-specification, and the floorplan and clocking in the design plan.
+node at 25 MHz on ``ring_clk``. Everything seen at the ports and registers is
+specified in "Interface of stap_top", and the floorplan and clocking in the
+"mangawhai-stap design plan".
 
-The figures below are from the top of run R51b and the partition of run R26,
-the databases that R53 rebuilt byte for byte from a clean checkout at 83bef70.
-Sign-off figures of the top come from R54, the second sign-off run on R51b's
-databases, whose report is ``build/signoff/stap_top/report.json`` and which
-compared R51b's recorded figures within their bands. Both levels are about to
-be floorplanned again near 1.3:1, so every figure that depends on the outline
-(die size, pins, keep-outs, taps and clock insertion delay) is written by
-``scripts/pin_table.py`` into ``doc/integration_pins.rst`` and included here.
-That file names the LEF files and runs that it was made from.
+The block is built with one MAC lane in each partition. It accepts one array
+snapshot every 48 ``clk`` cycles (2.92 MS/s), and each beamformed output follows
+its snapshot by exactly 36 cycles on every channel and partition. New weights
+are in use at most 28,927 cycles after the epoch mark. These figures are those
+of the top-level testbench's workload run, and the protocol is in "Interface
+of stap_top", sections Sample input, Beamformed outputs and Epoch sequence.
+
+The figures below are those of release 1.0 (run R59, ``make signoff`` from a
+clean checkout). They are written by ``scripts/pin_table.py`` into
+``doc/integration_pins.rst`` (tables) and ``doc/integration_pin_list.csv``
+(every signal pin), both generated from the hand-off LEFs and marked so; the
+header line of each names the LEF files and runs.
 
 Views
 -----
@@ -31,7 +35,7 @@ File                             Contents
 ================================ ==========================================================
 ``LEVEL.gds``                    the filled GDS, a copy of ``build/LEVEL/final.gds``
 ``LEVEL.lef``                    abstract LEF (``write_abstract_lef -bloat_occupied_layers``),
-                                 from the slow session
+                                 written at the slow corner
 ``LEVEL_slow.lib``               Liberty timing model at 1.08 V, 125 C
 ``LEVEL_typ.lib``                Liberty timing model at 1.2 V, 25 C
 ``LEVEL_fast.lib``               Liberty timing model at 1.32 V, -40 C
@@ -45,48 +49,78 @@ File                             Contents
 ``LEVEL_bist.sdc``
 ================================ ==========================================================
 
-The top's views are written from ``build/stap_top/final.odb`` of R51b (SHA-256
-9db0c9ec28ec), built by the flow of 71274d9, and the partition's from
-``build/stap_part/final.odb`` of R26 (SHA-256 84a07e356a04, rebuilt byte for
-byte by R47, R52 and R53), both at the first outline (983.52 by 892.08 um
-partitions). The head's flow builds the outline near 1.3:1 (run R56), whose
-views replace these once its top is signed off. Since R51b the hand-off rule
-copies each corner's SPEF from the sign-off runs, and the top's views are
-written with the routed partition's views.
+The views of release 1.0 come from R59, built from a clean checkout of
+b15b687, whose build inputs equal those of the release commit b36f4e0. The
+top's are written from ``build/stap_top/final.odb`` (SHA-256
+d28bfe0374f9) with the routed partition's views, and the partition's from
+``build/stap_part/final.odb`` (SHA-256 703d1e19205d).
 
-Note these limits of the current views.
+The top GDS holds the whole layout: the four partitions, the 18 SRAM macros
+of the kit (``RM_IHPSG13_1P_*_c2_bm_bist``) and the kit's standard cells
+(``sg13g2_*``) under their own names, so the chip must merge it with the same
+kit release. The Verilog netlist has no supply pins and leaves out fill and
+decap cells, so it serves timing and simulation and not LVS. Chip LVS must
+extract the GDS. Simulating the netlist needs the kit's cell and SRAM models.
 
-* R51b's hand-off had one SPEF for each level, the flow's nominal
-  extraction. The hand-off rule now copies sign-off's SPEF of each corner.
-* The Liberty views are timed on the flow's nominal extraction at every
-  corner, not on the corner's SPEF.
+Checks of the Liberty views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition's Liberty views are checked in use. The top's sign-off times
+the four partitions with them, and ``scripts/flat_timing.py`` times the top
+again with the partitions' own netlists and sign-off parasitics in place of
+the views. In R59 sign-off gives setup +0.031 ns and hold +0.053 ns, and flat
+timing setup +0.031 ns and hold +0.041 ns, both at their worst corner. The
+12 ps of hold that the views hide at fast is within the margin.
+
+``make liberty-check`` compares each level's view with the level itself, port
+by port. One run times a wrapper around the Liberty cell, the other the routed
+level with its sign-off parasitics of the same corner, both with the hand-off
+SDC, and a port fails when their slacks differ by more than 2% of the period
+(0.143 ns). Derates are left out of both, since ``write_timing_model`` writes
+nominal arcs. The reset pins, bounded by ``set_max_delay
+-ignore_clock_latency``, are listed apart, because the view cannot hold such a
+bound.
+
+In R59 the check gave these worst differences (view minus flat, setup and
+hold slack, in ns):
+
+========= ======= ======================= =================== ============= =======
+Level     Corner  Setup / hold difference Worst port          Ports outside Verdict
+========= ======= ======================= =================== ============= =======
+stap_part slow    +0.153 / -0.137         ``scan_out[0]``     1             fail
+stap_part typical +0.003 / -0.003         ``cov_rd_data[45]`` 0             pass
+stap_part fast    -0.062 / +0.057         ``scan_out[0]``     0             pass
+stap_top  slow    +0.308 / -0.294         ``scan_out[53]``    406           fail
+stap_top  typical +0.001 / -0.001         ``scan_out[50]``    0             pass
+stap_top  fast    -0.168 / +0.162         ``scan_out[53]``    1             fail
+========= ======= ======================= =================== ============= =======
+
+The views are written from the flow's nominal extraction at every corner, so
+they miss the 12% more wire capacitance that sign-off extracts at slow and the
+12% less at fast. At typical, where the two extractions agree, the views match
+within 3 ps. At slow the top's view is optimistic for setup on its outputs by
+up to 0.31 ns (``scan_out``), 0.26 ns (``dsnap_ready``) and 0.22 ns
+(``bf_valid``, ``bf_data``), and at fast it is optimistic for hold by up to
+0.16 ns at one scan output. Until the views are written from each corner's
+own parasitics, a chip that times the block by its views must keep these
+margins at the ports.
+
+The views have further limits:
+
 * There is a Liberty view of ``func`` only. The ``shift`` and ``bist`` modes
   have an SDC each but no timing model.
-* R51b's top Liberty views were written with the placed partition's views
-  (``build/stap_part/stap_part_CORNER.lib``, written with an ideal clock and a
-  4.93 pF ``clk`` pin) in place of the routed partition's hand-off views,
-  because ``flow/handoff.tcl`` read the partition through the flow's
-  ``read_timing_views``. Their ``max_clock_tree_path`` on ``clk`` (5.073 ns at
-  slow) is therefore the arrival at a partition ``clk`` pin under that load.
-  ``flow/handoff.tcl`` now reads the routed views, and the next hand-off
-  writes the top's views with them. The measured insertion delay is in the
-  clock table below.
+* The views hold no OCV. A chip that derates the views does not derate the
+  paths inside them.
 * The hand-off SDC gives the port budgets against the clock at the ``clk`` and
   ``ring_clk`` pins. Sign-off applied them against a reference register whose
-  clock arrival is nearest the mean of the port registers (4.047 ns after the
-  pin at slow for ``clk``), because the SDC reads those arrivals before the
-  parasitics are loaded when the views are written. The budgets in the port
-  table are the ones that sign-off met.
+  clock arrival is nearest the mean of the port registers (table under
+  Clocks). The budgets in the port table are the ones that sign-off met.
 * The top's SDC puts a ``sg13g2_buf_2`` driver on ``clk`` too, so the top's
   Liberty arcs include that buffer. The partition's SDC leaves it out while
   views are written.
-
-The partition's Liberty views were checked in use. The top's sign-off times
-the four partitions with them, and ``scripts/flat_timing.py`` times the top
-again with the partitions' own netlists and sign-off parasitics in place of the
-views. In R51b both give setup +0.058 ns and hold +0.043 ns in every mode
-(README, results). Nothing has checked the top's own Liberty views against
-flat timing, since no level above uses them yet.
+* The abstract LEF has no antenna figures. Each input pin drives one port
+  buffer inside the block, and the chip must protect its own nets into those
+  pins.
 
 Outline and pins
 ----------------
@@ -99,8 +133,9 @@ The partition stands four times inside the top (``u_part0`` MY, ``u_part1``
 R180, ``u_part2`` R0, ``u_part3`` MX), so only the top's pins face the chip.
 Every pin is a single rectangle on the outline. Pins on the south edge use
 Metal2 and Metal4, pins on the east edge Metal3, and pins on the west edge
-Metal3 and Metal5. Some buses are not in bit order along the edge (the order
-column says so), so pins must be joined by name.
+Metal3 and Metal5. Some buses are not in bit order along the edge, so pins must
+be joined by name. The table groups the pins by bus, and
+``doc/integration_pin_list.csv`` gives every pin's centre and size.
 
 .. include:: integration_pins.rst
    :start-after: .. pins-top-start
@@ -116,20 +151,19 @@ Keep-outs and routing over the block
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The block routes signals on Metal1 to TopMetal1 at the top and on Metal1 to
-Metal5 in the partitions. TopMetal2 carries power only (sign-off R54: no net
-above TopMetal1, none on TopMetal2). The top's abstract obstructs every layer
-from Metal1 to TopMetal2, so the chip may route nothing over the block and
-joins it on TopMetal2 only at the supply pins. The partition's abstract leaves
-TopMetal2 open for the top's straps.
+Metal5 in the partitions. TopMetal2 carries power only, and the top's sign-off
+found no signal wire on it. The top's abstract obstructs every layer from
+Metal1 to TopMetal2, so the chip may route nothing over the block. It needs no
+halo beyond the kit's spacing rules to the outline. The partition's abstract
+leaves TopMetal2 open for the top's straps.
 
 .. include:: integration_pins.rst
    :start-after: .. keepout-start
    :end-before: .. keepout-end
 
-The top's obstruction stops 2.375 um short of the north edge. The abstract was
-written from the database, before fill, and the filled GDS has not been
-compared with it there, so the chip must treat the whole outline as blocked on
-every layer.
+The abstract was written from the database, before fill, and the filled GDS
+has not been compared with it near the edge, so the chip must treat the whole
+outline as blocked on every layer.
 
 Power
 -----
@@ -145,41 +179,48 @@ rail.
    :end-before: .. supply-end
 
 ``flow/pdn_top.tcl`` places the taps evenly across the die on the outermost
-TopMetal2 straps and writes them to ``build/stap_top/power_sources.toml``.
+TopMetal2 straps and writes them to ``build/stap_top/power_sources.toml``, and
+the grid stage stops when the list in ``signoff/stap_top.toml`` differs.
 
 .. include:: integration_pins.rst
    :start-after: .. taps-start
    :end-before: .. taps-end
 
-The list in ``signoff/stap_top.toml`` that R51b's sign-off IR analysis read
-was that of an earlier 2,718.2 um wide die, with its points on the same
-straps, at most 5.61 um west of the taps above. The grid stage now stops when
-the two lists differ, and the list follows the new outline's grid.
+The outer strap of each edge (``VDD`` on the south, ``VSS`` on the north) can be
+reached from the edge on TopMetal2. The inner one cannot, because the outer
+strap of the other rail lies between it and the edge on the same layer. The
+inner strap can be fed on TopMetal2 at its west or east end, where it meets the
+die edge's band, and every strap lies inside the abstract's TopMetal2
+obstruction, so the chip must join the straps by its own power routing. The
+sign-off IR analysis feeds the taps ideally, so the drop along an inner strap
+from its end to the tap was not analysed. This is an open item of release 1.0.
 
 The specification limits static IR drop to 2% per rail at 1.25 times the power
-of the sustained workload, with ideal supplies at the taps. Sign-off measures
-at 1.0 times, so each level is allowed 0.8% (1.6% in all, since the drops of
-the two levels add).
+of the sustained workload. Sign-off measures each level at 1.0 times with ideal
+supplies at its own pins (the partition) or taps (the top), and the plan gives
+each level 0.8%, 1.6% in all.
 
 ============ ================ ================ ====================== =====
-Rail         Partition (R26)  Top (R51b, R54)  Sum at 1.0 times       Limit
+Rail         Partition (R59)  Top (R59)        Sum at 1.0 times       Limit
 ============ ================ ================ ====================== =====
-VDD          0.054%           0.542%           0.596%                 1.6%
-VSS          0.034%           0.536%           0.570%                 1.6%
+VDD          0.035%           0.506%           0.541%                 1.6%
+VSS          0.045%           0.503%           0.548%                 1.6%
 ============ ================ ================ ====================== =====
 
-Scaled to 1.25 times, the block's own drop is 0.745% on VDD and 0.713% on
-VSS. The limit does not include a drop in the chip's grid. If the chip holds
-the whole drop from its supply to the block's cells within 2% at 1.25 times,
-its grid may lose at most 1.25% (VDD) and 1.28% (VSS) up to the taps, with the
-ten taps of a rail at one potential. A chip grid that feeds the taps unevenly
-was not analysed.
+Scaled to 1.25 times, the block's own drop is 0.676% on ``VDD`` and 0.685%
+on ``VSS``. The chip grid's budget is what is left of the 2%. From its supply
+to the ten taps of a rail, the chip's drop at 1.25 times must stay within
+1.32% on ``VDD`` and 1.31% on ``VSS``, and the taps of a rail must not differ
+from each other by more than that, since the block's figures assume one
+potential at all ten.
 
 The sustained workload (all sixteen channels with the solver running, bench run
-``workload``) draws 148.19 mW at typical (1.2 V, 25 C) in R51b and R54, so the
-IR limit is set at 185.24 mW, about 154 mA at 1.2 V. Each partition counts with
-the 25.94 mW of its own run (R26), so the figure is an estimate. Its activity
-comes from a simulation without cell delays, which leaves out glitch power.
+``workload``) draws 146.25 mW at typical (1.2 V, 25 C) in R59, so the
+IR limit is set at 182.81 mW, about 152 mA at 1.2 V. Each partition
+counts with the 26.17 mW of its own run, so the figure is an estimate. Its
+activity comes from a simulation without cell delays, which leaves out glitch
+power. Memory BIST runs all 18 macros at speed at once, and its power and drop
+were not analysed.
 
 Clocks
 ------
@@ -192,52 +233,66 @@ Clock pin    ``func`` and ``bist``          ``shift``
 ============ ============================== ================================
 
 In ``shift`` the tester drives both clock pins. Setup uncertainty is 0.2 ns and
-hold uncertainty 50 ps in every mode, with 5% OCV derates. Every path between
-the two clocks is a Gray pointer into a two-stage synchronizer, FIFO data read
-after its pointer has crossed, or a reset. These paths are bounded to one core
-period and have no hold check, so the chip needs no phase relation between
-``clk`` and ``ring_clk``.
+hold uncertainty 50 ps in every mode, with 5% OCV derates. The SDC drives each
+clock pin with a ``sg13g2_buf_2``. Every path between the two clocks is a Gray
+pointer into a two-stage synchronizer, FIFO data read after its pointer has
+crossed, or a reset. These paths are bounded to one core period and have no
+hold check, so the chip needs no phase relation between ``clk`` and
+``ring_clk``.
 
 ``clk`` enters at the south end of the spine and feeds a trunk up the spine.
 Each partition has its own tree, and the top balances its registers against the
 partitions' insertion delay. The chip's tree ends at the ``clk`` and
-``ring_clk`` pins and sees the insertion delays below.
+``ring_clk`` pins and sees the insertion delays below, measured without
+derates in the ``func`` mode. The ``shift`` mode uses the same tree, and its
+insertion delay was not measured apart. The Liberty views give the clock pins
+a load of 26.7 to 29.6 fF (``clk``) and 73.2 to 74.4 fF (``ring_clk``) from slow
+to fast.
 
 .. include:: integration_pins.rst
    :start-after: .. clocks-start
    :end-before: .. clocks-end
 
 For the chip's port timing, the mean clock arrival at the port registers
-matters, from sign-off R54 with its derates: ``clk`` 4.047 ns slow, 2.532 ns
-typical and 1.700 ns fast (port skew 0.351 ns at slow), and ``ring_clk``
-0.921 ns, 0.569 ns and 0.371 ns (port skew 0.133 ns).
+matters. Sign-off R59 measured it with its derates:
+
+============ ================ ============== ============== ==============
+Clock pin    Port registers   Slow           Typical        Fast
+============ ================ ============== ============== ==============
+``clk``      516              3.950 (0.259)  2.448 (0.135)  1.626 (0.081)
+``ring_clk`` 193              0.967 (0.153)  0.592 (0.094)  0.381 (0.061)
+============ ================ ============== ============== ==============
+
+Each entry gives the mean arrival in ns and, in parentheses, the port skew (the
+largest distance of a port register from that mean).
 
 Resets
 ------
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asserted low and
 asynchronously, and each is released through a two-stage synchronizer in its
-own domain. The partitions take the synchronized core reset from a spine
-register and register it again at their port. Each reset must stay low for at
-least 160 ns (four ``ring_clk`` periods), so that both synchronizers on both
-sides of the ring FIFOs see it. The reset pins are bounded to one core period
-from the pin (``set_max_delay``) and have no hold check.
+own domain. Both clocks must run for a release, because each FIFO side between
+the ring and the core is released by a synchronizer in its own clock. Each reset
+must stay low for at least 160 ns (four ``ring_clk`` periods). The partitions
+take the synchronized core reset from a spine register and register it again at
+their port. The reset pins are bounded to one core period from the pin
+(``set_max_delay``) and have no hold check.
 
 ============== ===============================================================
 Reset          What it does
 ============== ===============================================================
-``rst_n``      Clears every core register: settings to their reset values,
-               counters, epoch state, sample and despread ports, output bank
-               and every ``bf_valid`` state. Empties both ring FIFOs. The ring
+``rst_n``      Clears every core register, empties both ring FIFOs, and makes
+               the despread port wait for a beat with ``dsnap_epoch``. The ring
                node answers BUSY until the release has reached the ring domain.
                Memory contents are kept, but no output is marked valid until
                new weights are swapped in.
-``ring_rst_n`` Clears the ring node and both FIFOs. The node drives
-               ``ring_out_frame`` low and ``ring_out_data`` to zero while it is
-               low, and takes part from the fourth ``ring_clk`` edge after the
+``ring_rst_n`` Clears the ring node and both FIFOs. A queued command, or a
+               write that was acknowledged and not yet applied, may be lost. The
+               node takes part from the fourth ``ring_clk`` edge after the
                release. The core is otherwise not affected.
 ============== ===============================================================
 
+"Interface of stap_top", section Resets, gives each reset's effect in full.
 After ``rst_n`` rises, ``sample_ready`` and ``dsnap_ready`` stay low for two to
 eight ``clk`` cycles. No ready output is high while the logic behind it is in
 reset or while ``mbist_run`` is high.
@@ -247,9 +302,9 @@ Ports
 
 Every data port is registered inside the block. The budget is the part of the
 period that the chip may use outside the block, counted from the clock edge at
-the block's port registers (see the note on the hand-off SDC above). Hold
-is checked with 0 ns outside. The SDC assumes a ``sg13g2_buf_2`` (pin ``X``)
-driving every input and a 20 fF load on every output, in every mode.
+the block's port registers. Hold is checked with 0 ns outside. The SDC assumes a
+``sg13g2_buf_2`` (pin ``X``) driving every input and a 20 fF load on every
+output, in every mode.
 
 =========================================== ====== ============ ======================
 Interface                                   Edge   Clock        Budget outside
@@ -282,20 +337,20 @@ Full scan has 80 chains, each with its own ``scan_in[k]`` and ``scan_out[k]``
 on the south edge. Chains 0 to 47 are the partitions' (``u_part`` p owns chains
 12p to 12p + 11) and chains 48 to 79 are the top's. Chains 49 and 50 hold the
 ring domain and shift on ``ring_clk``. The lengths are those of
-``build/stap_top/scan_chains.txt`` (R51b) and
-``build/stap_part/scan_chains.txt`` (R26), and ``scripts/scan_shift.py``
-shifted every chain through the final netlists at those lengths.
+``build/stap_top/scan_chains.txt`` and ``build/stap_part/scan_chains.txt``
+(R59), and ``scripts/scan_shift.py`` shifted every chain through the final
+netlists at those lengths.
 
-================ ======== ========== =====================
-Chains           Clock    Region     Flops
-================ ======== ========== =====================
-0 to 47          ``clk``  partitions 197 (198 in 3, 7, 11
-                                     of each partition)
-48               ``clk``  west       177
-49, 50           ring_clk spine      128
-51 to 54         ``clk``  east       125 to 126
-55 to 79         ``clk``  spine      145 to 146
-================ ======== ========== =====================
+================ ============ ========== =====================
+Chains           Clock        Region     Flops
+================ ============ ========== =====================
+0 to 47          ``clk``      partitions 197 (198 in 3, 7, 11
+                                         of each partition)
+48               ``clk``      west       144
+49, 50           ``ring_clk`` spine      128
+51 to 53         ``clk``      east       165 to 166
+54 to 79         ``clk``      spine      141 to 142
+================ ============ ========== =====================
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high, ``mbist_run``
 low and both resets high, and drives both clock pins with one 20 MHz clock.
@@ -303,51 +358,71 @@ low and both resets high, and drives both clock pins with one 20 MHz clock.
 registers and the partitions' reset port registers, so the chains are not reset
 by the values that pass through those scanned registers. Clock gates are
 ``sg13g2_slgcp_1`` with ``scan_en`` on their test enable, so every gated
-clock runs while ``scan_en`` is high. In capture, with ``scan_en`` low, the
-gates follow their functional enables. The scan shift simulation shifts only,
-and capture was not simulated. ``scan_en``, ``test_mode`` and ``mbist_run``
-must be low in functional use.
+clock runs while ``scan_en`` is high. In capture, with ``scan_en`` low and
+``test_mode`` high, the gates follow their functional enables.
+
+Capture was neither timed for a pattern set nor simulated. The paths between
+``clk`` and ``ring_clk`` have no hold check in any mode, so with one tester
+clock on both pins, ATPG must mask the registers that capture across the two
+domains. The chain order is in the final netlist; no scan DEF is handed off.
+``scan_en``, ``test_mode`` and ``mbist_run`` must be low in functional use.
 
 Memory BIST
 ^^^^^^^^^^^
 
 Memory BIST runs March C- at speed on ``clk`` through the BIST ports of all 18
 macros, one engine for each macro, started by the top's sequencer. The chip
-raises ``mbist_run`` and holds it high. ``mbist_done`` rises when every macro
-has finished, and ``mbist_fail`` is valid with it. Both hold while
-``mbist_run`` stays high and clear when it falls. While ``mbist_run`` is high the
-core is held in its reset state and no port is ready. Afterwards the core runs
-as after a core reset, every macro is all zero, and the first covariance update
-of each channel starts afresh.
+holds ``rst_n`` high, ``scan_en`` and ``test_mode`` low and ``clk`` at 140 MHz,
+then raises ``mbist_run`` and holds it high. ``mbist_run`` is synchronized into
+``clk`` inside the block. ``mbist_done`` rises when every macro has finished,
+and ``mbist_fail`` is valid with it. Both hold while ``mbist_run`` stays high
+and clear when it falls. While ``mbist_run`` is high the core is held in its
+reset state, no port is ready and the ring answers BUSY, as after a core reset.
+Lowering ``mbist_run`` before ``mbist_done`` stops the test, and the macros are
+then left partly written. After a complete test every macro is all zero. The
+core then runs as after a core reset, and the steering vectors and settings must
+be written again over the ring before the first update.
 
-``scripts/bist_gatesim.py`` ran BIST on R51b's final netlist: 2,572 ``clk``
-cycles from the edge after ``mbist_run`` rises to ``mbist_done`` (2,567 for one
-partition alone, R26), which is 18.4 us at 140 MHz. A stuck-at fault on each
-of the 18 macros in turn raised ``mbist_fail``.
+``scripts/bist_gatesim.py`` ran BIST on R59's final netlist: 2,572 ``clk``
+cycles from the edge after ``mbist_run`` rises to ``mbist_done``, which is
+18.4 us at 140 MHz. A stuck-at fault on each of the 18 macros in turn raised
+``mbist_fail``. One partition alone took 2,567 cycles in R56b, on the same
+partition netlist.
 
 Sign-off state
 --------------
 
-The partition of R26 passes sign-off (SIGNOFF PASS, setup +0.102 ns, hold
-0.051 ns). The top of R51b passes it too (SIGNOFF PASS, 30 passed, setup
-+0.058 ns, hold +0.043 ns, clock slew 114.51 ps, port skew 0.351 ns, DRC and
-LVS clean), and R54 compared that record on the same databases (31 passed).
-R53, ``make signoff`` from a clean checkout at 83bef70, rebuilt both levels
-byte for byte and passed every step: both sign-off runs, the hand-off views,
-the four-state check, scan shift, memory BIST, flat timing, the routed figures
-and the IR split.
+Release 1.0 is commit b36f4e0. R59 built it with ``make signoff`` from a clean
+checkout, and every step passed: both sign-off runs, the hand-off views, the
+four-state check, scan shift, memory BIST, flat timing, the routed figures and
+the IR split. ``signoff run --release`` then passed on both levels of that
+build. The record of run R59 says how its clone came from b15b687 to
+b36f4e0, which builds the same.
 
-These items are open:
+================== ========= ============================================ ===============
+Run                Level     Result                                       Setup / hold
+================== ========= ============================================ ===============
+sign-off           stap_part SIGNOFF PASS, 30 passed, record compared     +0.177 / +0.041
+sign-off           stap_top  SIGNOFF PASS, 31 passed, record compared     +0.031 / +0.053
+``--release``      stap_part SIGNOFF PASS, 30 passed                      the same
+``--release``      stap_top  SIGNOFF PASS, 31 passed                      the same
+flat timing        stap_top  PASS in every mode                           +0.031 / +0.041
+scan shift         both      12 and 80 chains, PASS                       ..
+memory BIST        stap_top  18 of 18 macros, every fault caught, PASS    ..
+routed figures     both      utilization, decap, spares, PASS             ..
+IR split           both      0.541% and 0.548% against 1.6%, PASS         ..
+liberty check      both      typical passes; slow and fast (top) fail     ..
+================== ========= ============================================ ===============
 
-* The outline goal of the top, die aspect between 1.25 and 1.35, stands in
-  ``signoff/pending`` at 1.495 (2,724.48 by 1,821.96 um). The goals joined the
-  limits after R53 and R54, so neither run checked them. The die area goals
-  are met (4.964 mm2 against 5.25 mm2 at the top, 0.877 mm2 against 0.952
-  mm2 in the partition). Both levels will be floorplanned again, and every
-  generated table above will change.
-* The views have the limits listed under Views: one nominal SPEF, Liberty of
-  ``func`` only, and the top's Liberty written with the placed partition's
-  views.
+These items are open at release 1.0:
+
+* The inner strap of each edge cannot be reached from that edge on TopMetal2,
+  and the drop along it from its end was not analysed (see Power).
+* The Liberty views are written from the nominal extraction, and at slow they
+  miss ``make liberty-check``'s band (see Views). They hold no OCV, and there is
+  no view of ``shift`` or ``bist``.
+* Scan capture, BIST power and the drop in BIST were not analysed.
+* The top's setup margin is +0.031 ns at slow.
 
 Regenerating the tables
 -----------------------
@@ -369,5 +444,5 @@ level and corner, one corner a run, and the tables written again::
 ``FLOW_HOME`` and ``PDK_ROOT`` must be set as for the flow. The script stops
 without writing when a LEF cannot be read, a measurement is missing or a tap
 lies on no TopMetal2 shape of its net. The sign-off figures quoted here (power,
-IR drop, port-register arrivals) come from the new runs' ``report.json`` and
-must be updated by hand.
+IR drop, port-register arrivals) come from the runs' ``report.json`` and are
+written by hand.

@@ -73,6 +73,7 @@ R56c  stap_top  global route     -1.614    -430.48   -0.646 0         n/a   n/a 
 R56d  stap_top  filled GDS       +0.012    0         0.051  0         0     n/a           r56_square_outline
 R57   stap_top  unit bench       n/a       n/a       n/a    n/a       n/a   n/a           r57_solver_stalls
 R58   stap_top  tree analysis    n/a       n/a       n/a    n/a       n/a   n/a           r58_top_clock_groups
+R59   both      sign-off         +0.031    0         0.053  0         0     675,282 um2   r59_release
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -160,5 +161,8 @@ global-route ECO by a port buffer that the legaliser had moved 1,114 um, and
 R56d the top with the core rounded to whole rows; its WNS and hold columns
 are the routed ECO's extracted view until its sign-off run. R57 is the
 solver's unit bench with forced stalls, before and after the interlock fix,
-and R58 the reading of R51b's clock tree by group.
+and R58 the reading of R51b's clock tree by group. R59 is ``make signoff``
+from a clean checkout at the new outline with the spare corners, and release
+1.0's ``--release`` runs on its build; its figures are the top's, and its
+cell area is the routed top's, decap and fill excluded.
 
