@@ -12,7 +12,9 @@ a review of the changed top floorplan (top macros across the spine ends,
 sample mouth registers along the west channel), again by a reviewer with no
 part in it, added rows 25 to 28. The outline near 1.3:1 (a nearly square
 partition and a 640 um spine) was reviewed in the same way and added rows 29
-to 36. Every fix below is in the plan and the interface specification.
+to 36. Every fix below is in the plan and the interface specification, except
+row 37, which a reading of the integration notes by a reader with no part in
+them found at release 1.0 and which is open.
 
 The last column names the run that covers each row. A bench run is a
 ``+test=NAME`` run of the top-level testbench, and sign-off's bench group runs
@@ -187,7 +189,7 @@ table. A row without a cover says so.
      - The 0.7 ns wire budget assumes about 1 mm, but the farthest partition pin is 1.08 mm from the spine registers (about 0.75 ns).
      - minor
      - The plan gives the distance, which the port registers' margin of more than 2 ns covers.
-     - the partition's and the top's sign-off timing at the new outline (R56b +0.177 ns, R56d +0.012 ns)
+     - the partition's and the top's sign-off timing at the new outline (R59: +0.177 ns and +0.031 ns)
    * - 33
      - A 30.24 um channel with six rows and a row height clear of each partition exceeds the specification's 30 um.
      - minor
@@ -197,7 +199,7 @@ table. A row without a cover says so.
      - A spare group that falls on the workspace macro moves below it and leaves the north end of the 22 um gaps beside the macro up to 203 um from a group.
      - minor
      - No change. The gaps hold no rows (rows under 40 um wide are removed), so no instance stands there.
-     - own spare-coverage measure on the routed top (R56d): no cell in the gaps, but the corners beside the steering macro at the south end were 211.4 um from a group, since both spine columns fell on that macro; the tree stage now adds a group in each south corner (not yet routed)
+     - own spare-coverage measure on the routed top: no cell in the gaps (R56d). The corners beside the steering macro at the south end were 211.4 um from a group in R56d, since both spine columns fell on that macro; with a group in each south corner the farthest instance is 190.3 um from one (R59)
    * - 35
      - The plan gives 132 um beside the steering memory, left over from the 687 um spine.
      - minor
@@ -208,3 +210,8 @@ table. A row without a cover says so.
      - minor
      - Corrected in the plan.
      - partition floorplan (R56)
+   * - 37
+     - On each edge the inner rail's TopMetal2 strap (``VSS`` on the south, ``VDD`` on the north) lies behind the other rail's outer strap, so the chip cannot reach its five taps from that edge on TopMetal2.
+     - serious
+     - Not fixed. The inner strap can be fed at its west or east end, and the drop from there to the taps was not analysed. The grid should give each inner-rail tap a gap in the outer strap and a stub to the edge.
+     - not covered: sign-off's IR analysis feeds the taps ideally
