@@ -135,6 +135,24 @@ views, and matched within 1 ps once the flat side read those views too, so
 the check was seen to fail on a known bad input. The check is not a step of
 ``make signoff``, and its misses are open items of release 1.0.
 
+A trial outside the flow wrote each corner's view from that corner's sign-off
+SPEF, the partition's first and the top's with the new partition views, on
+R59's databases in a scratch folder. The check then passed at every corner
+on both levels, every port within 0.004 ns::
+
+  stap_part slow: PASS, setup +0.004 / hold -0.004 ns at res_data[44]
+  stap_part fast: PASS, setup +0.003 / hold -0.003 ns at res_data[63]
+  stap_top slow:  PASS, setup +0.001 ns at scan_out[76], hold -0.001 ns at scan_out[62]
+  stap_top fast:  PASS, +/-0.001 ns at scan_out[73]
+
+The sign-off SPEFs differ from the flow's nominal extraction only in their
+``*C_UNIT`` header (1.12 and 0.88 PF), and the typical views came out equal
+to the release's. The top's check reads the same partition views on both of
+its sides, so it tests the top's own abstraction only. The partition's views
+are tested by the partition's check and by flat timing. Writing the
+partition's views this way changes what the top's tree stage reads, so it
+rebuilds the top, and it is not in release 1.0.
+
 Not run
 -------
 
