@@ -210,9 +210,9 @@ VSS          0.045%           0.503%           0.548%                 1.6%
 Scaled to 1.25 times, the block's own drop is 0.676% on ``VDD`` and 0.685%
 on ``VSS``. The chip grid's budget is what is left of the 2%. From its supply
 to the ten taps of a rail, the chip's drop at 1.25 times must stay within
-1.32% on ``VDD`` and 1.31% on ``VSS``, and the taps of a rail must not differ
-from each other by more than that, since the block's figures assume one
-potential at all ten.
+1.32% on ``VDD`` and 1.31% on ``VSS``. The block's figures assume one
+potential at all ten taps of a rail, so a difference between taps counts
+against the same budget.
 
 The sustained workload (all sixteen channels with the solver running, bench run
 ``workload``) draws 146.25 mW at typical (1.2 V, 25 C) in R59, so the
