@@ -100,7 +100,7 @@ and figures of each, and section "Open items after R53 and R54" of
 [runs/history.rst](runs/history.rst) those of the first outline.
 
 - Power taps: on each edge the inner rail's TopMetal2 strap lies behind the other rail's outer strap, so the chip cannot reach its five taps from that edge on TopMetal2, only at the strap's west or east end; the drop along the strap from there was not analysed (`doc/integration.rst`, Power).
-- The hand-off Liberty views are written from the nominal extraction at every corner: `make liberty-check` passes at typical and fast and fails at slow, where the views are optimistic by up to 0.31 ns against sign-off's slow parasitics (R59). Views written from each corner's sign-off parasitics passed at every corner within 0.004 ns in a trial outside the flow; the change rebuilds the top, so it is not in release 1.0. The views hold no OCV, and only `func` has a view.
+- The hand-off Liberty views are written from the nominal extraction at every corner: `make liberty-check` passes at typical, and fails at slow on both levels, where the views are optimistic by up to 0.31 ns against sign-off's slow parasitics, and at fast on one port of the top (R59). Views written from each corner's sign-off parasitics passed at every corner within 0.004 ns in a trial outside the flow; the change rebuilds the top, so it is not in release 1.0. The views hold no OCV, and only `func` has a view.
 - The legaliser still moves new cells far: 896.1 um at placement, 900.9 um in the global-route ECO and 569.8 um in the routed ECO (R59). The causes were found (buffers put in the row-less bands north and south of the east partitions and over partitions, and full west-channel rows near the spine), but a 100 um bound with a row-aware placement of new cells stopped the global-route ECO (DPL-0036) in a trial outside the flow, so no bound is in the flow.
 - Antenna: the route stage repairs in rounds, and a register pin that the diodes cannot mend (long Metal2 runs joined through Metal3, four pins in R56d) needs further rounds; R59 needed two. The input-area repair for registers was tried on R51's route only and is not in the flow.
 - Top clock tree: R58 reads R51b's tree by group; the unintended offsets and the proposed rebalancing are not done. The top's setup margin at sign-off is +0.031 ns (R59).
