@@ -105,6 +105,12 @@ up to 0.31 ns (``scan_out``), 0.26 ns (``dsnap_ready``) and 0.22 ns
 own parasitics, a chip that times the block by its views must keep these
 margins at the ports.
 
+After release 1.0 the hand-off rule writes the slow and fast views from a
+copy of the level's extraction with that corner's capacitance unit, the one
+that sign-off uses. With those views the check passed at every corner on both
+levels within 0.004 ns (run R60, not a release). Release 1.0's views are the
+ones in the table above.
+
 The views have further limits:
 
 * There is a Liberty view of ``func`` only. The ``shift`` and ``bist`` modes

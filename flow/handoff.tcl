@@ -30,7 +30,24 @@ if {$mode ne "func"} {
   exit
 }
 
-read_spef $build_dir/final.spef
+# Sign-off extracts every corner with the kit's nominal rules and scales the
+# wire capacitance, by 1.12 at slow and 0.88 at fast, so each corner's view is
+# timed on the routed extraction with that corner's capacitance unit
+set capacitance_unit [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set spef $build_dir/final.spef
+if {$capacitance_unit != 1} {
+  set input [open $spef]
+  set text [read $input]
+  close $input
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_unit PF" text] != 1} {
+    error "$spef has no *C_UNIT 1 PF line"
+  }
+  set spef $build_dir/final_$corner.spef
+  set output [open $spef w]
+  puts -nonewline $output $text
+  close $output
+}
+read_spef $spef
 # Both levels get a timing view: the partition's for the top, the top's for
 # the chip that places it. The top's view times its partitions by their own
 # views.

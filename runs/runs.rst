@@ -74,6 +74,7 @@ R56d  stap_top  filled GDS       +0.012    0         0.051  0         0     n/a 
 R57   stap_top  unit bench       n/a       n/a       n/a    n/a       n/a   n/a           r57_solver_stalls
 R58   stap_top  tree analysis    n/a       n/a       n/a    n/a       n/a   n/a           r58_top_clock_groups
 R59   both      sign-off         +0.031    0         0.053  0         0     675,282 um2   r59_release
+R60   stap_top  sign-off         +0.071    0         0.051  0         0     677,245 um2   r60_liberty_views
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -164,5 +165,7 @@ solver's unit bench with forced stalls, before and after the interlock fix,
 and R58 the reading of R51b's clock tree by group. R59 is ``make signoff``
 from a clean checkout at the new outline with the spare corners, and release
 1.0's ``--release`` runs on its build; its figures are the top's, and its
-cell area is the routed top's, decap and fill excluded.
+cell area is the routed top's, decap and fill excluded. R60 is the top
+rebuilt from its tree stage with the partition's views at each corner's
+capacitance, in a copy of R59's build folder, with its sign-off run.
 

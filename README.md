@@ -26,6 +26,15 @@ testbench. The first outline's figures (R26, R51b, R53) are kept in
 `runs/history.rst`, and the sign-off figures are recorded in
 `runs/signoff.csv`.
 
+After the release, the head's hand-off rule writes the slow and fast Liberty
+views at those corners' capacitance (R60, `runs/r60_liberty_views.rst`). The
+partition's views feed the top's tree stage, so R60 rebuilt the top from
+there in a copy of R59's build folder and signed it off: SIGNOFF PASS, setup
++0.071 ns, hold +0.051 ns, and `make liberty-check` passes at every corner
+on both levels. R60 is not a clean checkout and not a release, and the table
+below gives release 1.0's figures. `runs/signoff.csv` now holds R60's
+figures for the top; release 1.0's record is that of b36f4e0.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Snapshot rate (cycles x lanes) | at most 48 | 48 (48 cycles, 1 lane) | bench `workload` |
@@ -100,7 +109,7 @@ and figures of each, and section "Open items after R53 and R54" of
 [runs/history.rst](runs/history.rst) those of the first outline.
 
 - Power taps: on each edge the inner rail's TopMetal2 strap lies behind the other rail's outer strap, so the chip cannot reach its five taps from that edge on TopMetal2, only at the strap's west or east end; the drop along the strap from there was not analysed (`doc/integration.rst`, Power).
-- The hand-off Liberty views are written from the nominal extraction at every corner: `make liberty-check` passes at typical, and fails at slow on both levels, where the views are optimistic by up to 0.31 ns against sign-off's slow parasitics, and at fast on one port of the top (R59). Views written from each corner's sign-off parasitics passed at every corner within 0.004 ns in a trial outside the flow; the change rebuilds the top, so it is not in release 1.0. The views hold no OCV, and only `func` has a view.
+- Release 1.0's hand-off Liberty views are written from the nominal extraction at every corner: `make liberty-check` passes at typical, and fails at slow on both levels, where the views are optimistic by up to 0.31 ns against sign-off's slow parasitics, and at fast on one port of the top (R59). The head writes them at each corner's capacitance and passes at every corner within 0.004 ns (R60), but no clean checkout or release has that change yet. The views hold no OCV, and only `func` has a view.
 - The legaliser still moves new cells far: 896.1 um at placement, 900.9 um in the global-route ECO and 569.8 um in the routed ECO (R59). The causes were found (buffers put in the row-less bands north and south of the east partitions and over partitions, and full west-channel rows near the spine), but a 100 um bound with a row-aware placement of new cells stopped the global-route ECO (DPL-0036) in a trial outside the flow, so no bound is in the flow.
 - Antenna: the route stage repairs in rounds, and a register pin that the diodes cannot mend (long Metal2 runs joined through Metal3, four pins in R56d) needs further rounds; R59 needed two. The input-area repair for registers was tried on R51's route only and is not in the flow.
 - Top clock tree: R58 reads R51b's tree by group; the unintended offsets and the proposed rebalancing are not done. The top's setup margin at sign-off is +0.031 ns (R59).
@@ -130,7 +139,9 @@ The R59 figures come from `make signoff` in a fresh clone of b15b687 with
 an empty build folder, whose clone moved to b36f4e0 before the top's
 sign-off run compared its record, and from `signoff run --release` and
 `make liberty-check` at b36f4e0 on the same build folder. Later commits
-change documents only. The first-outline figures come from 83bef70 (R53).
+change documents and, after the release, the hand-off rule's Liberty views
+(R60, from the head's flow in a copy of R59's build folder). The
+first-outline figures come from 83bef70 (R53).
 
 ## Commands
 
@@ -153,7 +164,7 @@ the specification's locked limits.
 - `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2` and `top-final` build the top's stages after placement, one database each: clock tree, global route with the timing ECO (`TOP_ECO=0` leaves it out), detailed route with antenna repair, the ECO on the routed database with extracted wires, that ECO again without group skew, and the final views.
 - `make signoff` builds both levels to GDS, runs both sign-off runs, writes the hand-off views and runs the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split). Every step runs even when an earlier one fails, and the target fails if any did.
 - `make handoff` writes the GDS, abstract LEF, Liberty for each corner, netlist, the SPEF of each corner (from the sign-off runs) and the SDC of each mode of both routed levels into `build/handoff/`; `doc/integration.rst` describes them.
-- `make liberty-check` times each level's hand-off Liberty view against the routed level with its sign-off parasitics, port by port at every corner; it is not a step of `make signoff`, and at release 1.0 it fails at slow (both levels) and fast (top), listed under open items.
+- `make liberty-check` times each level's hand-off Liberty view against the routed level with its sign-off parasitics, port by port at every corner. It is not a step of `make signoff`. At release 1.0 it fails at slow (both levels) and fast (top), and on the head's views it passes (R60).
 - `python3 scripts/pin_table.py --top-run RUN --part-run RUN` writes the generated pin, tap and clock tables of `doc/integration.rst` and the full pin list `doc/integration_pin_list.csv` from the hand-off views, after `scripts/clock_table.tcl` has measured each level and corner (commands in `doc/integration.rst`).
 - `make solver-l-busy`, `make frame-primed` and `make solver-s-acc-b` run the proofs on the solver's `l_busy` interlock and on two mutant survivors, each with controls that must fail.
 - `make solver-stalls` runs the solver's unit bench against the model with stalls forced into its pass issue, at 0 to 50%.
