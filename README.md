@@ -186,4 +186,4 @@ Verilog, SymbiYosys (`sby`) with `yosys-abc` and z3 for the proofs, Python
 
 | Release | Commit | Runs | Open items |
 |---|---|---|---|
-| 1.0 | b36f4e0 | R59: `make signoff` from a clean checkout, both sign-off runs and `signoff run --release` on both levels, SIGNOFF PASS (`runs/r59_release.rst`) | the open items above as of R59, the power taps of the inner rails and the slow Liberty views first among them |
+| 1.0 (tag `v1.0`) | b36f4e0 | R59: `make signoff` from a clean checkout of b15b687, which builds the same, both sign-off runs and `signoff run --release` on both levels, SIGNOFF PASS (`runs/r59_release.rst`) | the open items above, the power taps of the inner rails first; its Liberty views miss `make liberty-check` at slow and fast, which the head mends (R60) |
