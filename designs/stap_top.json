@@ -19,6 +19,7 @@
     "rtl/stap_part.sv",
     "rtl/stap_reg_block.sv",
     "rtl/stap_reset_control.sv",
+    "rtl/stap_reset_request.sv",
     "rtl/stap_reset_sync.sv",
     "rtl/stap_ring_node.sv",
     "rtl/stap_rsqrt.sv",

@@ -276,12 +276,12 @@ Resets
 ------
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asserted low and
-asynchronously, and each is released through a two-stage synchronizer in its
-own domain. Both clocks must run for a release, because each FIFO side between
-the ring and the core is released by a synchronizer in its own clock. Each reset
-must stay low for at least 160 ns (four ``ring_clk`` periods). The partitions
-take the synchronized core reset from a spine register and register it again at
-their port. The reset pins are bounded to one core period from the pin
+asynchronously. ``rst_n`` clears the core logic at once, and the ring link and
+the steering store see both resets through two-stage synchronizers, so both
+clocks must run while a reset is low and for its release. Each reset must stay
+low for at least 320 ns (eight ``ring_clk`` periods). The partitions take the
+synchronized core reset from a spine register and register it again at their
+port. The reset pins are bounded to one core period from the pin
 (``set_max_delay``) and have no hold check.
 
 ============== ===============================================================
@@ -290,6 +290,7 @@ Reset          What it does
 ``rst_n``      Clears every core register, empties both ring FIFOs, and makes
                the despread port wait for a beat with ``dsnap_epoch``. The ring
                node answers BUSY until the release has reached the ring domain.
+               A steering copy that has started runs to its end.
                Memory contents are kept, but no output is marked valid until
                new weights are swapped in.
 ``ring_rst_n`` Clears the ring node and both FIFOs. A queued command, or a

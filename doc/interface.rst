@@ -118,14 +118,16 @@ Byte  Content
 ===== ==================================================================
 
 The node counts bytes while ``ring_in_frame`` is high and starts a new packet
-after byte 8, so packets may follow each other without a gap. It decides a
-read at byte 4 and holds any answer arriving from the core until byte 8 of a
-packet addressed to it has passed, so the data and status bytes of one packet
-always agree. A low
-``ring_in_frame`` in the middle of a packet abandons it: the node forwards it
-unchanged and acts on nothing. Packets for other addresses pass unchanged. For
-a packet addressed to this node the node replaces the status byte, and for a
-read that returns data also bytes 4 to 7:
+after byte 8, so packets may follow each other without a gap. It decides at
+byte 4 whether a read returns data, and at byte 8 whether it queues a fetch
+(rules 2 and 3 below apply to byte 8). An answer arriving from the core is held
+from byte 4 to byte 8 of a packet addressed to the node, so the data and status
+bytes of one packet always agree. A low ``ring_in_frame`` in the middle of a
+packet abandons it: the node forwards the rest unchanged and acts on nothing. A
+read that hit has then already sent the data bytes that passed, and the
+read-return register keeps its answer. Packets for other addresses pass
+unchanged. For a packet addressed to this node the node replaces the status
+byte, and for a read that returns data also bytes 4 to 7:
 
 ====== =====================================================================
 Status Meaning
@@ -163,16 +165,19 @@ different addresses that alternate would otherwise evict each other's answer
 for ever.
 
 Resets and the ring. While ``ring_rst_n`` is low the node drives
-``ring_out_frame`` low and ``ring_out_data`` to zero. The node takes part from
-the third or fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises (two
+``ring_out_frame`` low and ``ring_out_data`` to zero. It takes part from the
+third or fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises (two
 synchronizer stages), so a master must not start a packet before the fourth
-edge. A core reset reaches the ring domain asynchronously, so a write
-acknowledged in the same ``ring_clk`` cycle as the fall of ``rst_n`` may be
-lost with the FIFO. While the core is in reset
-(``rst_n`` low, and until the ring domain has seen it released) the node answers
-every packet addressed to it with BUSY, and it empties its read-return register
-and forgets any fetch in flight, so a read after a core reset always fetches
-again.
+edge. The ring domain sees a reset of either domain, or the start of memory
+BIST, from the third or fourth ``ring_clk`` edge after it, and the release from
+the fifth or sixth edge after it. In between the node answers every packet
+addressed to it with BUSY, and it empties its read-return register and forgets
+any fetch in flight, so a read after a core reset always fetches again. A write
+acknowledged before the ring domain has seen a core reset may be lost with the
+FIFO. A write whose byte 8 arrives within three ``ring_clk`` edges after
+``ring_rst_n`` falls may still be queued and applied whole, although its status
+byte is not sent. A core reset or BIST start between byte 4 and byte 8 of a read
+gives BUSY, and bytes 4 to 7 are then undefined.
 
 Register map
 ------------
@@ -195,15 +200,19 @@ Addr   Name             Acc  Reset      Contents
 0x0006 OUT_SHIFT        RW   0x0000000E bits 4:0 output shift
 0x0007 ALPHA_FLOOR      RW   0x00000010 bits 15:0 least accepted alpha, in units of 2^-14
 0x0008 STEER_COMMIT     RW   0x00000000 write: bits 3:0 channel whose vector is replaced by
-                                        the staging slot; read: bit 31 a commit is pending,
-                                        bits 3:0 its channel
+                                        the staging slot; read: bit 31 a commit is pending
+                                        or being copied, bits 3:0 its channel, or with none
+                                        pending the channel of the last commit
 0x0009 STATUS           RO   0x00000000 bit 0 UPDATE or SOLVE in progress, bit 1 a burst
                                         is being received, bit 2 weights were swapped at
                                         least once since reset
 0x000A SOLVE_FAILS      RC   0x00000000 bits 15:0 failed solves, saturating
-0x000B OVERRUNS         RC   0x00000000 bits 15:0 epoch marks offered during UPDATE or SOLVE
-0x000C FRAMING_ERRORS   RC   0x00000000 bits 15:0 discarded bursts
-0x000D EPOCHS           RO   0x00000000 bits 15:0 swaps taken effect since reset, wrapping
+0x000B OVERRUNS         RC   0x00000000 bits 15:0 epoch marks offered during UPDATE or
+                                        SOLVE, saturating
+0x000C FRAMING_ERRORS   RC   0x00000000 bits 15:0 discarded bursts, saturating
+0x000D EPOCHS           RO   0x00000000 bits 15:0 swaps since reset, each counted when the
+                                        first result computed with the new set is formed,
+                                        before its ``bf_valid``; wrapping
 0x000E FAILED_CHANNELS  RO   0x00000000 bit k: the last solve of channel k failed
 0x000F WEIGHT_EXP       RO   0x00000000 bits 4k+3 to 4k: the shared weight exponent last
                                         solved for channel k, k = 0 to 7, set when the
@@ -280,7 +289,8 @@ Beat 191 without ``dsnap_last``         Framing error as above. Later beats are
 Beat with ``dsnap_epoch`` in mid-burst  Framing error for the burst in progress; the
                                         new beat starts a new burst.
 Beats before the first ``dsnap_epoch``  Discarded (accepted with ready high), also
-after a core reset                      after a framing error.
+after a core reset and after a well     after a framing error. They are not counted.
+framed burst
 Steering commit during UPDATE or SOLVE  Pending (STEER_COMMIT bit 31) until the end
                                         of SOLVE, or of UPDATE with the solver off;
                                         the solve uses the old vector whole. Other
@@ -288,6 +298,12 @@ Steering commit during UPDATE or SOLVE  Pending (STEER_COMMIT bit 31) until the 
                                         running commit.
 Commit while another commit is pending  The later write replaces the pending
                                         channel; one commit is done.
+Core reset or BIST start during a       A copy that has started runs to its end
+steering commit                         (36 ``clk`` cycles). A commit still pending
+                                        when the reset reaches the steering store
+                                        (two or three ``clk`` edges after ``rst_n``
+                                        falls) is lost. The vector is old or new
+                                        as a whole.
 Ring access to steering memory while    Waits in the FIFO; the ring sees BUSY when
 UPDATE or SOLVE runs                    the FIFO is full.
 Settings write during an epoch          Applies at the next epoch mark.
@@ -298,10 +314,15 @@ Sample offered while SWAP happens       No effect on acceptance. The output of o
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-two-stage synchronizers. Each must be held low for at least 160 ns (four
-``ring_clk`` periods) so that both synchronizers on both sides of the clock
-crossings see it.
+``rst_n`` and ``ring_rst_n`` are asynchronous. ``rst_n`` clears the core logic at
+once and is released through a two-stage synchronizer in ``clk``. The ring node,
+both FIFOs and the register block's command sequence see a reset of either
+domain only through two-stage synchronizers in their own clock. When its domain
+sees a reset, each side of the ring link stops taking and giving FIFO entries,
+and it clears its FIFO pointers once it has also seen the other side stop. Each
+reset must be held low for at least 320 ns (eight ``ring_clk`` periods), so that
+both sides have stopped and cleared before either runs again, and a steering
+copy in progress ends inside the reset.
 
 ============== ===============================================================
 Reset          What it does
@@ -310,19 +331,22 @@ Reset          What it does
                counters, the epoch state, the sample and despread ports, the
                output bank and every ``bf_valid`` state. The despread port then
                discards beats until one with ``dsnap_epoch``. The first covariance
-               update of each channel afterwards starts from z z\ :sup:`H`. Both
-               FIFOs between the ring and the core are emptied. The ring node
+               update of each channel afterwards starts from z z\ :sup:`H`. A
+               steering copy that has started runs to its end, and a commit
+               still pending is lost. Both FIFOs between the ring and the core
+               are emptied. The ring node
                answers BUSY until the release has reached the ring domain, and
                forgets its fetch and read-return register. Memory contents are
                kept, but the covariance is ignored as above and no output is
                marked valid until new weights are swapped in.
-``ring_rst_n`` Clears the ring node and both FIFOs. A command in a FIFO is
-               lost; a write that was acknowledged but not yet applied may be
-               lost. The core domain is otherwise not affected.
+``ring_rst_n`` Clears the ring node and both FIFOs, and stops the register
+               block's command sequence. A command in a FIFO is lost; a write
+               that was acknowledged but not yet applied may be lost. The core
+               domain is otherwise not affected.
 ============== ===============================================================
 
-After ``rst_n`` rises, ``sample_ready`` and ``dsnap_ready`` stay low for at
-least two and at most eight ``clk`` cycles. A transfer in the first cycle that
+After ``rst_n`` rises, or ``mbist_run`` falls, ``sample_ready`` and
+``dsnap_ready`` stay low for at least two and at most eight ``clk`` cycles. A transfer in the first cycle that
 ready is high is handled like any other.
 
 Memory BIST

@@ -411,21 +411,34 @@ derates early and late. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1
 and the tester drives both clock pins. Mode ``bist`` holds ``mbist_run`` at 1
 and runs the BIST engines at speed on ``clk``.
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-two-stage synchronizers in their own domains. The partitions get the
-synchronized core reset from a spine register, and register it again at their
-port. In test mode a bypass after the synchronizer, after the spine register
-and after the partition's port register selects the reset pin, so a scan load
-cannot reset the chains.
+``rst_n`` clears the core logic at once and is released through a two-stage
+synchronizer in ``clk``. The partitions get the synchronized core reset from a
+spine register, and register it again at their port. In test mode a bypass
+after the synchronizer, after the spine register and after the partition's port
+register selects the reset pin, so a scan load cannot reset the chains.
+
+The steering store is the one core unit that a core reset must not cut short,
+because the steering memory keeps its contents through the reset. Its copy
+engine has no asynchronous reset. It sees the reset two or three cycles late
+through a synchronizer, drops a commit that has not started, lets a running
+copy (36 cycles) finish, and clears itself once the reset has lasted 40 cycles,
+which also sets it at power-up. So no reset edge moves the steering macro's
+address or enables inside a copy write.
 
 The ring and the core exchange commands and answers through two Gray-pointer
-FIFOs. Each side of a FIFO is held in reset while either domain's reset is
-asserted. The hold is asserted asynchronously by either reset, so both sides
-stop at the same instant and no pointer can jump ahead of the far side's
-reset, and it is released through a synchronizer in each domain. A reset
-therefore needs two cycles of the slower clock to be released cleanly on the
-far side, so both resets must stay low for at least four ``ring_clk`` periods
-(160 ns), which also covers the three-register reset path to the partitions.
+FIFOs. Everything on the link (the ring node, both FIFOs and the register
+block's command sequence) sees a reset of either domain only through
+two-stage synchronizers in its own clock, so no reset edge lands inside a cycle
+that the other domain samples. When its domain sees a reset, each side stops at
+once (no push, no pop, the node answers BUSY). It clears its FIFO pointers only
+after it has seen, through one more synchronizer, that the far side has stopped
+as well, so a running side never samples a pointer that jumps and no pointer
+can run ahead of the far side's reset. On release each side leaves its clear,
+then runs from the next edge. The worst case of this sequence is about 190 ns
+from the fall of a reset (four ``ring_clk`` edges to stop the ring side, three
+``clk`` edges to see it in the core, and one more edge to clear), and the
+steering store needs 43 ``clk`` cycles (307 ns) to settle, so both resets must
+stay low for at least 320 ns (eight ``ring_clk`` periods).
 Memory BIST holds the core in reset through the same path, so the ring sees it
 as a core reset.
 

@@ -8,6 +8,7 @@ module stap_ring_node
 (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        out_rst_n,
   input  logic        core_ready,
 
   input  logic [7:0]  ring_in_data,
@@ -84,21 +85,18 @@ module stap_ring_node
     end
   end
 
-  // Responses are held in the FIFO while a packet for this node passes, so
-  // the read-return register cannot change between the data bytes and the
-  // status byte of one packet.
-  assign resp_pop = ~resp_empty & ~for_node;
+  // An answer is held in the FIFO from the byte where a read hit is decided
+  // to the status byte, so the data and status bytes of one packet agree.
+  // Earlier in a packet it is taken, so a poll collects at any spacing.
+  assign resp_pop = ~resp_empty & core_ready & ~(for_node & (byte_index >= 4'd4));
 
   // read hit, decided at the first data byte
   assign hit_now = for_node & is_read & return_valid & (return_address == address);
   assign hit_selected = (byte_index == 4'd4) ? hit_now : hit;
 
-  // status byte
   assign packet_end = ring_in_frame & for_node & (byte_index == 4'd8);
 
-  // core_ready falls asynchronously with a core reset. A packet that ends in
-  // that cycle may see either answer, as if the reset came a cycle earlier
-  // or later, and an accepted write is flushed with the FIFO.
+  // status byte
   always_comb begin
     if (!core_ready) begin
       status = RING_STATUS_BUSY;
@@ -111,15 +109,15 @@ module stap_ring_node
     end
   end
 
-  assign write_accept = packet_end & is_write & ~cmd_full;
+  assign write_accept = packet_end & is_write & ~cmd_full & core_ready;
   assign read_collect = packet_end & is_read & hit;
-  assign fetch_launch = packet_end & is_read & ~hit & ~fetch_pending & ~cmd_full;
+  assign fetch_launch = packet_end & is_read & ~hit & ~fetch_pending & ~cmd_full & core_ready;
 
   assign cmd_push = write_accept | fetch_launch;
   assign cmd_data = {is_write, address, data};
 
-  // Fetch and read-return state is reset with the ring side of the FIFOs,
-  // so a core reset clears it together with the request and answer queues.
+  // Fetch and read-return state is cleared while the link to the core is
+  // stopped, so a read after a core reset always fetches again.
   always_ff @(posedge ring_clk or negedge core_ready) begin
     if (!core_ready) begin
       return_valid <= 1'b0;
@@ -180,8 +178,10 @@ module stap_ring_node
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // The output register is cleared at once, so the ring goes quiet as soon
+  // as its reset falls. Nothing in the node samples it.
+  always_ff @(posedge ring_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
       ring_out_data <= '0;
       ring_out_frame <= 1'b0;
     end else begin

@@ -50,13 +50,19 @@ module stap_top
   logic core_rst_n;
   logic func_rst_n;
   logic [PARTS-1:0] part_rst_n;
+  logic func_hold_n;
+  // verilator lint_off SYNCASYNCNET
+  logic core_link_n;
+  // verilator lint_on SYNCASYNCNET
   logic core_fifo_rst_n;
   logic ring_node_rst_n;
-  // The ring side FIFO reset also tells the ring node that the core is out
-  // of reset, for its status byte.
+  logic ring_out_rst_n;
+  // The ring link state also tells the ring node that the core is out of
+  // reset, for its status byte.
   // verilator lint_off SYNCASYNCNET
-  logic ring_fifo_rst_n;
+  logic ring_link_n;
   // verilator lint_on SYNCASYNCNET
+  logic ring_fifo_rst_n;
 
   // The top's own chains are stitched in layout, so their inputs have no
   // load in RTL.
@@ -165,7 +171,7 @@ module stap_top
   logic                            commit_write;
   logic [3:0]                      commit_chan;
   logic                            commit_busy;
-  logic                            copy_active;
+  logic                            copy_busy;
   logic                            steer_men;
   logic                            steer_wen;
   logic                            steer_ren;
@@ -180,6 +186,7 @@ module stap_top
   logic                            cmd_pop;
   logic [48:0]                     cmd_head;
   logic                            cmd_empty;
+  logic                            cmd_waiting;
   logic                            resp_push;
   logic [31:0]                     resp_push_data;
   logic                            resp_full;
@@ -218,8 +225,12 @@ module stap_top
     .core_rst_n     (core_rst_n),
     .func_rst_n     (func_rst_n),
     .part_rst_n     (part_rst_n),
+    .func_hold_n    (func_hold_n),
+    .core_link_n    (core_link_n),
     .core_fifo_rst_n(core_fifo_rst_n),
     .ring_node_rst_n(ring_node_rst_n),
+    .ring_out_rst_n (ring_out_rst_n),
+    .ring_link_n    (ring_link_n),
     .ring_fifo_rst_n(ring_fifo_rst_n)
   );
 
@@ -495,7 +506,7 @@ module stap_top
     .epoch_mark       (epoch_mark),
     .burst_good       (burst_good),
     .upd_done         (upd_done),
-    .copy_active      (copy_active),
+    .copy_active      (copy_busy),
     .result_valid     (results_valid),
     .result_set       (result_set),
     .ws_chan_enable   (ws_chan_enable),
@@ -573,7 +584,7 @@ module stap_top
   // steering memory
   stap_steer_store u_steer_store (
     .clk           (clk),
-    .rst_n         (func_rst_n),
+    .hold_n        (func_hold_n),
     .allow         (!seq_busy && !solver_busy),
     .solver_rd_en  (steer_rd_en),
     .solver_rd_addr(steer_rd_addr),
@@ -585,7 +596,7 @@ module stap_top
     .commit_write  (commit_write),
     .commit_chan   (commit_chan),
     .commit_busy   (commit_busy),
-    .copy_active   (copy_active),
+    .copy_busy     (copy_busy),
     .mem_men       (steer_men),
     .mem_wen       (steer_wen),
     .mem_ren       (steer_ren),
@@ -616,9 +627,9 @@ module stap_top
   stap_reg_block u_reg_block (
     .clk                 (clk),
     .rst_n               (func_rst_n),
-    .cmd_rst_n           (core_fifo_rst_n),
+    .cmd_rst_n           (core_link_n),
     .scan_en             (scan_en),
-    .cmd_empty           (cmd_empty),
+    .cmd_empty           (!cmd_waiting),
     .cmd_data            (cmd_head),
     .cmd_pop             (cmd_pop),
     .resp_full           (resp_full),
@@ -652,6 +663,10 @@ module stap_top
   );
 
   // ring crossing
+  // The register block takes no command while the link is stopped, so the
+  // core side of the FIFO stands still until both sides are cleared.
+  assign cmd_waiting = !cmd_empty && core_link_n;
+
   stap_async_fifo #(.WIDTH(49), .DEPTH_BITS(1)) u_cmd_fifo (
     .wr_clk  (ring_clk),
     .wr_rst_n(ring_fifo_rst_n),
@@ -681,7 +696,8 @@ module stap_top
   stap_ring_node u_ring_node (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_node_rst_n),
-    .core_ready    (ring_fifo_rst_n),
+    .out_rst_n     (ring_out_rst_n),
+    .core_ready    (ring_link_n),
     .ring_in_data  (ring_in_data),
     .ring_in_frame (ring_in_frame),
     .ring_out_data (ring_out_data),

@@ -118,17 +118,17 @@ reason = "FIFO words, read only below the synchronised write pointer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "core reset, asserted at once and released through two-stage synchronisers"
+reason = "core reset, asserted at once in the core and seen by the ring link and the steering store through two-stage synchronisers"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-reason = "ring reset, asserted at once and released through two-stage synchronisers"
+reason = "ring reset, seen by the ring node and by both sides of the ring link through two-stage synchronisers"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_reset.func_sync_n_reg"]
-reason = "the functional reset also holds the ring side of the FIFOs, released through its own synchroniser in ring_clk"
+scheme = "synchroniser"
+from = ["u_reset.core_run_n_reg", "u_reset.ring_run_n_reg"]
+reason = "each side of the ring link tells the other that it has stopped, through a two-stage synchroniser in the other clock"
 
 # Supply taps: five for each rail on the outermost TopMetal2 straps at the
 # north and south edges. flow/pdn_top.tcl writes this list from the grid

@@ -175,16 +175,16 @@ if {$mode eq "flow"} {
   }
 }
 
-# Resets are asserted asynchronously and released through synchronizers
+# Resets enter reset pins and the first stages of synchronizers
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
 # The core reset is asynchronous: bound its wires to one core period and drop hold
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # The core reset is asynchronous: bound its wires to one core period and drop hold
 set_false_path -hold -from [get_ports rst_n]
-# The ring reset is asynchronous and also reaches the core side of the ring FIFOs
+# The ring reset is asynchronous and also reaches a synchronizer in the core
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $clk_period
-# The ring reset is asynchronous and also reaches the core side of the ring FIFOs
+# The ring reset is asynchronous and also reaches a synchronizer in the core
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring and core crossings. Every path between the two clocks is a Gray pointer
