@@ -244,11 +244,16 @@ One epoch runs through four states, shown in STATUS:
 2. UPDATE. After a well framed burst (``dsnap_last`` on beat 191) each partition
    updates the covariance of its enabled channels. ``dsnap_ready`` is low.
 3. SOLVE. If the solver is enabled, the solver computes new weights for every
-   enabled channel in turn, 0 to 15. ``dsnap_ready`` is low.
+   enabled channel in turn, 0 to 15. ``dsnap_ready`` is low. SOLVE waits in
+   UPDATE, which STATUS and OVERRUNS count, until the previous swap has taken
+   effect and a running steering copy has ended.
 4. SWAP. All weight banks swap at the start of the next OLD phase, which is
    the same frame in every partition. Channel enables and the output shift
-   take effect here. The output of snapshot n uses the new set if the OLD phase
-   that followed snapshot n-1 began after the swap, and the old set otherwise.
+   take effect here. The output of snapshot n uses the new set if snapshot n-1
+   was accepted no earlier than ``NEW_CYCLES - 2`` cycles (14 at one lane, 6 at
+   two) before the ``clk`` edge after which ``dsnap_ready`` is high again at the
+   end of SOLVE, and the old set otherwise, because the banks turn at the OLD
+   phase that follows snapshot n-1.
    The first snapshot after a reset therefore never uses a set swapped in after
    the reset, and the second can.
    With no snapshots arriving the swap waits. The despread port accepts the

@@ -105,8 +105,8 @@ not updated.
 For example, with C = 0, E = 0, an empty matrix and I = Q = 16000 on every
 element, V = 5.12e8 * 2^16, so bitlen is 45, E' = 7 and the diagonal becomes
 4,000,000. If the same channel later falls to I = Q = 40 with lambda = 0.99, R
-decays until the new diagonal needs fewer bits and E falls with it, so the
-small term is added at full resolution again within the forgetting time.
+decays, and E falls one step each time R halves (about every 69 epochs at
+lambda = 0.99), so the small term regains a bit of resolution at each step.
 
 Solver
 ^^^^^^
