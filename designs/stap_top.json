@@ -87,7 +87,9 @@
       "+test=errors",
       "+test=steer",
       "+test=mbist",
-      "+test=schedule"
+      "+test=schedule",
+      "+test=commit_reset",
+      "+test=poll"
     ]
   },
   "spec": "doc/plan.rst",

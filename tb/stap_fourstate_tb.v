@@ -56,7 +56,7 @@ module stap_fourstate_tb;
 
   // resets at their minimum length and a little more
   initial begin
-    #200 rst_n = 1'b1;
+    #330 rst_n = 1'b1;
     ring_rst_n = 1'b1;
   end
 

@@ -33,6 +33,8 @@ module stap_ring_master
   int          tx_index = 0;
   logic        tx_active = 1'b0;
   logic        frame_noise = 1'b0;
+  int          gap_bytes = 0;
+  int          idle_left = 0;
   event        byte_driven;
 
   // receive side
@@ -117,9 +119,10 @@ module stap_ring_master
 
   // Drive on the falling edge so that the node samples settled bytes. The
   // node may join as late as the fourth rising edge after ring_rst_n rises,
-  // so a packet starts after the third at the earliest.
+  // so a packet starts after the third at the earliest. Each packet is
+  // followed by gap_bytes idle bytes before the next one starts.
   always @(negedge ring_clk) begin
-    if (!tx_active && tx_queue_length.size() > 0 && release_edges >= 3) begin
+    if (!tx_active && tx_queue_length.size() > 0 && release_edges >= 3 && idle_left == 0) begin
       tx_bytes = tx_queue_bytes.pop_front();
       tx_length = tx_queue_length.pop_front();
       tx_index = 0;
@@ -129,9 +132,13 @@ module stap_ring_master
       ring_in_frame <= 1'b1;
       ring_in_data <= tx_bytes[71 - 8 * tx_index -: 8];
       tx_index = tx_index + 1;
-      if (tx_index == tx_length) tx_active = 1'b0;
+      if (tx_index == tx_length) begin
+        tx_active = 1'b0;
+        idle_left = gap_bytes;
+      end
       -> byte_driven;
     end else begin
+      if (idle_left > 0) idle_left--;
       ring_in_frame <= frame_noise ? random_word()[9] : 1'b0;
       ring_in_data <= random_word()[31:24];
     end
@@ -240,7 +247,7 @@ module stap_ring_master
     echo_length = result_echo_length;
   endtask
 
-  // Up to TRAIN_LENGTH packets back to back, with no idle byte between them
+  // Up to TRAIN_LENGTH packets, gap_bytes idle bytes apart
   task automatic exchange_train(input int count);
     request_count = count;
     request(KIND_TRAIN, 8'h00, '0, '0, '0, '0, "");

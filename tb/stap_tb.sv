@@ -5,7 +5,7 @@ module stap_tb;
   // timing
   localparam real RING_HALF_NS = 20.0;
   localparam real RING_PHASE_NS = 13.37;
-  localparam real RESET_NS = 160.0;
+  localparam real RESET_NS = 320.0;
   localparam real WATCHDOG_NS = 4.0e6;
   localparam int  LATENCY_LIMIT = FRAME_CYCLES + 14;
   localparam int  LATENCY_WINDOW = 2 * FRAME_CYCLES + 40;
@@ -15,6 +15,10 @@ module stap_tb;
   localparam int  MBIST_TIMEOUT = 400000;
   localparam int  POWER_UP_GRACE = 8;
   localparam int  SOLVE_CHANNEL_CYCLES = 1723;
+  localparam int  COMMIT_CHANNEL = 3;
+  localparam int  COMMIT_DELAYS = 61;
+  localparam int  BIST_DELAY_STEP = 4;
+  localparam int  POLL_TRAINS = 8;
 
   // case files
   localparam int EPOCH_WORDS = 600;
@@ -526,19 +530,19 @@ module stap_tb;
         end
         since_accept = -1;
         since_core_release = 0;
-        release_window = !rst_n;
+        release_window = 1'b1;
         sample_ready_seen = 1'b0;
         dsnap_ready_seen = 1'b0;
       end else if (release_window) begin
         first_release_seen = 1'b1;
         since_core_release++;
         if (since_core_release <= 2 && (sample_ready || dsnap_ready))
-          bench_fail($sformatf("ready high %0d cycles after rst_n rose", since_core_release));
+          bench_fail($sformatf("ready high %0d cycles after rst_n rose or mbist_run fell", since_core_release));
         if (sample_ready) sample_ready_seen = 1'b1;
         if (dsnap_ready) dsnap_ready_seen = 1'b1;
         if (since_core_release == 9) begin
           if (!sample_ready_seen || !dsnap_ready_seen)
-            bench_fail($sformatf("ready still low 8 cycles after rst_n rose (sample %b, despread %b)",
+            bench_fail($sformatf("ready still low 8 cycles after rst_n rose or mbist_run fell (sample %b, despread %b)",
                                  sample_ready_seen, dsnap_ready_seen));
           release_window = 1'b0;
         end
@@ -1565,9 +1569,9 @@ module stap_tb;
     // ring reset alone, then an access at the fourth edge after it
     u_ring.write(REG_CHAN_EN, 32'h0000_0F0F);
     @(posedge ring_clk);
-    #3;
+    #1;
     ring_rst_n = 1'b0;
-    #(RESET_NS - 5.0);
+    #(RESET_NS - 3.0);
     @(posedge ring_clk);
     #2;
     ring_rst_n = 1'b1;
@@ -1657,6 +1661,178 @@ module stap_tb;
     check_vector((channel + 1 + random_below(CHANNELS - 1)) % CHANNELS);
     for (int index = 0; index < DIM; index++)
       u_ring.expect_read(REG_STEER_STAGE + index, '1, 0, "staging word after memory BIST");
+  endtask
+
+  // Every channel gets a known vector before the commits under reset.
+  task automatic fill_steering();
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int index = 0; index < index_count; index++) begin
+        committed[DIM * channel + index] = random_word();
+        u_ring.write(REG_STEER_STAGE + index, committed[DIM * channel + index]);
+      end
+      u_ring.write(REG_STEER_COMMIT, channel);
+      wait_commit_done();
+    end
+    committed_valid = '1;
+  endtask
+
+  // A new vector of COMMIT_CHANNEL, different in every word, is staged and
+  // committed. rst_n falls, or mbist_run rises for a whole BIST, the given
+  // number of clk cycles after the ring_clk edge that took byte 8 of the
+  // commit. The vector must then be the old one or the new one whole (all
+  // zero after BIST), the words on either side of it must be unchanged and
+  // STEER_COMMIT must read idle.
+  task automatic commit_meets_reset(input logic bist, input int delay, output logic taken);
+    logic [31:0] fresh [DIM];
+    logic [31:0] data;
+    logic [11:0] fresh_words;
+    string       cause;
+    int          status;
+    int          cycles;
+    int          base;
+    int          address;
+    if (bist) cause = $sformatf("memory BIST %0d cycles after the commit", delay);
+    else cause = $sformatf("core reset %0d cycles after the commit", delay);
+    base = DIM * COMMIT_CHANNEL;
+    for (int index = 0; index < index_count; index++) begin
+      fresh[index] = committed[base + index] ^ (random_word() | 32'h1);
+      u_ring.write(REG_STEER_STAGE + index, fresh[index]);
+    end
+
+    fork
+      u_ring.attempt(RING_CMD_WRITE, REG_STEER_COMMIT, COMMIT_CHANNEL, status, data);
+      begin
+        do @(u_ring.byte_driven); while (u_ring.tx_index != 9);
+        @(posedge ring_clk);
+        repeat (delay) @(posedge clk);
+        #(clk_period_ns * (0.1 + 0.8 * random_below(1000) / 1000.0));
+        if (bist) run_mbist(-1, cycles);
+        else core_reset(RESET_NS);
+      end
+    join
+    if (status != RING_STATUS_ACK)
+      bench_fail($sformatf("commit of channel %0d before a %s answered %0d, expected ACK", COMMIT_CHANNEL, cause, status));
+
+    // committed vector
+    fresh_words = '0;
+    for (int index = 0; index < index_count; index++) begin
+      u_ring.read(REG_STEER_VEC + base + index, data);
+      if (!bist && data == fresh[index]) fresh_words[index] = 1'b1;
+      else if (data != committed[base + index])
+        bench_fail($sformatf("STEER_VEC channel %0d word %0d reads %08h after a %s, expected %08h%s", COMMIT_CHANNEL,
+                             index, data, cause, committed[base + index], bist ? "" : $sformatf(" or %08h", fresh[index])));
+    end
+    if (fresh_words != 0 && fresh_words != 12'hFFF)
+      bench_fail($sformatf("%s of channel %0d: words %03h new, the rest old", cause, COMMIT_CHANNEL, fresh_words));
+    taken = fresh_words != 0;
+    if (taken)
+      for (int index = 0; index < index_count; index++) committed[base + index] = fresh[index];
+
+    // neighbours and commit state
+    for (int side = 0; side < 2; side++) begin
+      address = side == 0 ? base - 1 : base + DIM;
+      u_ring.read(REG_STEER_VEC + address, data);
+      if (data != committed[address])
+        bench_fail($sformatf("STEER_VEC word %0d reads %08h after a %s of channel %0d, expected %08h", address, data,
+                             cause, COMMIT_CHANNEL, committed[address]));
+    end
+    u_ring.expect_read(REG_STEER_COMMIT, '1, 0, $sformatf("STEER_COMMIT after a %s", cause));
+  endtask
+
+  // Core resets in every cycle of the sweep, then memory BIST in every
+  // fourth, which is enough to start one inside the copy and keeps the run
+  // short. The map printed has L for a commit lost and N for a new vector.
+  task automatic test_commit_reset();
+    string outcomes;
+    logic  taken;
+    fill_steering();
+    outcomes = "";
+    for (int delay = 0; delay < COMMIT_DELAYS; delay++) begin
+      commit_meets_reset(1'b0, delay, taken);
+      outcomes = {outcomes, taken ? "N" : "L"};
+    end
+    $display("core reset 0 to %0d cycles after the commit: %s", COMMIT_DELAYS - 1, outcomes);
+
+    // Without both outcomes the sweep did not cross the copy.
+    if (outcomes.substr(0, 0) != "L" || outcomes.substr(COMMIT_DELAYS - 1, COMMIT_DELAYS - 1) != "N")
+      bench_fail($sformatf("core resets after the commit give %s, expected the commit lost at first and taken at last",
+                           outcomes));
+    for (int channel = 0; channel < channel_count; channel++) check_vector(channel);
+
+    outcomes = "";
+    for (int delay = 0; delay < COMMIT_DELAYS; delay += BIST_DELAY_STEP) begin
+      commit_meets_reset(1'b1, delay, taken);
+      outcomes = {outcomes, taken ? "N" : "L"};
+    end
+    $display("memory BIST 0 to %0d cycles after the commit, every %0d: %s", COMMIT_DELAYS - 1, BIST_DELAY_STEP, outcomes);
+  endtask
+
+  // Four reads of STATUS in a train with gap idle bytes between packets.
+  // The first of each pair launches a fetch and is answered BUSY, and the
+  // second must collect it with ACK. A second read answered BUSY is counted
+  // as a miss of that spacing.
+  task automatic poll_train(input int gap, input logic [31:0] expected, inout int misses [3]);
+    logic [71:0] echo;
+    logic [31:0] sent;
+    logic [31:0] data;
+
+    // A collected read leaves no answer waiting and no fetch in flight.
+    u_ring.read(REG_ID, data);
+    for (int index = 0; index < 4; index++)
+      u_ring.request_packets[index] = u_ring.make_packet(RING_NODE_ADDR, RING_CMD_READ, REG_STATUS, random_word(), 0);
+    u_ring.gap_bytes = gap;
+    u_ring.exchange_train(4);
+    u_ring.gap_bytes = 0;
+    if (u_ring.result_echo_count != 4) bench_fail($sformatf("%0d of 4 reads of STATUS came back", u_ring.result_echo_count));
+
+    for (int index = 0; index < 4; index++) begin
+      echo = u_ring.result_echoes[index];
+      sent = u_ring.request_packets[index][39:8];
+      if (echo[71:40] !== u_ring.request_packets[index][71:40])
+        bench_fail($sformatf("read %0d of STATUS came back with header %h", index, echo[71:40]));
+      if (index % 2 == 0) begin
+        if (echo[7:0] != RING_STATUS_BUSY || echo[39:8] !== sent)
+          bench_fail($sformatf("read %0d of STATUS (gap of %0d bytes) answered %02h with %08h, expected BUSY with %08h",
+                               index, gap, echo[7:0], echo[39:8], sent));
+      end else if (echo[7:0] == RING_STATUS_ACK) begin
+        if (echo[39:8] !== expected)
+          bench_fail($sformatf("read %0d of STATUS (gap of %0d bytes) returned %08h, expected %08h", index, gap,
+                               echo[39:8], expected));
+      end else if (echo[7:0] == RING_STATUS_BUSY && echo[39:8] === sent) begin
+        if (misses[gap] == 0)
+          $display("read %0d of STATUS, a gap of %0d bytes after the read that fetched, answered BUSY", index, gap);
+        misses[gap]++;
+        u_ring.read(REG_STATUS, data);
+        return;
+      end else begin
+        bench_fail($sformatf("read %0d of STATUS (gap of %0d bytes) answered %02h with %08h", index, gap, echo[7:0],
+                             echo[39:8]));
+      end
+    end
+  endtask
+
+  // Each spacing is tried at several phases of clk against ring_clk, with
+  // the core idle and then while a burst is being received.
+  task automatic test_poll();
+    int misses [3];
+    misses = '{0, 0, 0};
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        send_beat(random_word(), 1'b1, 1'b0);
+        end_beats();
+      end
+      for (int train = 0; train < POLL_TRAINS; train++)
+        for (int gap = 0; gap < 3; gap++) poll_train(gap, pass == 1 ? 32'h2 : 32'h0, misses);
+    end
+    send_beat(random_word(), 1'b0, 1'b1);
+    end_beats();
+    u_ring.expect_read(REG_STATUS, '1, 0, "STATUS after the burst ended");
+    u_ring.expect_read(REG_FRAMING_ERRORS, '1, 1, "FRAMING_ERRORS after a short burst");
+    $display("second reads of STATUS answered BUSY: %0d, %0d and %0d of %0d at gaps of 0, 1 and 2 bytes",
+             misses[0], misses[1], misses[2], 2 * POLL_TRAINS);
+    if (misses[0] + misses[1] + misses[2] != 0)
+      bench_fail($sformatf("second reads of STATUS answered BUSY %0d, %0d and %0d times at gaps of 0, 1 and 2 bytes",
+                           misses[0], misses[1], misses[2]));
   endtask
 
   // BIST in the middle of traffic stops every stream, like a core reset, and
@@ -1905,13 +2081,15 @@ module stap_tb;
         watch_failed = test_name == "errors";
       end
       "reset_core", "reset_ring", "reset_min", "mbist": case_name = "smoke";
-      "ring": case_name = "";
+      "ring", "commit_reset", "poll": case_name = "";
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
     power_up();
     case (test_name)
       "ring": test_ring();
+      "commit_reset": test_commit_reset();
+      "poll": test_poll();
       "reset_min": test_reset_min();
       "mbist": test_mbist();
       default: ;

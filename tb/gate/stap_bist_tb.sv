@@ -124,8 +124,8 @@ module stap_bist_tb;
     if (expect_fail && fault < 0) $fatal(1, "BIST FAIL: +expect_fail without a +fault");
     if (fault >= MACROS) $fatal(1, "BIST FAIL: fault %0d, but the netlist has %0d macros", fault, MACROS);
 
-    // both resets for 200 ns, then a quiet start
-    #200 rst_n = 1'b1;
+    // both resets for 330 ns, then a quiet start
+    #330 rst_n = 1'b1;
     repeat (20) @(posedge clk);
     #1 check(mbist_done === 1'b0, "mbist_done high before memory BIST");
 

@@ -13,7 +13,7 @@ mkdir -p "$OUT"
 verilator --binary --timing --threads 1 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module stap_ring_tb -Mdir "$OUT/obj" \
   "$ROOT/rtl/stap_pkg.sv" \
-  "$ROOT/rtl/stap_reset_sync.sv" "$ROOT/rtl/stap_reset_control.sv" "$ROOT/rtl/stap_sync2.sv" \
+  "$ROOT/rtl/stap_reset_sync.sv" "$ROOT/rtl/stap_reset_request.sv" "$ROOT/rtl/stap_reset_control.sv" "$ROOT/rtl/stap_sync2.sv" \
   "$ROOT/rtl/stap_clock_gate.sv" "$ROOT/rtl/stap_gated_reg.sv" "$ROOT/rtl/stap_setting_reg.sv" \
   "$ROOT/rtl/stap_event_counter.sv" "$ROOT/rtl/stap_async_fifo.sv" "$ROOT/rtl/stap_ring_node.sv" \
   "$ROOT/rtl/stap_reg_block.sv" "$ROOT/rtl/stap_steer_store.sv" "$ROOT/rtl/stap_sram_256x32.sv" \

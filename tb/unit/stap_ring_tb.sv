@@ -7,7 +7,7 @@ module stap_ring_tb;
 
   localparam time CLK_HALF = 3571ps;
   localparam time RING_HALF = 20000ps;
-  localparam time RESET_LENGTH = 160ns;
+  localparam time RESET_LENGTH = 320ns;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_FORGET = 16'h0003;
@@ -42,9 +42,13 @@ module stap_ring_tb;
   // device under test
   logic        core_rst_n;
   logic        func_rst_n;
+  logic        func_hold_n;
   logic        part_rst_n;
+  logic        core_link_n;
   logic        core_fifo_rst_n;
   logic        ring_node_rst_n;
+  logic        ring_out_rst_n;
+  logic        ring_link_n;
   logic        ring_fifo_rst_n;
   logic        cmd_push;
   logic [48:0] cmd_push_data;
@@ -52,6 +56,7 @@ module stap_ring_tb;
   logic        cmd_pop;
   logic [48:0] cmd_head;
   logic        cmd_empty;
+  logic        cmd_waiting;
   logic        resp_push;
   logic [31:0] resp_push_data;
   logic        resp_full;
@@ -66,7 +71,7 @@ module stap_ring_tb;
   logic        commit_write;
   logic [3:0]  commit_chan;
   logic        commit_busy;
-  logic        copy_active;
+  logic        copy_busy;
   logic        steer_men;
   logic        steer_wen;
   logic        steer_ren;
@@ -90,16 +95,21 @@ module stap_ring_tb;
     .test_mode      (1'b0),
     .core_rst_n     (core_rst_n),
     .func_rst_n     (func_rst_n),
+    .func_hold_n    (func_hold_n),
     .part_rst_n     (part_rst_n),
+    .core_link_n    (core_link_n),
     .core_fifo_rst_n(core_fifo_rst_n),
     .ring_node_rst_n(ring_node_rst_n),
+    .ring_out_rst_n (ring_out_rst_n),
+    .ring_link_n    (ring_link_n),
     .ring_fifo_rst_n(ring_fifo_rst_n)
   );
 
   stap_ring_node u_ring_node (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_node_rst_n),
-    .core_ready    (ring_fifo_rst_n),
+    .out_rst_n     (ring_out_rst_n),
+    .core_ready    (ring_link_n),
     .ring_in_data  (ring_in_data),
     .ring_in_frame (ring_in_frame),
     .ring_out_data (ring_out_data),
@@ -111,6 +121,8 @@ module stap_ring_tb;
     .resp_data     (resp_head),
     .resp_empty    (resp_empty)
   );
+
+  assign cmd_waiting = !cmd_empty && core_link_n;
 
   stap_async_fifo #(.WIDTH(49), .DEPTH_BITS(1)) u_cmd_fifo (
     .wr_clk  (ring_clk),
@@ -141,9 +153,9 @@ module stap_ring_tb;
   stap_reg_block u_reg_block (
     .clk                 (clk),
     .rst_n               (func_rst_n),
-    .cmd_rst_n           (core_fifo_rst_n),
+    .cmd_rst_n           (core_link_n),
     .scan_en             (1'b0),
-    .cmd_empty           (cmd_empty),
+    .cmd_empty           (!cmd_waiting),
     .cmd_data            (cmd_head),
     .cmd_pop             (cmd_pop),
     .resp_full           (resp_full),
@@ -178,7 +190,7 @@ module stap_ring_tb;
 
   stap_steer_store u_steer_store (
     .clk           (clk),
-    .rst_n         (func_rst_n),
+    .hold_n        (func_hold_n),
     .allow         (!seq_busy),
     .solver_rd_en  (1'b0),
     .solver_rd_addr(8'h00),
@@ -190,7 +202,7 @@ module stap_ring_tb;
     .commit_write  (commit_write),
     .commit_chan   (commit_chan),
     .commit_busy   (commit_busy),
-    .copy_active   (copy_active),
+    .copy_busy     (copy_busy),
     .mem_men       (steer_men),
     .mem_wen       (steer_wen),
     .mem_ren       (steer_ren),
