@@ -14,7 +14,10 @@ part in it, added rows 25 to 28. The outline near 1.3:1 (a nearly square
 partition and a 640 um spine) was reviewed in the same way and added rows 29
 to 36. Every fix below is in the plan and the interface specification, except
 row 37, which a reading of the integration notes by a reader with no part in
-them found at release 1.0 and which is open.
+them found at release 1.0 and which is open. Rows 38 to 40 are faults of the
+RTL against the interface specification found after release 1.0. Their fixes
+changed the reset plan (row 19 too), and the changed plan has had no review of
+its own.
 
 The last column names the run that covers each row. A bench run is a
 ``+test=NAME`` run of the top-level testbench, and sign-off's bench group runs
@@ -123,8 +126,9 @@ table. A row without a cover says so.
    * - 19
      - A reset reaches the far FIFO side one synchronizer later than a pointer jump, so an old command can run again.
      - serious
-     - Each FIFO side is held by either reset, asserted asynchronously and released through a synchronizer in its own clock (``core_fifo_rst_n`` and ``ring_fifo_rst_n`` of ``stap_reset_control`` both take ``func_rst_n & ring_rst_n``).
-     - bench ``reset_min`` (ring reset alone with an access at the fourth edge, reset edges swept over a ring write's crossing); it fails when the core side is not held by ``ring_rst_n``
+     - Each FIFO side stops when its own domain sees a reset of either domain through a two-stage synchronizer, and clears its pointers only after it has seen the far side stop (``stap_reset_control``), so no running side samples a pointer that jumps.
+     - bench ``reset_min`` (ring reset alone with an access at the fourth edge, reset edges swept over a ring write's crossing); ``make reset-timing`` (reset edges swept across clock edges in a timing simulation of the netlist)
+
    * - 20
      - The output exponent and shift switch at the OLD phase, before snapshot n is rounded.
      - minor
@@ -215,3 +219,18 @@ table. A row without a cover says so.
      - serious
      - Not fixed. The inner strap can be fed at its west or east end, and the drop from there to the taps was not analysed. The grid should give each inner-rail tap a gap in the outer strap and a stub to the edge.
      - not covered: sign-off's IR analysis feeds the taps ideally
+   * - 38
+     - A core reset 8 to 40 cycles after the ring edge that took a STEER_COMMIT write stops the steering copy after the word in progress, so the channel's vector is partly new. An ``rst_n`` fall or ``mbist_run`` rise inside the macro's setup window before a copy write can also write at an address made of some target bits and some zeros (channel 11's 0x8F becomes 0x0F).
+     - serious
+     - The copy engine of ``stap_steer_store`` has no asynchronous reset. It sees the reset through a synchronizer, drops a commit that has not started, lets a running copy finish and clears itself after 40 cycles of reset. Both resets must be held for 320 ns.
+     - bench ``commit_reset`` (a core reset in each of 61 cycles after byte 8, memory BIST in every fourth); ``make reset-timing``
+   * - 39
+     - ``ring_rst_n`` cleared the register block's command state asynchronously while ``commit_write`` and the setting loads were being sampled, so a commit could land on any channel. The core reset reached the ring node's status byte combinationally, so a packet could leave with status 0x00 or 0x03.
+     - serious
+     - The ring node, both FIFO sides and the register block's command sequence see each reset only through two-stage synchronizers in their own clock (row 19). The ring node's output register alone is still cleared at once, and nothing samples it.
+     - ``make reset-timing``; bench ``reset_min`` and ``reset_ring``
+   * - 40
+     - A status register polled with 0 or 1 idle byte between packets is collected only on every third read, because an arriving answer is held from byte 1 of every packet for the node.
+     - minor
+     - The answer is held only from byte 4, where the hit is decided, to byte 8.
+     - bench ``poll`` (0, 1 and 2 idle bytes)

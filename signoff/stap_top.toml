@@ -135,5 +135,5 @@ reason = "each side of the ring link tells the other that it has stopped, throug
 # (build/stap_top/power_sources.toml), and it is copied here. The stage stops
 # when the two differ.
 [power]
-sources.VDD = [["TopMetal2", 254.26, 15.63], ["TopMetal2", 762.77, 15.63], ["TopMetal2", 1271.28, 15.63], ["TopMetal2", 1779.79, 15.63], ["TopMetal2", 2288.30, 15.63], ["TopMetal2", 254.26, 1916.43], ["TopMetal2", 762.77, 1916.43], ["TopMetal2", 1271.28, 1916.43], ["TopMetal2", 1779.79, 1916.43], ["TopMetal2", 2288.30, 1916.43]]
-sources.VSS = [["TopMetal2", 254.26, 33.63], ["TopMetal2", 762.77, 33.63], ["TopMetal2", 1271.28, 33.63], ["TopMetal2", 1779.79, 33.63], ["TopMetal2", 2288.30, 33.63], ["TopMetal2", 254.26, 1934.43], ["TopMetal2", 762.77, 1934.43], ["TopMetal2", 1271.28, 1934.43], ["TopMetal2", 1779.79, 1934.43], ["TopMetal2", 2288.30, 1934.43]]
+sources.VDD = [["TopMetal2", 254.59, 15.63], ["TopMetal2", 763.78, 15.63], ["TopMetal2", 1272.96, 15.63], ["TopMetal2", 1782.14, 15.63], ["TopMetal2", 2291.33, 15.63], ["TopMetal2", 254.59, 1916.43], ["TopMetal2", 763.78, 1916.43], ["TopMetal2", 1272.96, 1916.43], ["TopMetal2", 1782.14, 1916.43], ["TopMetal2", 2291.33, 1916.43]]
+sources.VSS = [["TopMetal2", 254.59, 33.63], ["TopMetal2", 763.78, 33.63], ["TopMetal2", 1272.96, 33.63], ["TopMetal2", 1782.14, 33.63], ["TopMetal2", 2291.33, 33.63], ["TopMetal2", 254.59, 1934.43], ["TopMetal2", 763.78, 1934.43], ["TopMetal2", 1272.96, 1934.43], ["TopMetal2", 1782.14, 1934.43], ["TopMetal2", 2291.33, 1934.43]]
