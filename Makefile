@@ -254,3 +254,4 @@ clean-top:
 # Top back end, sign-off and hand-off views
 include flow/top.mk
 include flow/signoff.mk
+include flow/reset_timing.mk

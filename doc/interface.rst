@@ -176,8 +176,8 @@ any fetch in flight, so a read after a core reset always fetches again. A write
 acknowledged before the ring domain has seen a core reset may be lost with the
 FIFO. A write whose byte 8 arrives within three ``ring_clk`` edges after
 ``ring_rst_n`` falls may still be queued and applied whole, although its status
-byte is not sent. A core reset or BIST start between byte 4 and byte 8 of a read
-gives BUSY, and bytes 4 to 7 are then undefined.
+byte is not sent. A core reset or BIST start that the ring domain sees between
+byte 4 and byte 8 of a read gives BUSY, and bytes 4 to 7 are then undefined.
 
 Register map
 ------------

@@ -72,7 +72,7 @@ signoff-top: $(BUILD)/stap_top/final.gds
 # top's synthesis runs beside the partition's back end; the hand-off views
 # follow the sign-off runs.
 SIGNOFF_STEPS := levels signoff-part signoff-top handoff fourstate scan-shift bist-gatesim flat-timing \
-  report-routed ir-split
+  report-routed ir-split reset-timing
 .PHONY: levels
 levels:
 	$(MAKE) --no-print-directory -j2 $(BUILD)/stap_part/final.gds $(BUILD)/stap_top/final.gds
