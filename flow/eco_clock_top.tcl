@@ -723,8 +723,11 @@ if {$patched} {
   set_routing_layers -signal Metal1-[lindex [dict get $signal_layers $level] 1]
   detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -verbose 1
 
+  # Each round's reroute can open new violations, so the stage allows five
+  # rounds as the route stage does. R61's clock ECO left 2 nets after three
+  # (19, 10 and 7 diodes).
   set rounds 0
-  while {[check_antennas -report_file $build_dir/${eco_output}_antennas.rpt] && $rounds < 3} {
+  while {[check_antennas -report_file $build_dir/${eco_output}_antennas.rpt] && $rounds < 5} {
     repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -verbose 1
     incr rounds
