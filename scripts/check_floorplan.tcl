@@ -110,40 +110,41 @@ if {$level eq "stap_part"} {
   # Top macros across the spine's north and south ends, inside the spine, with
   # their pins facing its interior
   set core [$block getCoreArea]
-  foreach {pattern orient edge} {u_work.* R0 north u_steer.* MX south} {
+  foreach {pattern orient end} {u_work.* R0 north u_steer.* MX south} {
     set inst [instance $pattern]
     if {$inst eq ""} continue
     set box [$inst getBBox]
     set inside [expr {[um [$box xMin]] >= $spine_x0 && [um [$box xMax]] <= $spine_x1}]
-    if {$edge eq "north"} {
+    if {$end eq "north"} {
       set flush [expr {abs([$box yMax] - [$core yMax]) <= $dbu}]
     } else {
       set flush [expr {abs([$box yMin] - [$core yMin]) <= $dbu}]
     }
     if {[$inst getOrient] ne $orient || !$inside || !$flush} {
-      fail "[$inst getName] ([$inst getOrient]) does not lie across the spine's $edge end in $orient"
+      fail "[$inst getName] ([$inst getOrient]) does not lie across the spine's $end end in $orient"
     }
   }
 }
 
 # Keep-outs: no row and no standard cell within the flow's halo of a macro, and
 # that halo at least 4 um for pin access and the hold cells beside macro inputs.
-# A partition has pins only on its spine edge, so its north and south edges
-# keep one row height (3.78 um) clear instead.
+# A partition has pins only on its spine edge, so the channel rows keep one row
+# height (3.78 um) clear of its north edge and 3.36 um of its south edge.
 set halo_um [dict get $macro_halo $level]
 if {$halo_um < 4.0} {
   fail "the flow's macro halo of $halo_um um is under 4 um"
 }
 set halo [expr {round(($halo_um - 0.01) * $dbu)}]
-set row_clearance [expr {round((3.78 - 0.01) * $dbu)}]
+set north_clearance [expr {round((3.78 - 0.01) * $dbu)}]
+set south_clearance [expr {round((3.36 - 0.01) * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set halo_y [expr {[[$inst getMaster] getName] eq "stap_part" ? $row_clearance : $halo}]
+  set partition [expr {[[$inst getMaster] getName] eq "stap_part"}]
   set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo_y}]
+  set y0 [expr {[$box yMin] - ($partition ? $south_clearance : $halo)}]
   set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo_y}]
+  set y1 [expr {[$box yMax] + ($partition ? $north_clearance : $halo)}]
   foreach row [$block getRows] {
     set rbox [$row getBBox]
     if {[$rbox xMin] < $x1 && $x0 < [$rbox xMax] && [$rbox yMin] < $y1 && $y0 < [$rbox yMax]} {
