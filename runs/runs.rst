@@ -75,6 +75,7 @@ R57   stap_top  unit bench       n/a       n/a       n/a    n/a       n/a   n/a 
 R58   stap_top  tree analysis    n/a       n/a       n/a    n/a       n/a   n/a           r58_top_clock_groups
 R59   both      sign-off         +0.031    0         0.053  0         0     675,282 um2   r59_release
 R60   stap_top  sign-off         +0.071    0         0.051  0         0     677,245 um2   r60_liberty_views
+R61   both      sign-off         +0.081    0         0.043  0         0     689,897 um2   r61_reset_mend
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -168,4 +169,8 @@ from a clean checkout at the new outline with the spare corners, and release
 cell area is the routed top's, decap and fill excluded. R60 is the top
 rebuilt from its tree stage with the partition's views at each corner's
 capacitance, in a copy of R59's build folder, with its sign-off run.
+R61 is both levels built through ``make`` from an empty build folder after
+the reset fixes, with both sign-off runs and the project's checks; its
+figures are the top's, and its cell area is the routed top's, decap and fill
+excluded.
 

@@ -22,20 +22,20 @@ stap_top,bench_latency_spread_cycles,0
 stap_top,bench_mac_lanes,1
 stap_top,bench_refresh_cycles,28927
 stap_top,bench_snapshot_cycles,48
-stap_top,bench_workload_from_ns,109083
-stap_top,cell_area_um2,677245
-stap_top,core_area_um2,4.92134e+06
-stap_top,die_area_um2,4.95921e+06
-stap_top,die_aspect,1.30356
-stap_top,excepted_endpoints,3332
+stap_top,bench_workload_from_ns,109240
+stap_top,cell_area_um2,689897
+stap_top,core_area_um2,4.92787e+06
+stap_top,die_area_um2,4.96577e+06
+stap_top,die_aspect,1.30528
+stap_top,excepted_endpoints,3638
 stap_top,exceptions,17
-stap_top,hold_slack_ns,0.051017
+stap_top,hold_slack_ns,0.043303
 stap_top,latency_over_period,-12
 stap_top,max_delays_ns,57.142
 stap_top,period_ns,7.142
-stap_top,power_mw,146.24
-stap_top,setup_slack_ns,0.070566
+stap_top,power_mw,147.088
+stap_top,setup_slack_ns,0.08078
 stap_top,snapshot_rate,48
-stap_top,synth_cells,30074
-stap_top,timed_endpoints,36313
-stap_top,wire_length_um,3.24976e+06
+stap_top,synth_cells,29994
+stap_top,timed_endpoints,36560
+stap_top,wire_length_um,3.30871e+06

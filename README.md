@@ -9,31 +9,21 @@ snapshots. The block is implemented on IHP SG13G2 at 140 MHz as one partition,
 `stap_part`, placed four times, and a top level, `stap_top`, with 18 SRAM
 macros.
 
-![Routed top of run R59](runs/stap_top_route.png)
+![Routed top of run R61](runs/stap_top_route.png)
 
 ## Targets and results
 
-Release 1.0 is commit b36f4e0. Run R59, `make signoff` from a clean
-checkout, built both levels at the outline near 1.3:1 and passed every step:
-both sign-off runs (SIGNOFF PASS, 30 and 31 passed, goals included), the
-hand-off views and the project's own checks. `signoff run --release` then
-passed on both levels of that build. R59 ran from a fresh clone of b15b687
-with an empty build folder, and the clone moved to b36f4e0 during the top's
-sign-off run; b36f4e0 changes no file that a build stage reads
-(`runs/r59_release.rst`). Figures marked R59 are from that build folder
-and its runs. Bench figures are from the workload run of the top-level
-testbench. The first outline's figures (R26, R51b, R53) are kept in
-`runs/history.rst`, and the sign-off figures are recorded in
-`runs/signoff.csv`.
-
-After the release, the head's hand-off rule writes the slow and fast Liberty
-views at those corners' capacitance (R60, `runs/r60_liberty_views.rst`). The
-partition's views feed the top's tree stage, so R60 rebuilt the top from
-there in a copy of R59's build folder and signed it off: SIGNOFF PASS, setup
-+0.071 ns, hold +0.051 ns, and `make liberty-check` passes at every corner
-on both levels. R60 is not a clean checkout and not a release, and the table
-below gives release 1.0's figures. `runs/signoff.csv` now holds R60's
-figures for the top; release 1.0's record is that of b36f4e0.
+The figures are those of run R61 at commit 9064380. R61 built both levels
+through `make` from an empty build folder after the reset fixes below
+(`runs/r61_reset_mend.rst`), signed both off (SIGNOFF PASS, 30 passed at
+each level) and passed every step of `make signoff` on that build:
+four-state, scan shift, BIST, flat timing, routed figures, IR split, the
+reset timing simulation and the hand-off views, and `make liberty-check`
+at every corner. The steps ran one by one in the main build folder, not as
+one `make signoff` from a clean clone. The partition's files did not change
+after release 1.0, and its figures repeat R59's. Bench figures are from the
+workload run of the top-level testbench. The sign-off figures are recorded in
+`runs/signoff.csv`, and release 1.0's figures (R59) in `runs/r59_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,51 +32,62 @@ figures for the top; release 1.0's record is that of b36f4e0.
 | Latency spread over channels and copies | 0 | 0 | bench `workload` |
 | Refresh after the epoch mark | at most 35,000 cycles | 28,927 | bench `workload` |
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
-| Partition cells after synthesis | at most 54,000 (planned 18,000) | 20,436 | R59 |
-| Top cells after synthesis | at most 45,000 (planned 15,000) | 30,074 | R59 |
-| Partition outline | near square, two columns around the spine | 917.28 x 956.34 um, aspect 0.959 | R59 |
-| Partition die area | at most 952,000 um2 | 877,232 um2 | R59 |
-| Partition utilization (plan's definition) | 56% or denser | 62.1% routed (planned density 58.9%) | R59 |
-| Die, routed | a rectangle near 1.3:1 | 2,542.56 x 1,950.48 um (first outline: 2,724.48 x 1,821.96 um) | R59 |
-| Top die aspect (width over height) | 1.25 to 1.35 | 1.304 (first outline: 1.495) | R59 |
-| Top die area | at most 5,250,000 um2 | 4,959,212 um2 (first outline: 4,963,890 um2) | R59 |
-| Top utilization (plan's definition) | 48% in the spine | 44.8% placed; 52.3% of the free core routed, decap and fill excluded (675,282 um2 of cells) | R59 |
-| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, before the timing ECO) | R59 |
-| Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.0% and 96.9% (top) | R59 |
-| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20; the control survivor in the solver's `l_busy` is proved equivalent by `make solver-l-busy` | R59, R55 |
-| Setup and hold, every mode and corner (part) | no violation | setup +0.177 ns, hold +0.041 ns | R59 |
-| Slew, capacitance, fanout (part) | Liberty's limits | met | R59 |
-| Static IR drop at 1x (part) | 0.8% | 0.035% VDD, 0.045% VSS (ideal supplies on its TopMetal1 pins) | R59 |
-| Power, workload at typical (part) | reported | 26.17 mW | R59 |
-| Decap share (part) | at least 3% | 3.44% | R59 |
-| Spare coverage (part) | every instance within 200 um | 169.2 um | R59 |
-| Router and antenna violations (part) | 0 | 0 | R59 |
-| DRC and LVS (part) | clean | clean | R59 |
-| Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R59 |
-| Memory BIST on the final netlist (part) | done, pass, faults caught | in the top's final netlist, a fault in each of the 16 partition macros caught; 2,567 cycles for one partition alone on the same netlist in R56b | R59, R56b |
-| Top setup and hold, every mode and corner | no violation | setup +0.031 ns (func, bist, slow), hold +0.053 ns (fast) | R59 |
-| Top flat timing with the partitions' netlists and parasitics | no violation | PASS in every mode: setup +0.031 ns, hold +0.041 ns fast, with the port budgets counted from the sign-off run's reference pins | R59 |
-| Top clock | clock slew at most 150 ps, port skew at most 0.5 ns | clock slew 134.27 ps, port skew 0.259 ns (`clk`, slow) | R59 |
-| Top clock arrival, routed | reported | top registers 3.599 to 4.110 ns slow (spread 0.511 ns), partition clock pins 1.748 to 1.882 ns; fast 1.588 to 1.892 ns | R59 |
-| Slew, capacitance, fanout (top) | Liberty's limits | met | R59 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.38%; 190.3 um (42 groups) | R59 |
-| Top router and antenna violations | 0 | 0 and 0 (antenna repair in two rounds) | R59 |
-| Top DRC and LVS | clean | clean | R59 |
-| Top power, workload at typical | reported | 146.25 mW | R59 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.035% VDD and 0.045% VSS, top 0.506% VDD and 0.503% VSS; sum 0.541% and 0.548% | R59 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 128 to 198 flops | R59 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught, 2,572 cycles | R59 |
-| Sign-off, both levels | SIGNOFF PASS | partition 30 passed, top 31 passed, record compared; `--release` PASS on both | R59 |
+| Partition cells after synthesis | at most 54,000 (planned 18,000) | 20,436 | R61 |
+| Top cells after synthesis | at most 45,000 (planned 15,000) | 29,994 | R61 |
+| Partition outline | near square, two columns around the spine | 917.28 x 956.34 um, aspect 0.959 | R61 |
+| Partition die area | at most 952,000 um2 | 877,232 um2 | R61 |
+| Partition utilization (plan's definition) | 56% or denser | 62.1% routed (planned density 58.9%) | R61 |
+| Die, routed | a rectangle near 1.3:1 | 2,545.92 x 1,950.48 um (release 1.0: 2,542.56 x 1,950.48 um) | R61 |
+| Top die aspect (width over height) | 1.25 to 1.35 | 1.305 | R61 |
+| Top die area | at most 5,250,000 um2 | 4,965,766 um2 | R61 |
+| Top utilization (plan's definition) | 48% in the spine | 45.0% placed; 53.1% of the free core routed, decap and fill excluded (689,897 um2 of cells) | R61 |
+| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, before the timing ECO) | R61 |
+| Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.0% and 96.6% (top) | R61 |
+| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | R61 |
+| Setup and hold, every mode and corner (part) | no violation | setup +0.177 ns, hold +0.041 ns | R61 |
+| Slew, capacitance, fanout (part) | Liberty's limits | met | R61 |
+| Static IR drop at 1x (part) | 0.8% | 0.035% VDD, 0.045% VSS (ideal supplies on its TopMetal1 pins) | R61 |
+| Power, workload at typical (part) | reported | 26.17 mW | R61 |
+| Decap share (part) | at least 3% | 3.44% | R61 |
+| Spare coverage (part) | every instance within 200 um | 169.2 um | R61 |
+| Router and antenna violations (part) | 0 | 0 | R61 |
+| DRC and LVS (part) | clean | clean | R61 |
+| Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R61 |
+| Memory BIST on the final netlist (part) | done, pass, faults caught | in the top's final netlist, a fault in each of the 16 partition macros caught; 2,567 cycles for one partition alone on the same netlist in R56b | R61, R56b |
+| Top setup and hold, every mode and corner | no violation | setup +0.081 ns (func, bist, slow), hold +0.043 ns (shift, slow) | R61 |
+| Top flat timing with the partitions' netlists and parasitics | no violation | PASS in every mode: setup +0.081 ns, hold +0.041 ns fast, with the port budgets counted from the sign-off run's reference pins | R61 |
+| Top clock | clock slew at most 150 ps, port skew at most 0.5 ns | clock slew 114.71 ps (typical), port skew 0.384 ns (`clk`, slow) | R61 |
+| Top clock arrival, routed | reported | top registers 3.568 to 4.598 ns slow (spread 1.030 ns), partition clock pins 1.798 to 1.883 ns; fast 1.599 to 2.141 ns | R61 |
+| Slew, capacitance, fanout (top) | Liberty's limits | met | R61 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.35%; 168.5 um (42 groups) | R61 |
+| Top router and antenna violations | 0 | 0 and 0 (antenna repair in four rounds in the route stage and four in the clock ECO) | R61 |
+| Top DRC and LVS | clean | clean | R61 |
+| Top power, workload at typical | reported | 147.09 mW | R61 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.035% VDD and 0.045% VSS, top 0.520% VDD and 0.507% VSS; sum 0.556% and 0.552% | R61 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 131 to 198 flops | R61 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught, 2,572 cycles | R61 |
+| Reset edges across clock edges (timing simulation of the top netlist) | every point an outcome that the interface allows | 4,926 points in six sweeps pass (`make reset-timing`) | R61 |
+| Sign-off, both levels | SIGNOFF PASS | partition 30 passed, record compared; top 30 passed, record written | R61 |
 
 ## Closed
 
-- The outline near 1.3:1. R59 signs off both levels from a clean
-  checkout, with the die aspect at 1.304 and both die areas within their
-  goals (`runs/r56_square_outline.rst`, `runs/r59_release.rst`).
-- Release 1.0 (b36f4e0): `signoff run --release` passes on both levels,
-  and the integration notes are in `doc/integration.rst`.
-- The top's spare coverage: a group in each south corner of the spine
-  brings the farthest instance from 211.4 um (R56d) to 190.3 um.
+- Three RTL faults against the interface specification, mended at
+  9844d1b (`runs/r61_reset_mend.rst`). A core reset during a steering
+  commit no longer leaves the vector partly copied, and no reset edge moves
+  the steering macro's address or enables inside a copy write. Neither
+  domain's reset reaches logic that the other domain samples except through
+  a synchronizer, with each side of the ring link stopped before its FIFO
+  pointers are cleared. A status poll collects on every second read at any
+  spacing. The bench runs `commit_reset` and `poll` and `make reset-timing`
+  fail on the design before the fixes and pass after them. Both resets now
+  need 320 ns.
+- R61 laid both levels out again with the fixes and signed both off (see
+  above). No earlier ECO or metal change exists outside the flow's own
+  stages, so none is left to keep.
+- The outline near 1.3:1 and release 1.0 (b36f4e0, R59): `signoff run
+  --release` passed on both levels (`runs/r59_release.rst`).
+- The hand-off Liberty views are written at each corner's capacitance, and
+  `make liberty-check` passes at every corner on both levels (R60, R61).
 - The solver's results no longer depend on when its passes issue (R57).
 - At the first outline (R16), R26 and R51b passed sign-off, and R53 rebuilt
   them from a clean checkout; see `runs/history.rst`.
@@ -94,13 +95,14 @@ figures for the top; release 1.0's record is that of b36f4e0.
   sign-off item needed a `tool:` row.
 
 RTL freeze is declared at commit 064c635, and a later RTL change needs a
-reason from a report, a review or a failing test. Two have been made since.
+reason from a report, a review or a failing test. Three have been made since.
 The despread port's next position is worked out from the registers, with
 `dsnap_epoch` as a late select (dc208eb), because R28's sign-off setup
 report found 14 gates after that input against its 3.6 ns budget (-1.409
 ns). The solver's pivot reciprocal waits for the scale segment's last
-reader (3de07fd), because forced stalls gave wrong weights (R57). Coverage
-runs in CI from the freeze on.
+reader (3de07fd), because forced stalls gave wrong weights (R57). The
+reset fixes above (9844d1b) follow failing cases against the interface
+specification. Coverage runs in CI from the freeze on.
 
 ## Open items
 
@@ -109,13 +111,17 @@ and figures of each, and section "Open items after R53 and R54" of
 [runs/history.rst](runs/history.rst) those of the first outline.
 
 - Power taps: on each edge the inner rail's TopMetal2 strap lies behind the other rail's outer strap, so the chip cannot reach its five taps from that edge on TopMetal2, only at the strap's west or east end; the drop along the strap from there was not analysed (`doc/integration.rst`, Power).
-- Release 1.0's hand-off Liberty views are written from the nominal extraction at every corner: `make liberty-check` passes at typical, and fails at slow on both levels, where the views are optimistic by up to 0.31 ns against sign-off's slow parasitics, and at fast on one port of the top (R59). The head writes them at each corner's capacitance and passes at every corner within 0.004 ns (R60), but no clean checkout or release has that change yet. The views hold no OCV, and only `func` has a view.
-- The legaliser still moves new cells far: 896.1 um at placement, 900.9 um in the global-route ECO and 569.8 um in the routed ECO (R59). The causes were found (buffers put in the row-less bands north and south of the east partitions and over partitions, and full west-channel rows near the spine), but a 100 um bound with a row-aware placement of new cells stopped the global-route ECO (DPL-0036) in a trial outside the flow, so no bound is in the flow.
-- Antenna: the route stage repairs in rounds, and a register pin that the diodes cannot mend (long Metal2 runs joined through Metal3, four pins in R56d) needs further rounds; R59 needed two. The input-area repair for registers was tried on R51's route only and is not in the flow.
-- Top clock tree: R58 reads R51b's tree by group; the unintended offsets and the proposed rebalancing are not done. The top's setup margin at sign-off is +0.031 ns (R59).
+- Release 1.0's hand-off Liberty views miss `make liberty-check` at slow and fast (R59); the head's views pass at every corner within 0.003 ns (R61). The views hold no OCV, and only `func` has a view.
+- The legaliser still moves new cells far: 906.9 um at placement, 935.9 um in the global-route ECO, 99.3 um and 66.3 um in the two routed ECO stages (R61). The causes were found (buffers put in the row-less bands north and south of the east partitions and over partitions, and full west-channel rows near the spine), but a 100 um bound with a row-aware placement of new cells stopped the global-route ECO (DPL-0036) in a trial outside the flow, so no bound is in the flow.
+- Antenna: the route stage repairs in rounds, and a register pin that the diodes cannot mend (long Metal2 runs joined through Metal3) needs further rounds. R61 needed four in the route stage and four in the clock ECO, whose limit of three stopped it once (now five). The input-area repair for registers was tried on R51's route only and is not in the flow.
+- Top clock tree: R58 reads R51b's tree by group; the unintended offsets and the proposed rebalancing are not done. The top's setup margin at sign-off is +0.081 ns, and its registers' clock arrival spreads over 1.030 ns at slow (R61).
+- In the flow's own mode `mbist_run` is live, and its path into the ring link's synchronizer is timed as a `clk` to `ring_clk` crossing that it cannot meet (-0.768 ns in R61's clock ECO); the sign-off modes hold `mbist_run` constant, so sign-off has no such path. The clock ECO's useful skew gave that synchronizer's first stage seven clock buffers (its clock arrives 2.671 ns against a mean of 0.905 ns at slow). The flow's mode should not time a static test pin into the ring domain.
+- The reset timing simulation uses typical cell delays without wires or a clock tree and no metastability, so it cannot show the runt gated clock of a setting register (its FORGET sweep passes on the old design too), and `mbist_run`, a staging write and the other settings were not swept (`runs/reset_timing.rst`).
+- The ring master of the top-level bench still requires bytes 4 to 7 of a BUSY read unchanged, although the interface specification leaves them undefined when the ring domain sees a core reset between bytes 4 and 8; no bench run produces that case. The bench is at its twelve runs, sign-off's maximum.
+- R61 ran the steps of `make signoff` one by one in the main build folder, not as one `make signoff` from a clean clone, and `doc/integration.rst` still gives release 1.0's figures and tables (R59), apart from its reset text.
 - Scan capture was neither timed for patterns nor simulated, and no scan DEF is handed off; memory BIST's power and drop were not analysed.
 - Stamps hold the paths of their inputs, so a build folder named another way (BUILD=build against an absolute path) rebuilds every stage.
-- Mutant survivors at the top (27 of 30 and 17 of 20 caught) include a BIST fail output that shows only with a faulty macro and two changes to a partition BIST engine that `mbist_done` does not wait on (R25); the solver interlock is killed only by `make solver-stalls`, which sign-off does not run (R57).
+- Mutant survivors at the top (27 of 30 and 17 of 20 caught) include a BIST fail output that shows only with a faulty macro and two changes to a partition BIST engine that `mbist_done` does not wait on (R25); the solver interlock is killed only by `make solver-stalls`, which sign-off does not run (R57). Control survivor 104 (R61) holds the ring node's own reset synchronizer released; the node's parser state is set again by a low `ring_in_frame`, which a master gives before its first packet after a reset, so no test within the protocol can tell it apart, and no proof of that was run.
 - The routed ECO's clock-slew repair groups a net's pins in chains within 300 um and does not split a group wider than one buffer can drive within the limit.
 - Useful skew counts 0.14 ns a stage and takes whole stages, and in the global route stage it ended at -5.623 ns (R40), so it runs on the routed database only.
 - The global route stage's estimate keeps the platform's via resistance, a tenth of the tech LEF's (R42), and the final stages' own reports read a nominal extraction.
@@ -135,13 +141,15 @@ reached sign-off.
 
 ## Commit of the figures
 
-The R59 figures come from `make signoff` in a fresh clone of b15b687 with
-an empty build folder, whose clone moved to b36f4e0 before the top's
-sign-off run compared its record, and from `signoff run --release` and
-`make liberty-check` at b36f4e0 on the same build folder. Later commits
-change documents and, after the release, the hand-off rule's Liberty views
-(R60, from the head's flow in a copy of R59's build folder). The
-first-outline figures come from 83bef70 (R53).
+The R61 figures come from commit 9064380: the partition built from its
+unchanged files in an empty build folder, the top from the same folder after
+the reset fixes, with the clock ECO's five antenna rounds from 9064380 on,
+and every sign-off run and check on that build. Later commits change
+documents and the floorplan check (3c3f5c0), which reads the placed top and
+builds nothing. Release 1.0's figures (R59) come from `make signoff` in a
+fresh clone of b15b687 with an empty build folder, moved to b36f4e0 before
+the top's sign-off run (`runs/r59_release.rst`). The first-outline figures
+come from 83bef70 (R53).
 
 ## Commands
 
@@ -162,9 +170,10 @@ the specification's locked limits.
 - `make part-place` and `make top-place` run one level through placement, and `make ci-flow` runs the partition through global placement with the CI failure rules.
 - `make part-gds` and `make top-gds` build a level from its sources to the filled GDS, and `make top-congestion` gives the global-route estimate of the placed top. The partition's back end is `part-cts`, `part-route`, `part-eco` (timing ECO on the routed database), `part-eco-limits` (slew and load as sign-off extracts them) and `part-final`.
 - `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2` and `top-final` build the top's stages after placement, one database each: clock tree, global route with the timing ECO (`TOP_ECO=0` leaves it out), detailed route with antenna repair, the ECO on the routed database with extracted wires, that ECO again without group skew, and the final views.
-- `make signoff` builds both levels to GDS, runs both sign-off runs, writes the hand-off views and runs the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split). Every step runs even when an earlier one fails, and the target fails if any did.
+- `make signoff` builds both levels to GDS, runs both sign-off runs, writes the hand-off views and runs the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split, reset-timing). Every step runs even when an earlier one fails, and the target fails if any did.
 - `make handoff` writes the GDS, abstract LEF, Liberty for each corner, netlist, the SPEF of each corner (from the sign-off runs) and the SDC of each mode of both routed levels into `build/handoff/`; `doc/integration.rst` describes them.
-- `make liberty-check` times each level's hand-off Liberty view against the routed level with its sign-off parasitics, port by port at every corner. It is not a step of `make signoff`. At release 1.0 it fails at slow (both levels) and fast (top), and on the head's views it passes (R60).
+- `make liberty-check` times each level's hand-off Liberty view against the routed level with its sign-off parasitics, port by port at every corner. It is not a step of `make signoff`. At release 1.0 it fails at slow (both levels) and fast (top), and on the head's views it passes (R60, R61).
+- `make reset-timing` synthesizes the top from the working tree, writes typical cell delays and sweeps `rst_n` and `ring_rst_n` across chosen clock edges in Icarus (about 9 minutes on five cores); `RESET_TIMING_ARGS="--rev 952f117 --out build/reset_timing/old --expect-failure"` runs it on the design before the reset fixes.
 - `python3 scripts/pin_table.py --top-run RUN --part-run RUN` writes the generated pin, tap and clock tables of `doc/integration.rst` and the full pin list `doc/integration_pin_list.csv` from the hand-off views, after `scripts/clock_table.tcl` has measured each level and corner (commands in `doc/integration.rst`).
 - `make solver-l-busy`, `make frame-primed` and `make solver-s-acc-b` run the proofs on the solver's `l_busy` interlock and on two mutant survivors, each with controls that must fail.
 - `make solver-stalls` runs the solver's unit bench against the model with stalls forced into its pass issue, at 0 to 50%.
@@ -187,3 +196,5 @@ Verilog, SymbiYosys (`sby`) with `yosys-abc` and z3 for the proofs, Python
 | Release | Commit | Runs | Open items |
 |---|---|---|---|
 | 1.0 (tag `v1.0`) | b36f4e0 | R59: `make signoff` from a clean checkout of b15b687, which builds the same, both sign-off runs and `signoff run --release` on both levels, SIGNOFF PASS (`runs/r59_release.rst`) | the open items above, the power taps of the inner rails first; its Liberty views miss `make liberty-check` at slow and fast, which the head mends (R60) |
+
+The head (R61) is not a release: it has had no `signoff run --release` and no `make signoff` from a clean clone.
