@@ -386,9 +386,11 @@ and ``mbist_fail`` is valid with it. Both hold while ``mbist_run`` stays high
 and clear when it falls. While ``mbist_run`` is high the core is held in its
 reset state, no port is ready and the ring answers BUSY, as after a core reset.
 Lowering ``mbist_run`` before ``mbist_done`` stops the test, and the macros are
-then left partly written. After a complete test every macro is all zero. The
-core then runs as after a core reset, and the steering vectors and settings must
-be written again over the ring before the first update.
+then left partly written, but ``mbist_run`` may not fall before the shortest
+run that "Interface of stap_top", section Memory BIST, gives. After a complete
+test every macro is all zero. The core then runs as after a core reset, and the
+steering vectors and settings must be written again over the ring before the
+first update.
 
 ``scripts/bist_gatesim.py`` ran BIST on R59's final netlist: 2,572 ``clk``
 cycles from the edge after ``mbist_run`` rises to ``mbist_done``, which is

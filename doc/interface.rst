@@ -361,5 +361,7 @@ Raising ``mbist_run`` and holding it high starts a March C- test of all 18
 macros through their BIST ports. ``mbist_done`` rises when all have finished,
 and ``mbist_fail`` is valid with it. While ``mbist_run`` is high the core is
 held in its reset state (ports not ready). BIST leaves every macro all zero.
-When ``mbist_run`` falls, ``mbist_done`` and ``mbist_fail`` clear and the core
-runs as after a core reset.
+Once raised, ``mbist_run`` must stay high for at least 320 ns, as a reset must
+be held low, since it holds the core in reset through the same path as
+``rst_n``. When ``mbist_run`` falls, ``mbist_done`` and ``mbist_fail`` clear and
+the core runs as after a core reset.
