@@ -146,7 +146,7 @@ $(BUILD)/stap_part/4_cts.stamp: $(BUILD)/stap_part/3_place.odb flow/cts.tcl $(ba
 $(BUILD)/stap_part/4_cts.odb: $(BUILD)/stap_part/4_cts.stamp
 	$(part_env) $(call run_back_end,flow/cts.tcl,$(@D)/cts.log)
 
-$(BUILD)/stap_part/5_route.stamp: $(BUILD)/stap_part/4_cts.odb flow/route.tcl $(back_end) FORCE
+$(BUILD)/stap_part/5_route.stamp: $(BUILD)/stap_part/4_cts.odb flow/route.tcl flow/diodes.tcl $(back_end) FORCE
 	@$(update_stamp)
 
 $(BUILD)/stap_part/5_route.odb: $(BUILD)/stap_part/5_route.stamp

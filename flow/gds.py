@@ -129,9 +129,12 @@ keepout = (grown(flat(126) | flat(126, 2), 3.0) | grown(trans, 4.9) | flat(126, 
 fill("TOPMETAL1_FILL", 126, 5.0, 10.0, 8.05, 13.05, outline - keepout)
 
 # TopMetal2 fill stays clear of the top's strap pairs, which follow the top's
-# TopMetal2 grid from the channel below every copy in all four orientations.
+# TopMetal2 grid from the channel below every copy in all four orientations:
+# pairs every 59.4 um, one centred in the 29.82 um channel, so at half the
+# channel's height below the copy's channel edge (flow/pdn_top.tcl and
+# flow/floorplan_top.tcl set both figures).
 strap_pair_pitch = 59.4
-strap_pair_first = -15.12
+strap_pair_first = -29.82 / 2
 strap_pair_half = 12.0
 topmetal2_fill_space = 3.0
 die = top.bbox()

@@ -1,4 +1,4 @@
-# Top global route: antenna diodes at the partitions, global route, antenna
+# Top global route: antenna diodes at the partitions and SRAMs, global route, antenna
 # repair and the timing ECO. The detailed route is a stage of its own (route_top.tcl),
 # which starts from this stage's database and its guides.
 
@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/back_end.tcl
 source $flow_dir/fence_top.tcl
 source $flow_dir/antenna_top.tcl
+source $flow_dir/diodes.tcl
 
 # The partitions are timed by the views of the routed partition, or by those
 # in PART_VIEWS
@@ -44,64 +45,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [dict get $macro_halo $level]
 
-proc box_um {inst} {
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-}
-
-# A point outside a macro or partition, the given distance off the edge that
-# the pin lies on
-proc beside_pin {iterm distance} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] ok x y
-  set x [expr {$x / double($dbu)}]
-  set y [expr {$y / double($dbu)}]
-  lassign [box_um [$iterm getInst]] x0 y0 x1 y1
-  set edges [list [expr {$x - $x0}] west [expr {$x1 - $x}] east [expr {$y - $y0}] south [expr {$y1 - $y}] north]
-  switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
-    west {return [list [expr {$x0 - $distance}] $y]}
-    east {return [list [expr {$x1 + $distance}] $y]}
-    south {return [list $x [expr {$y0 - $distance}]]}
-    north {return [list $x [expr {$y1 + $distance}]]}
-  }
-}
-
-# Antenna diodes at the partitions
-#
-# The partition's abstract has no antenna values, so the router cannot see a
-# long top wire into a partition input or from a partition output to a top
-# gate. Every partition input net gets a diode beside the pin, and every gate
-# that a partition output drives gets one beside its input.
+# Antenna diodes at the partitions and the SRAMs (diodes.tcl), beside each
+# input pin outside the halo and beside each gate that an output drives
 set masters [placed_masters]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  global block dbu diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master part_diode_$diodes]
-  [$diode findITerm A] connect $net
-  $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $diode setPlacementStatus PLACED
-  incr diodes
-}
-
-foreach part [$block getInsts] {
-  if {[[$part getMaster] getName] ne "stap_part"} continue
-  foreach pin [$part getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$pin isInputSignal]} {
-      add_diode $net {*}[beside_pin $pin [expr {$halo + 2}]]
-    } elseif {[$pin isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [$load getInst] eq $part} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-      }
-    }
-  }
-}
-puts "placed $diodes antenna diodes at the partitions"
+puts "placed [place_block_diodes [expr {$halo + 2}]] antenna diodes at the partitions and SRAMs"
 global_connect
 legalize_new_cells $masters
 check_placement -verbose

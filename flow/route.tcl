@@ -7,6 +7,15 @@ set clock_tree_built 1
 load_corners $build_dir/4_cts.odb
 set_dont_use $dont_use_cells
 
+# Antenna diodes at the SRAMs (diodes.tcl), beside each input pin outside the
+# halo and beside each gate that an output drives, placed legally before the
+# global route
+source $flow_dir/diodes.tcl
+puts "placed [place_block_diodes [expr {[dict get $macro_halo $level] + 2}]] antenna diodes at the SRAMs"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Global route. The layer adjustments of set_routing_resources (0.65 on
 # Metal2, 0.5 on Metal3 and 0.15 above) keep Metal2 clear for pin access,
 # which is what makes detailed routing fast on this kit. Any overflow stops

@@ -35,7 +35,7 @@ $(BUILD)/stap_top/4_cts.odb: $(BUILD)/stap_top/4_cts.stamp
 # TOP_ECO=0; on R33's route it took sign-off setup from -1.513 to -0.605 ns and
 # met hold (R35). The setting is part of the stage's stamp.
 TOP_ECO ?= 1
-$(BUILD)/stap_top/5_0_global_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/groute_top.tcl flow/eco_top.tcl flow/antenna_top.tcl \
+$(BUILD)/stap_top/5_0_global_route.stamp: $(BUILD)/stap_top/4_cts.odb flow/groute_top.tcl flow/eco_top.tcl flow/antenna_top.tcl flow/diodes.tcl \
   $(top_back_end) $(top_part_libs) FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo "TOP_ECO=$(TOP_ECO)"; } >$@.new; \
 	  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
