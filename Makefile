@@ -212,7 +212,7 @@ check-cases:
 	rm -rf $(BUILD)/cases
 	mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py all --out $(BUILD)/cases
-	diff -r -x README.rst -x 'ir_split_*.json' tests/cases $(BUILD)/cases
+	diff -r -x README.rst -x 'ir_split_*.json' -x antenna_plate.py tests/cases $(BUILD)/cases
 
 # Setup slack of each level's placed database in every sign-off mode
 report-modes:

@@ -40,6 +40,28 @@ bist-gatesim: $(BUILD)/stap_part/final.odb $(BUILD)/stap_top/final.odb scripts/b
   tb/gate/stap_bist_tb.sv tb/gate/sg13g2_slgcp_1.v
 	taskset -c $(CHECK_CORES) scripts/bist_gatesim.py --part $(gate_part) --top $(gate_top) --out $(BUILD)/bist_gatesim
 
+# Antenna ratios on the final GDS of both levels, with the metal and gates
+# inside the SRAMs and partitions, which check_antennas does not see
+# (scripts/antenna_gds.py). The top's run takes over half an hour.
+.PHONY: antenna-gds antenna-gds-case
+antenna-gds: $(BUILD)/stap_part/final.gds $(BUILD)/stap_top/final.gds scripts/antenna_gds.py
+	status=0; for level in stap_part stap_top; do \
+	  taskset -c $(CHECK_CORES) python3 scripts/antenna_gds.py --gds $(BUILD)/$$level/final.gds --top $$level \
+	    --out $(BUILD)/antenna_gds/$$level --threads $(CHECK_JOBS) || status=1; \
+	done; exit $$status
+
+# The same check on its bad input, a gate under a plate, which must fail, and
+# on that input with a diode, which must pass
+antenna-gds-case: scripts/antenna_gds.py tests/cases/antenna_plate.py
+	rm -rf $(BUILD)/antenna_case
+	mkdir -p $(BUILD)/antenna_case
+	klayout -b -r tests/cases/antenna_plate.py -rd gds=$(BUILD)/antenna_case/plate.gds
+	klayout -b -r tests/cases/antenna_plate.py -rd gds=$(BUILD)/antenna_case/diode.gds -rd diode=1
+	if python3 scripts/antenna_gds.py --gds $(BUILD)/antenna_case/plate.gds --top antenna_plate \
+	  --out $(BUILD)/antenna_case/plate --threads 1; then echo "the plate passed"; exit 1; fi
+	python3 scripts/antenna_gds.py --gds $(BUILD)/antenna_case/diode.gds --top antenna_plate \
+	  --out $(BUILD)/antenna_case/diode --threads 1
+
 # Static drop of both levels against the plan's 0.8% + 0.8% split
 ir-split: scripts/ir_split.py
 	python3 scripts/ir_split.py --part $(BUILD)/signoff/stap_part/report.json \
@@ -71,7 +93,7 @@ signoff-top: $(BUILD)/stap_top/final.gds
 # The first step builds both levels to GDS, two jobs at a time, so that the
 # top's synthesis runs beside the partition's back end; the hand-off views
 # follow the sign-off runs.
-SIGNOFF_STEPS := levels signoff-part signoff-top handoff fourstate scan-shift bist-gatesim flat-timing \
+SIGNOFF_STEPS := levels signoff-part signoff-top handoff antenna-gds fourstate scan-shift bist-gatesim flat-timing \
   report-routed ir-split reset-timing
 .PHONY: levels
 levels:

@@ -1,6 +1,12 @@
 include = "signoff/stap_part.limits.toml"
 design = "designs/stap_part.json"
 
+# The kit's extra rules run too, the metal fill spacing rules (MnFil.c,
+# TM1Fil.c, TM2Fil.c) among them: over 10,000 cells they are left out unless set.
+
+[decks]
+extra_rules = true
+
 [files]
 synth = "build/stap_part/synth.v"
 odb = "build/stap_part/final.odb"

@@ -1,6 +1,14 @@
 include = "signoff/stap_top.limits.toml"
 design = "designs/stap_top.json"
 
+# The kit's extra rules run too, the metal fill spacing rules (MnFil.c,
+# TM1Fil.c, TM2Fil.c) among them: over 10,000 cells they are left out unless set.
+# With them the top's DRC takes about twice as long, so every time-out is doubled.
+patience = 2
+
+[decks]
+extra_rules = true
+
 [files]
 synth = "build/stap_top/synth.v"
 odb = "build/stap_top/final.odb"
