@@ -65,7 +65,7 @@ proc place_block_diodes {distance} {
         add_block_diode $net {*}[beside_pin $pin $distance]
       } elseif {[$pin isOutputSignal]} {
         foreach load [$net getITerms] {
-          if {![$load isInputSignal] || [[$load getInst] getMaster] isBlock} continue
+          if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
           lassign [[$load getInst] getLocation] x y
           add_block_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
         }
