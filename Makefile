@@ -126,7 +126,8 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 
 # Views of the placed partition for the top: one session for each corner, since
 # a session with several corners gives every view the slow clock-to-output.
-$(BUILD)/stap_part/stap_part.lef: $(BUILD)/stap_part/3_place.odb flow/abstract.tcl flow/sdc/stap_part.sdc $(common)
+$(BUILD)/stap_part/stap_part.lef: $(BUILD)/stap_part/3_place.odb flow/abstract.tcl flow/abstract_obs.tcl \
+  flow/sdc/stap_part.sdc $(common)
 	for corner in slow typ fast; do \
 	  LEVEL=stap_part BUILD_DIR=$(BUILD)/stap_part CORNER=$$corner \
 	    $(call run_openroad,flow/abstract.tcl,$(BUILD)/stap_part/abstract_$$corner.log) || exit 1; \

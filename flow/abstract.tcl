@@ -1,6 +1,7 @@
 # Views of the placed partition for the top, one corner a session
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/abstract_obs.tcl
 
 set corner $::env(CORNER)
 set_thread_count $max_threads
@@ -16,4 +17,5 @@ write_timing_model -library_name stap_part_$corner -cell_name stap_part $build_d
 # around it and joins its supply pins on TopMetal1 from TopMetal2 only.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/stap_part.lef
+  block_whole_outline $build_dir/stap_part.lef
 }

@@ -1,6 +1,7 @@
 # Hand-off views of a routed level: netlist, abstract, Liberty and SDC
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/abstract_obs.tcl
 
 # One corner and one mode a session. With several corners loaded, every timing
 # view gets the slow corner's clock-to-output, which hides hold misses above.
@@ -57,4 +58,5 @@ if {$corner eq "slow"} {
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} \
     $out_dir/$level.v
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+  block_whole_outline $out_dir/$level.lef
 }

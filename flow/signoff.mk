@@ -118,7 +118,7 @@ handoff: $(BUILD)/handoff/stap_part/stap_part.gds $(BUILD)/handoff/stap_top/stap
 	  done; \
 	done
 
-$(BUILD)/handoff/%.gds: $(BUILD)/$$(notdir $$*)/final.gds flow/handoff.tcl $(common)
+$(BUILD)/handoff/%.gds: $(BUILD)/$$(notdir $$*)/final.gds flow/handoff.tcl flow/abstract_obs.tcl $(common)
 	mkdir -p $(@D)
 	for corner in slow typ fast; do \
 	  for mode in func shift bist; do \
