@@ -4,19 +4,19 @@ stap_part,bench_latency_spread_cycles,0
 stap_part,bench_mac_lanes,1
 stap_part,bench_refresh_cycles,28927
 stap_part,bench_snapshot_cycles,48
-stap_part,bench_workload_from_ns,109083
-stap_part,cell_area_um2,388332
+stap_part,bench_workload_from_ns,109240
+stap_part,cell_area_um2,395238
 stap_part,core_area_um2,868475
 stap_part,die_area_um2,877232
 stap_part,excepted_endpoints,0
 stap_part,exceptions,9
-stap_part,hold_slack_ns,0.041253
+stap_part,hold_slack_ns,0.053973
 stap_part,period_ns,7.142
-stap_part,power_mw,26.1663
-stap_part,setup_slack_ns,0.176663
+stap_part,power_mw,26.1884
+stap_part,setup_slack_ns,0.031027
 stap_part,synth_cells,20436
 stap_part,timed_endpoints,18345
-stap_part,wire_length_um,1.33089e+06
+stap_part,wire_length_um,1.35934e+06
 stap_top,bench_latency_cycles,36
 stap_top,bench_latency_spread_cycles,0
 stap_top,bench_mac_lanes,1
