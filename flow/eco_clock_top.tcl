@@ -318,7 +318,7 @@ if {[info exists ::env(CLOCK_REBALANCE)] && $::env(CLOCK_REBALANCE)} {
 # is estimated from placement. Only odb edits are made, since inside the
 # incremental global route's bracket insert_buffer did not return (R30).
 # Clock nets, macro outputs and fanout (which counts antenna diodes) are left
-# alone. Sizes come from the libraries, without the cells kept out of repair.
+# alone; a net that an input port drives gets a buffer at the port. Sizes come from the libraries, without the cells kept out of repair.
 proc limit_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -376,6 +376,7 @@ proc repair_limits {label} {
     puts "$label, limit round $limit_round: [llength $pins] pins over a slew or load limit"
     if {![llength $pins]} break
     set drivers [dict create]
+    set port_nets [dict create]
     foreach name $pins {
       set found [get_pins -quiet $name]
       if {[llength $found] != 1} {
@@ -389,13 +390,40 @@ proc repair_limits {label} {
         continue
       }
       set driver [net_driver $net]
+      set ports [$net getBTerms]
+      if {$driver eq "" && [llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT"} {
+        dict set port_nets [$net getName] $net
+        continue
+      }
       if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
         dict set limit_skipped $name "driven by a port or a macro"
         continue
       }
       dict set drivers [[$driver getInst] getName] $driver
     }
-    if {![dict size $drivers]} break
+    if {![dict size $drivers] && ![dict size $port_nets]} break
+    # A net that a top input port drives gets a sg13g2_buf_8 at the port,
+    # inside the core, which takes over the net and its loads while the port
+    # feeds only the buffer: test_mode's net reaches gates in all four
+    # corners of the die and the partitions' diodes, and read a 2.63 ns slew
+    # against 2.507 at its far end (R62).
+    dict for {name net} $port_nets {
+      set port [lindex [$net getBTerms] 0]
+      set box [$port getBBox]
+      set core [$block getCoreArea]
+      set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+      set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] limit_${eco_tag}_buffer_$limit_buffered]
+      set feed [odb::dbNet_create $block limit_${eco_tag}_net_$limit_buffered]
+      $port disconnect
+      $port connect $feed
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set limit_sized $name "port buffer"
+      incr limit_buffered
+    }
     dict for {name driver} $drivers {
       set inst [$driver getInst]
       set larger [next_size [$inst getMaster]]
