@@ -74,26 +74,3 @@ proc place_block_diodes {distance} {
   }
   return [expr {$block_diodes - $first}]
 }
-
-# Diodes beside each gate that an input port of the level drives. Inside a
-# partition, the top's wire into the port counts towards these gates, and the
-# top's diode beside the pin protects them only where the top joins that diode
-# on the pin's layer or below: R62's top left two gates inside u_part1 at 330
-# on Metal3, against 200. A load that is a hardened block is left out, since
-# its own input pin gets a diode. Returns the number of diodes placed.
-proc place_port_diodes {} {
-  global block_diodes
-  set first $block_diodes
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-      lassign [[$load getInst] getLocation] x y
-      add_block_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-    }
-  }
-  return [expr {$block_diodes - $first}]
-}

@@ -8,11 +8,10 @@ load_corners $build_dir/4_cts.odb
 set_dont_use $dont_use_cells
 
 # Antenna diodes at the SRAMs (diodes.tcl), beside each input pin outside the
-# halo and beside each gate that an output drives, and beside each gate that
-# an input port drives, placed legally before the global route
+# halo and beside each gate that an output drives, placed legally before the
+# global route
 source $flow_dir/diodes.tcl
 puts "placed [place_block_diodes [expr {[dict get $macro_halo $level] + 2}]] antenna diodes at the SRAMs"
-puts "placed [place_port_diodes] antenna diodes at the gates that the input ports drive"
 global_connect
 detailed_placement
 check_placement -verbose
