@@ -34,7 +34,8 @@ corner, and only ``func`` at typical and fast.
 File                             Contents
 ================================ ==========================================================
 ``LEVEL.gds``                    the filled GDS, a copy of ``build/LEVEL/final.gds``
-``LEVEL.lef``                    abstract LEF (``write_abstract_lef -bloat_occupied_layers``),
+``LEVEL.lef``                    abstract LEF (``write_abstract_lef -bloat_occupied_layers``,
+                                 each obstruction then widened to the whole outline),
                                  written at the slow corner
 ``LEVEL_slow.lib``               Liberty timing model at 1.08 V, 125 C
 ``LEVEL_typ.lib``                Liberty timing model at 1.2 V, 25 C
@@ -167,9 +168,13 @@ leaves TopMetal2 open for the top's straps.
    :start-after: .. keepout-start
    :end-before: .. keepout-end
 
-The abstract was written from the database, before fill, and the filled GDS
-has not been compared with it near the edge, so the chip must treat the whole
-outline as blocked on every layer.
+The abstract is written from the database, which holds no fill, so each
+obstruction is widened to the whole outline (``flow/abstract_obs.tcl``): the
+box of a layer's shapes in the database stops short of the edge, where the
+filled GDS has metal fill. Every layer that the abstract names is blocked over
+the whole outline, and the chip may route over the block on no layer. The table
+above comes from an abstract written before this change; only its obstruction
+boxes differ.
 
 Power
 -----

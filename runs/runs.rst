@@ -76,6 +76,7 @@ R58   stap_top  tree analysis    n/a       n/a       n/a    n/a       n/a   n/a 
 R59   both      sign-off         +0.031    0         0.053  0         0     675,282 um2   r59_release
 R60   stap_top  sign-off         +0.071    0         0.051  0         0     677,245 um2   r60_liberty_views
 R61   both      sign-off         +0.081    0         0.043  0         0     689,897 um2   r61_reset_mend
+R62   both      sign-off         +0.047    0         0.051  113       0     694,592 um2   r62_antenna_fill
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -172,5 +173,9 @@ capacitance, in a copy of R59's build folder, with its sign-off run.
 R61 is both levels built through ``make`` from an empty build folder after
 the reset fixes, with both sign-off runs and the project's checks; its
 figures are the top's, and its cell area is the routed top's, decap and fill
-excluded.
+excluded. R62 is both levels built through ``make`` from an empty build folder with
+the antenna diodes at the hardened blocks, the mended partition fill and the
+whole-outline abstracts; its figures are the top's, whose sign-off run failed
+(slew, port skew and record), and its overflow is the top's global route
+before the timing ECO.
 

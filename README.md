@@ -9,21 +9,28 @@ snapshots. The block is implemented on IHP SG13G2 at 140 MHz as one partition,
 `stap_part`, placed four times, and a top level, `stap_top`, with 18 SRAM
 macros.
 
-![Routed top of run R61](runs/stap_top_route.png)
+![Routed top of run R62](runs/stap_top_route.png)
 
 ## Targets and results
 
-The figures are those of run R61 at commit 9064380. R61 built both levels
-through `make` from an empty build folder after the reset fixes below
-(`runs/r61_reset_mend.rst`), signed both off (SIGNOFF PASS, 30 passed at
-each level) and passed every step of `make signoff` on that build:
-four-state, scan shift, BIST, flat timing, routed figures, IR split, the
-reset timing simulation and the hand-off views, and `make liberty-check`
-at every corner. The steps ran one by one in the main build folder, not as
-one `make signoff` from a clean clone. The partition's files did not change
-after release 1.0, and its figures repeat R59's. Bench figures are from the
+The figures are those of run R62 (`runs/r62_antenna_fill.rst`): the
+partition built at commit 2b90281 and the top at fe625c4, both through `make`
+from an empty build folder, with antenna diodes at every SRAM and partition,
+the partition's TopMetal2 fill on the top's strap grid, abstracts that block
+the whole outline and the kit's extra DRC rules at sign-off. The partition
+passed sign-off (SIGNOFF PASS, 29 passed, record written). **The top did
+not**: its run failed the slow slew limit on `test_mode`'s net, the port skew
+of `clk` at slow and its record, and `make antenna-gds` left six gates over
+the limit. Four-state, scan shift, BIST, flat timing, the routed figures and
+the IR split passed on R62; the hand-off SPEF step, `make liberty-check` and
+the reset timing simulation were not run on it (the RTL did not change after
+R61). The steps ran one by one in the main build folder, not as one `make
+signoff` from a clean clone. R61's figures, the last with both levels signed
+off, are in `runs/r61_reset_mend.rst`; R61's top GDS breaks the fill spacing
+rules and one antenna ratio that R62 mended. Bench figures are from the
 workload run of the top-level testbench. The sign-off figures are recorded in
-`runs/signoff.csv`, and release 1.0's figures (R59) in `runs/r59_release.rst`.
+`runs/signoff.csv` (the partition's from R62, the top's from R61), and release
+1.0's figures (R59) in `runs/r59_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,45 +39,56 @@ workload run of the top-level testbench. The sign-off figures are recorded in
 | Latency spread over channels and copies | 0 | 0 | bench `workload` |
 | Refresh after the epoch mark | at most 35,000 cycles | 28,927 | bench `workload` |
 | MAC lanes | 1 or 2 | 1 | `stap_pkg` |
-| Partition cells after synthesis | at most 54,000 (planned 18,000) | 20,436 | R61 |
-| Top cells after synthesis | at most 45,000 (planned 15,000) | 29,994 | R61 |
-| Partition outline | near square, two columns around the spine | 917.28 x 956.34 um, aspect 0.959 | R61 |
-| Partition die area | at most 952,000 um2 | 877,232 um2 | R61 |
-| Partition utilization (plan's definition) | 56% or denser | 62.1% routed (planned density 58.9%) | R61 |
-| Die, routed | a rectangle near 1.3:1 | 2,545.92 x 1,950.48 um (release 1.0: 2,542.56 x 1,950.48 um) | R61 |
-| Top die aspect (width over height) | 1.25 to 1.35 | 1.305 | R61 |
-| Top die area | at most 5,250,000 um2 | 4,965,766 um2 | R61 |
-| Top utilization (plan's definition) | 48% in the spine | 45.0% placed; 53.1% of the free core routed, decap and fill excluded (689,897 um2 of cells) | R61 |
-| Global-route overflow | 0 before detailed routing | 0 (part), 0 (top, before the timing ECO) | R61 |
-| Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.0% and 96.6% (top) | R61 |
-| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | R61 |
-| Setup and hold, every mode and corner (part) | no violation | setup +0.177 ns, hold +0.041 ns | R61 |
-| Slew, capacitance, fanout (part) | Liberty's limits | met | R61 |
-| Static IR drop at 1x (part) | 0.8% | 0.035% VDD, 0.045% VSS (ideal supplies on its TopMetal1 pins) | R61 |
-| Power, workload at typical (part) | reported | 26.17 mW | R61 |
-| Decap share (part) | at least 3% | 3.44% | R61 |
-| Spare coverage (part) | every instance within 200 um | 169.2 um | R61 |
-| Router and antenna violations (part) | 0 | 0 | R61 |
-| DRC and LVS (part) | clean | clean | R61 |
-| Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R61 |
-| Memory BIST on the final netlist (part) | done, pass, faults caught | in the top's final netlist, a fault in each of the 16 partition macros caught; 2,567 cycles for one partition alone on the same netlist in R56b | R61, R56b |
-| Top setup and hold, every mode and corner | no violation | setup +0.081 ns (func, bist, slow), hold +0.043 ns (shift, slow) | R61 |
-| Top flat timing with the partitions' netlists and parasitics | no violation | PASS in every mode: setup +0.081 ns, hold +0.041 ns fast, with the port budgets counted from the sign-off run's reference pins | R61 |
-| Top clock | clock slew at most 150 ps, port skew at most 0.5 ns | clock slew 114.71 ps (typical), port skew 0.384 ns (`clk`, slow) | R61 |
-| Top clock arrival, routed | reported | top registers 3.568 to 4.598 ns slow (spread 1.030 ns), partition clock pins 1.798 to 1.883 ns; fast 1.599 to 2.141 ns | R61 |
-| Slew, capacitance, fanout (top) | Liberty's limits | met | R61 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.35%; 168.5 um (42 groups) | R61 |
-| Top router and antenna violations | 0 | 0 and 0 (antenna repair in four rounds in the route stage and four in the clock ECO) | R61 |
-| Top DRC and LVS | clean | clean | R61 |
-| Top power, workload at typical | reported | 147.09 mW | R61 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.035% VDD and 0.045% VSS, top 0.520% VDD and 0.507% VSS; sum 0.556% and 0.552% | R61 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 131 to 198 flops | R61 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught, 2,572 cycles | R61 |
-| Reset edges across clock edges (timing simulation of the top netlist) | every point an outcome that the interface allows | 4,926 points in six sweeps pass (`make reset-timing`) | R61 |
-| Sign-off, both levels | SIGNOFF PASS | partition 30 passed, record compared; top 30 passed, record written | R61 |
+| Partition cells after synthesis | at most 54,000 (planned 18,000) | 20,436 | R62 |
+| Top cells after synthesis | at most 45,000 (planned 15,000) | 29,994 | R62 |
+| Partition outline | near square, two columns around the spine | 917.28 x 956.34 um, aspect 0.959 | R62 |
+| Partition die area | at most 952,000 um2 | 877,232 um2 | R62 |
+| Partition utilization (plan's definition) | 56% or denser | 63.2% routed (planned density 58.9%) | R62 |
+| Die, routed | a rectangle near 1.3:1 | 2,545.92 x 1,950.48 um (release 1.0: 2,542.56 x 1,950.48 um) | R62 |
+| Top die aspect (width over height) | 1.25 to 1.35 | 1.305 | R62 |
+| Top die area | at most 5,250,000 um2 | 4,965,766 um2 | R62 |
+| Top utilization (plan's definition) | 48% in the spine | 45.0% placed; 53.5% of the free core routed, decap and fill excluded (694,592 um2 of cells) | R62 |
+| Global-route overflow | 0 before detailed routing | 0 (part); **113 (top, before the timing ECO; miss)**, where R61 had 0 | R62 |
+| Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.0% and 96.6% (top) | R62 |
+| Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | R62 |
+| Setup and hold, every mode and corner (part) | no violation | setup +0.031 ns, hold +0.054 ns | R62 |
+| Slew, capacitance, fanout (part) | Liberty's limits | met | R62 |
+| Static IR drop at 1x (part) | 0.8% | 0.036% VDD, 0.045% VSS (ideal supplies on its TopMetal1 pins) | R62 |
+| Power, workload at typical (part) | reported | 26.19 mW | R62 |
+| Decap share (part) | at least 3% | 3.38% | R62 |
+| Spare coverage (part) | every instance within 200 um | 168.5 um | R62 |
+| Router and antenna violations (part) | 0 | 0; GDS antenna check (`make antenna-gds`) 0 gates over | R62 |
+| DRC and LVS (part) | clean | clean, with the kit's extra rules | R62 |
+| Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R62 |
+| Memory BIST on the final netlist (part) | done, pass, faults caught | in the top's final netlist, a fault in each of the 16 partition macros caught; 2,567 cycles for one partition alone on the same netlist in R56b | R62, R56b |
+| Top setup and hold, every mode and corner | no violation | setup +0.047 ns (func, bist, slow), hold +0.051 ns (func, fast) | R62 |
+| Top flat timing with the partitions' netlists and parasitics | no violation | PASS in every mode: setup +0.031 ns, hold +0.051 ns fast, with the port budgets counted from the sign-off run's reference pins | R62 |
+| Top clock | clock slew at most 150 ps, port skew at most 0.5 ns | clock slew 128.61 ps (typical); **port skew 0.577 ns (`clk`, slow; miss)**, `result_data[243]_reg` 0.577 ns after the mean | R62 |
+| Top clock arrival, routed | reported | top registers 3.749 to 4.767 ns slow (spread 1.018 ns), partition clock pins 1.779 to 1.878 ns; fast 1.650 to 2.209 ns | R62 |
+| Slew, capacitance, fanout (top) | Liberty's limits | **4 pins over the slew limit at slow (miss)**: `test_mode`'s net, 2.63 ns against 2.507 | R62 |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.33%; 168.5 um (42 groups) | R62 |
+| Top router and antenna violations | 0 | 0 and 0 (antenna repair in two rounds in the route stage, none in the clock ECO); **GDS antenna check (`make antenna-gds`): 6 gates over (miss)**, two inside `u_part1` at 330 on Metal3, four in the spine at 203 and 200 | R62 |
+| Top DRC and LVS | clean | clean, with the kit's extra rules (fill spacing among them) | R62 |
+| Top power, workload at typical | reported | 147.52 mW | R62 |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.036% VDD and 0.045% VSS, top 0.521% VDD and 0.508% VSS; sum 0.556% and 0.553% | R62 |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 131 to 198 flops | R62 |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught, 2,572 cycles | R62 |
+| Reset edges across clock edges (timing simulation of the top netlist) | every point an outcome that the interface allows | 4,926 points in six sweeps pass (`make reset-timing`; not run on R62, RTL unchanged) | R61 |
+| Sign-off, both levels | SIGNOFF PASS | partition PASS, 29 passed, record written; **top FAIL (clocks, electrical, record)**, 28 passed | R62 |
 
 ## Closed
 
+- The top GDS's metal fill spacing faults (MnFil.c at the south partitions'
+  channel corners, TM2Fil.c at every strap pair) and the antenna ratio of
+  `u_work.u_macro/A_BIST_ADDR[6]` counted with the SRAM's own metal (241
+  against 200), found on R61's GDS: the partition's TopMetal2 fill bands now
+  follow the top's strap grid, every abstract blocks its whole outline, and a
+  diode stands beside every SRAM and partition input and beside every gate
+  that such a block's output drives (`runs/r62_antenna_fill.rst`). R62's DRC
+  at both levels, with the kit's extra rules, which sign-off now runs, found no
+  marker, and `make antenna-gds` found no gate over the limit at an SRAM or in
+  the partition. The GDS antenna check is a step of `make signoff`, and its
+  bad input fails it in CI.
 - Three RTL faults against the interface specification, mended at
   9844d1b (`runs/r61_reset_mend.rst`). A core reset during a steering
   commit no longer leaves the vector partly copied, and no reset edge moves
@@ -81,8 +99,8 @@ workload run of the top-level testbench. The sign-off figures are recorded in
   spacing. The bench runs `commit_reset` and `poll` and `make reset-timing`
   fail on the design before the fixes and pass after them. Both resets now
   need 320 ns.
-- R61 laid both levels out again with the fixes and signed both off (see
-  above). No earlier ECO or metal change exists outside the flow's own
+- R61 laid both levels out again with the reset fixes and signed both off
+  (`runs/r61_reset_mend.rst`). No earlier ECO or metal change exists outside the flow's own
   stages, so none is left to keep.
 - The outline near 1.3:1 and release 1.0 (b36f4e0, R59): `signoff run
   --release` passed on both levels (`runs/r59_release.rst`).
@@ -110,15 +128,19 @@ The open items are listed one line each. Records in `runs/` give the cause
 and figures of each, and section "Open items after R53 and R54" of
 [runs/history.rst](runs/history.rst) those of the first outline.
 
+- **The top is not signed off on R62** (SIGNOFF FAIL: clocks, electrical, record). The slow slew limit fails on `test_mode`'s net, which the top's input port drives to gates in all four corners and the partitions' pin diodes (2.63 ns against 2.507): the routed ECO's limit repair skipped nets driven by a port, and since 3980def it puts a buffer at the port, which no finished run has used yet. The port skew of `clk` at slow is 0.577 ns against 0.5 (`result_data[243]_reg`, on the `g_result[3]` gated clock); its cause was not found. The record fails on wire length (3.387 m against R61's 3.309 m, with the diodes) and was not renewed, since the run did not pass.
+- **GDS antenna check on R62's top: six gates over the limit** (`make antenna-gds`). Two gates inside `u_part1`, beside its `snap_data` and `test_mode` pins, read 330 on Metal3, because the top's Metal3 wire into the pin counts towards them and the top's diode beside the pin is joined above Metal3. Four top gates in the spine read 203 on Metal4 and 200 on Metal5. Diodes beside the 300 gates that the partition's input ports drive made the partition's global route end with an overflow of 98, so that change was withdrawn.
+- The top's global route ends with an overflow of 113 before its timing ECO (R62), against 0 in R61; the detailed route ended with no violation. The whole-outline abstracts take the partitions' edge bands from the router, and the top has more diodes; neither was measured apart.
+
 - Power taps: on each edge the inner rail's TopMetal2 strap lies behind the other rail's outer strap, so the chip cannot reach its five taps from that edge on TopMetal2, only at the strap's west or east end; the drop along the strap from there was not analysed (`doc/integration.rst`, Power).
 - Release 1.0's hand-off Liberty views miss `make liberty-check` at slow and fast (R59); the head's views pass at every corner within 0.003 ns (R61). The views hold no OCV, and only `func` has a view.
-- The legaliser still moves new cells far: 906.9 um at placement, 935.9 um in the global-route ECO, 99.3 um and 66.3 um in the two routed ECO stages (R61). The causes were found (buffers put in the row-less bands north and south of the east partitions and over partitions, and full west-channel rows near the spine), but a 100 um bound with a row-aware placement of new cells stopped the global-route ECO (DPL-0036) in a trial outside the flow, so no bound is in the flow.
-- Antenna: the route stage repairs in rounds, and a register pin that the diodes cannot mend (long Metal2 runs joined through Metal3) needs further rounds. R61 needed four in the route stage and four in the clock ECO, whose limit of three stopped it once (now five). The input-area repair for registers was tried on R51's route only and is not in the flow.
-- Top clock tree: R58 reads R51b's tree by group; the unintended offsets and the proposed rebalancing are not done. The top's setup margin at sign-off is +0.081 ns, and its registers' clock arrival spreads over 1.030 ns at slow (R61).
+- The legaliser still moves new cells far: 906.9 um at placement, 930.7 um in the global-route ECO, 102.5 um and 20.8 um in the two routed ECO stages (R62). The causes were found (buffers put in the row-less bands north and south of the east partitions and over partitions, and full west-channel rows near the spine), but a 100 um bound with a row-aware placement of new cells stopped the global-route ECO (DPL-0036) in a trial outside the flow, so no bound is in the flow.
+- Antenna: the route stage repairs in rounds, and a register pin that the diodes cannot mend (long Metal2 runs joined through Metal3) needs further rounds. R61 needed four in the route stage and four in the clock ECO, R62 two and none. The input-area repair for registers was tried on R51's route only and is not in the flow.
+- Top clock tree: R58 reads R51b's tree by group; the unintended offsets and the proposed rebalancing are not done. The top's setup margin at sign-off is +0.047 ns, and its registers' clock arrival spreads over 1.018 ns at slow (R62).
 - In the flow's own mode `mbist_run` is live, and its path into the ring link's synchronizer is timed as a `clk` to `ring_clk` crossing that it cannot meet (-0.768 ns in R61's clock ECO); the sign-off modes hold `mbist_run` constant, so sign-off has no such path. The clock ECO's useful skew gave that synchronizer's first stage seven clock buffers (its clock arrives 2.671 ns against a mean of 0.905 ns at slow). The flow's mode should not time a static test pin into the ring domain.
 - The reset timing simulation uses typical cell delays without wires or a clock tree and no metastability, so it cannot show the runt gated clock of a setting register (its FORGET sweep passes on the old design too), and `mbist_run`, a staging write and the other settings were not swept (`runs/reset_timing.rst`).
 - The ring master of the top-level bench still requires bytes 4 to 7 of a BUSY read unchanged, although the interface specification leaves them undefined when the ring domain sees a core reset between bytes 4 and 8; no bench run produces that case. The bench is at its twelve runs, sign-off's maximum.
-- R61 ran the steps of `make signoff` one by one in the main build folder, not as one `make signoff` from a clean clone, and `doc/integration.rst` still gives release 1.0's figures and tables (R59), apart from its reset text.
+- R62 ran the steps of `make signoff` one by one in the main build folder, not as one `make signoff` from a clean clone, and `doc/integration.rst` still gives release 1.0's figures and tables (R59), apart from its reset text and the abstracts' obstructions, which now cover the whole outline.
 - Scan capture was neither timed for patterns nor simulated, and no scan DEF is handed off; memory BIST's power and drop were not analysed.
 - Stamps hold the paths of their inputs, so a build folder named another way (BUILD=build against an absolute path) rebuilds every stage.
 - Mutant survivors at the top (27 of 30 and 17 of 20 caught) include a BIST fail output that shows only with a faulty macro and two changes to a partition BIST engine that `mbist_done` does not wait on (R25); the solver interlock is killed only by `make solver-stalls`, which sign-off does not run (R57). Control survivor 104 (R61) holds the ring node's own reset synchronizer released; the node's parser state is set again by a low `ring_in_frame`, which a master gives before its first packet after a reset, so no test within the protocol can tell it apart, and no proof of that was run.
@@ -141,12 +163,15 @@ reached sign-off.
 
 ## Commit of the figures
 
-The R61 figures come from commit 9064380: the partition built from its
-unchanged files in an empty build folder, the top from the same folder after
-the reset fixes, with the clock ECO's five antenna rounds from 9064380 on,
-and every sign-off run and check on that build. Later commits change
-documents and the floorplan check (3c3f5c0), which reads the placed top and
-builds nothing. Release 1.0's figures (R59) come from `make signoff` in a
+The R62 figures come from an empty build folder: the partition built at
+commit 2b90281 (its route stage's first start, at d30db1e, stopped on a Tcl
+error), the top from its floorplan at fe625c4, and both sign-off runs, the GDS
+antenna check and the other checks on that build at fe625c4. Later commits
+add records and documents, and 3980def changed the partition's route stage
+and the top's routed ECO; the partition's change was withdrawn at b1966bc
+(its global route overflowed), and the ECO's port buffer is not in any
+finished run. The R61 figures come from commit 9064380
+(`runs/r61_reset_mend.rst`). Release 1.0's figures (R59) come from `make signoff` in a
 fresh clone of b15b687 with an empty build folder, moved to b36f4e0 before
 the top's sign-off run (`runs/r59_release.rst`). The first-outline figures
 come from 83bef70 (R53).
@@ -166,13 +191,13 @@ timing of the top with the partitions' netlists and parasitics, the routed
 figures and the IR split). `signoff/` holds the sign-off configurations and
 the specification's locked limits.
 
-- `bash .ci/run` is the CI: the model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the solver and frame sequencer proofs, the partition through global placement, `signoff run --early` on both levels and the floorplan check.
+- `bash .ci/run` is the CI: the model self-test, the generated cases, the GDS antenna check on its bad input (`make antenna-gds-case`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the solver and frame sequencer proofs, the partition through global placement, `signoff run --early` on both levels and the floorplan check.
 - `make part-place` and `make top-place` run one level through placement, and `make ci-flow` runs the partition through global placement with the CI failure rules.
 - `make part-gds` and `make top-gds` build a level from its sources to the filled GDS, and `make top-congestion` gives the global-route estimate of the placed top. The partition's back end is `part-cts`, `part-route`, `part-eco` (timing ECO on the routed database), `part-eco-limits` (slew and load as sign-off extracts them) and `part-final`.
 - `make top-cts`, `top-groute`, `top-route`, `top-clock`, `top-eco2` and `top-final` build the top's stages after placement, one database each: clock tree, global route with the timing ECO (`TOP_ECO=0` leaves it out), detailed route with antenna repair, the ECO on the routed database with extracted wires, that ECO again without group skew, and the final views.
-- `make signoff` builds both levels to GDS, runs both sign-off runs, writes the hand-off views and runs the project's own checks (fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split, reset-timing). Every step runs even when an earlier one fails, and the target fails if any did.
+- `make signoff` builds both levels to GDS, runs both sign-off runs, writes the hand-off views and runs the project's own checks (antenna-gds, fourstate, scan-shift, bist-gatesim, flat-timing, report-routed, ir-split, reset-timing). `make antenna-gds` runs the kit's antenna deck on both final GDS, rewritten so that a driver or diode counts on a layer only when the metal up to that layer joins it (`scripts/antenna_gds.py`); the top's run takes over 20 minutes. Every step runs even when an earlier one fails, and the target fails if any did.
 - `make handoff` writes the GDS, abstract LEF, Liberty for each corner, netlist, the SPEF of each corner (from the sign-off runs) and the SDC of each mode of both routed levels into `build/handoff/`; `doc/integration.rst` describes them.
-- `make liberty-check` times each level's hand-off Liberty view against the routed level with its sign-off parasitics, port by port at every corner. It is not a step of `make signoff`. At release 1.0 it fails at slow (both levels) and fast (top), and on the head's views it passes (R60, R61).
+- `make liberty-check` times each level's hand-off Liberty view against the routed level with its sign-off parasitics, port by port at every corner. It is not a step of `make signoff`. At release 1.0 it fails at slow (both levels) and fast (top), and on R61's views it passes (R60, R61); it was not run on R62.
 - `make reset-timing` synthesizes the top from the working tree, writes typical cell delays and sweeps `rst_n` and `ring_rst_n` across chosen clock edges in Icarus (about 9 minutes on five cores); `RESET_TIMING_ARGS="--rev 952f117 --out build/reset_timing/old --expect-failure"` runs it on the design before the reset fixes.
 - `python3 scripts/pin_table.py --top-run RUN --part-run RUN` writes the generated pin, tap and clock tables of `doc/integration.rst` and the full pin list `doc/integration_pin_list.csv` from the hand-off views, after `scripts/clock_table.tcl` has measured each level and corner (commands in `doc/integration.rst`).
 - `make solver-l-busy`, `make frame-primed` and `make solver-s-acc-b` run the proofs on the solver's `l_busy` interlock and on two mutant survivors, each with controls that must fail.
@@ -197,4 +222,4 @@ Verilog, SymbiYosys (`sby`) with `yosys-abc` and z3 for the proofs, Python
 |---|---|---|---|
 | 1.0 (tag `v1.0`) | b36f4e0 | R59: `make signoff` from a clean checkout of b15b687, which builds the same, both sign-off runs and `signoff run --release` on both levels, SIGNOFF PASS (`runs/r59_release.rst`) | the open items above, the power taps of the inner rails first; its Liberty views miss `make liberty-check` at slow and fast, which the head mends (R60) |
 
-The head (R61) is not a release: it has had no `signoff run --release` and no `make signoff` from a clean clone.
+The head (R62) is not a release, and its top is not signed off: it has had no `signoff run --release` and no `make signoff` from a clean clone.
