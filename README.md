@@ -86,8 +86,8 @@ workload run of the top-level testbench. The sign-off figures are recorded in
   diode stands beside every SRAM and partition input and beside every gate
   that such a block's output drives (`runs/r62_antenna_fill.rst`). R62's DRC
   at both levels, with the kit's extra rules, which sign-off now runs, found no
-  marker, and `make antenna-gds` found no gate over the limit at an SRAM or in
-  the partition. The GDS antenna check is a step of `make signoff`, and its
+  marker, and `make antenna-gds` found no gate over the limit at an SRAM, and
+  none in the partition's own GDS. The GDS antenna check is a step of `make signoff`, and its
   bad input fails it in CI.
 - Three RTL faults against the interface specification, mended at
   9844d1b (`runs/r61_reset_mend.rst`). A core reset during a steering
