@@ -403,10 +403,11 @@ proc repair_limits {label} {
     }
     if {![dict size $drivers] && ![dict size $port_nets]} break
     # A net that a top input port drives gets a sg13g2_buf_8 at the port,
-    # inside the core, which takes over the net and its loads while the port
-    # feeds only the buffer: test_mode's net reaches gates in all four
-    # corners of the die and the partitions' diodes, and read a 2.63 ns slew
-    # against 2.507 at its far end (R62).
+    # inside the core, which takes every load of the net onto a new net while
+    # the port's net feeds only the buffer: test_mode's net reaches gates in
+    # all four corners of the die and the partitions' diodes, and read a
+    # 2.63 ns slew against 2.507 at its far end (R62). The port keeps its own
+    # net, since a netlist names a port's net after the port.
     dict for {name net} $port_nets {
       set port [lindex [$net getBTerms] 0]
       set box [$port getBBox]
@@ -414,11 +415,13 @@ proc repair_limits {label} {
       set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
       set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] limit_${eco_tag}_buffer_$limit_buffered]
-      set feed [odb::dbNet_create $block limit_${eco_tag}_net_$limit_buffered]
-      $port disconnect
-      $port connect $feed
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm X] connect $net
+      set loads [odb::dbNet_create $block limit_${eco_tag}_net_$limit_buffered]
+      foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $loads
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $loads
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       dict set limit_sized $name "port buffer"
