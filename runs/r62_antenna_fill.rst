@@ -126,5 +126,47 @@ Metal3 4, Metal4 40, Metal5 38), after a legal placement that moved a cell
 (b1966bc), and the partition's build folder kept R62's databases.
 
 The same commit makes the routed ECO's limit repair put a sg13g2_buf_8 at a
-top input port whose net is over a slew or load limit, which takes over the
-net while the port feeds only the buffer.
+top input port whose net is over a slew or load limit. R62b ran the top again
+from its routed ECO stage with it, on R62's route. The buffer met the slew
+limit (``electrical`` passed), but it took the port onto its input net and
+left the loads on the port's old net, so the final netlist had the buffer
+driving ``test_mode``: sign-off's ``structure`` check failed (drivers that
+fight on ``test_mode``, the buffer's input undriven), and Verilator refused the
+scan and BIST netlists. The port's clock skew read 0.581 ns. The run was
+stopped after its LVS, and the buffer now moves the loads to a new net and
+leaves the port on its own (R62c).
+
+R62c
+----
+
+R62c ran the top again from its routed ECO stage at 4edf157, on R62's route,
+with the port buffer that moves the loads to a new net. Its limit repair
+buffered ``test_mode``'s net, and the final netlist drives the net's 21 loads
+from the buffer. Each later limit round read the port's net on its old
+extracted wire, which stays until the reroute, and put another buffer before
+the last: ``test_mode`` passes through ten sg13g2_buf_8 at the port. ::
+
+  SIGNOFF FAIL stap_top (not signed off): 28 passed; failed: slack, clocks, record; not applicable: frozen, rebuilt, faults
+
+* ``electrical`` and ``structure`` passed: no pin is over a slew, load or
+  fanout limit.
+* ``slack``: setup -0.054 ns at slow in func and bist, one endpoint:
+  ``dsnap_valid`` through ``_47979_`` and ``place12779`` to
+  ``u_despread_port.channel[3]_reg/D``. R62 met every setup path
+  (+0.047 ns); the ECO's reroute moved this one.
+* ``clocks``: port skew of ``clk`` at slow 0.583 ns (``result_data[243]_reg``
+  at 4.702 ns against a mean of 4.119 ns). The register is on the
+  ``g_result[3]`` gated clock, whose gate is fed through two balance buffers
+  from ``delaybuf_51_clk``. That buffer's net, 0.647 pF, runs from the channel
+  about 764 um to the spine's south half and 771 um to its north half, and the
+  balance buffer after it takes 0.80 ns at slow (read without derates on R62's
+  database). Nothing was changed for it.
+* ``record``: wire length 3.387 m against 3.309 m, and 3,640 excepted
+  endpoints against 3,638.
+
+DRC with the extra rules and LVS passed. Hold +0.051 ns (fast), power
+147.52 mW, IR drop 0.521% VDD and 0.508% VSS, clock slew 128.01 ps (typical),
+694,897 um2 of routed cells. ``make antenna-gds`` found the same six gates as on
+R62. Scan shift (80 chains) and memory BIST (18 of 18 faults caught, 2,572
+cycles) passed on R62c's netlist; flat timing and four-state were not run on
+it.

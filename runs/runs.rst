@@ -77,6 +77,7 @@ R59   both      sign-off         +0.031    0         0.053  0         0     675,
 R60   stap_top  sign-off         +0.071    0         0.051  0         0     677,245 um2   r60_liberty_views
 R61   both      sign-off         +0.081    0         0.043  0         0     689,897 um2   r61_reset_mend
 R62   both      sign-off         +0.047    0         0.051  113       0     694,592 um2   r62_antenna_fill
+R62c  stap_top  sign-off         -0.054    -0.05     0.051  113       0     694,897 um2   r62_antenna_fill
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -177,5 +178,6 @@ excluded. R62 is both levels built through ``make`` from an empty build folder w
 the antenna diodes at the hardened blocks, the mended partition fill and the
 whole-outline abstracts; its figures are the top's, whose sign-off run failed
 (slew, port skew and record), and its overflow is the top's global route
-before the timing ECO.
+before the timing ECO. R62c is R62's top from its routed ECO stage with the
+ECO's port buffer; its sign-off run failed (setup, port skew and record).
 

@@ -9,28 +9,31 @@ snapshots. The block is implemented on IHP SG13G2 at 140 MHz as one partition,
 `stap_part`, placed four times, and a top level, `stap_top`, with 18 SRAM
 macros.
 
-![Routed top of run R62](runs/stap_top_route.png)
+![Routed top of run R62c](runs/stap_top_route.png)
 
 ## Targets and results
 
-The figures are those of run R62 (`runs/r62_antenna_fill.rst`): the
-partition built at commit 2b90281 and the top at fe625c4, both through `make`
-from an empty build folder, with antenna diodes at every SRAM and partition,
-the partition's TopMetal2 fill on the top's strap grid, abstracts that block
-the whole outline and the kit's extra DRC rules at sign-off. The partition
-passed sign-off (SIGNOFF PASS, 29 passed, record written). **The top did
-not**: its run failed the slow slew limit on `test_mode`'s net, the port skew
-of `clk` at slow and its record, and `make antenna-gds` left six gates over
-the limit. Four-state, scan shift, BIST, flat timing, the routed figures and
-the IR split passed on R62; the hand-off SPEF step, `make liberty-check` and
-the reset timing simulation were not run on it (the RTL did not change after
-R61). The steps ran one by one in the main build folder, not as one `make
-signoff` from a clean clone. R61's figures, the last with both levels signed
-off, are in `runs/r61_reset_mend.rst`; R61's top GDS breaks the fill spacing
-rules and one antenna ratio that R62 mended. Bench figures are from the
-workload run of the top-level testbench. The sign-off figures are recorded in
-`runs/signoff.csv` (the partition's from R62, the top's from R61), and release
-1.0's figures (R59) in `runs/r59_release.rst`.
+The figures are those of runs R62 and R62c (`runs/r62_antenna_fill.rst`).
+R62 built both levels through `make` from an empty build folder, the partition
+at commit 2b90281 and the top at fe625c4, with antenna diodes at every SRAM and
+partition, the partition's TopMetal2 fill on the top's strap grid, abstracts
+that block the whole outline and the kit's extra DRC rules at sign-off. R62c
+ran the top again from its routed ECO stage at 4edf157, with a buffer at a
+top input port whose net is over a slew limit. The partition passed sign-off
+(SIGNOFF PASS, 29 passed, record written). **The top did not**: R62c's run
+failed setup on one `dsnap_valid` path at slow (-0.054 ns), the port skew of
+`clk` at slow (0.583 ns) and its record, and `make antenna-gds` left six gates
+over the limit on both R62 and R62c. Scan shift, BIST, the routed figures and
+the IR split passed on R62c; four-state and flat timing passed on R62; the
+hand-off SPEF step, `make liberty-check` and the reset timing simulation were
+not run on either (the RTL did not change after R61). The steps ran one by one
+in the main build folder, not as one `make signoff` from a clean clone. R61's
+figures, the last with both levels signed off, are in
+`runs/r61_reset_mend.rst`; R61's top GDS breaks the fill spacing rules and one
+antenna ratio that R62 mended. Bench figures are from the workload run of the
+top-level testbench. The sign-off figures are recorded in `runs/signoff.csv`
+(the partition's from R62, the top's from R61), and release 1.0's figures
+(R59) in `runs/r59_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +50,7 @@ workload run of the top-level testbench. The sign-off figures are recorded in
 | Die, routed | a rectangle near 1.3:1 | 2,545.92 x 1,950.48 um (release 1.0: 2,542.56 x 1,950.48 um) | R62 |
 | Top die aspect (width over height) | 1.25 to 1.35 | 1.305 | R62 |
 | Top die area | at most 5,250,000 um2 | 4,965,766 um2 | R62 |
-| Top utilization (plan's definition) | 48% in the spine | 45.0% placed; 53.5% of the free core routed, decap and fill excluded (694,592 um2 of cells) | R62 |
+| Top utilization (plan's definition) | 48% in the spine | 45.0% placed; 53.5% of the free core routed, decap and fill excluded (694,897 um2 of cells) | R62, R62c |
 | Global-route overflow | 0 before detailed routing | 0 (part); **113 (top, before the timing ECO; miss)**, where R61 had 0 | R62 |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.3% (part), 99.0% and 96.6% (top) | R62 |
 | Mutants caught (top) | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | R62 |
@@ -61,20 +64,20 @@ workload run of the top-level testbench. The sign-off figures are recorded in
 | DRC and LVS (part) | clean | clean, with the kit's extra rules | R62 |
 | Scan shift through every chain (part) | every chain as reported | 12 chains of 197 to 198 flops | R62 |
 | Memory BIST on the final netlist (part) | done, pass, faults caught | in the top's final netlist, a fault in each of the 16 partition macros caught; 2,567 cycles for one partition alone on the same netlist in R56b | R62, R56b |
-| Top setup and hold, every mode and corner | no violation | setup +0.047 ns (func, bist, slow), hold +0.051 ns (func, fast) | R62 |
-| Top flat timing with the partitions' netlists and parasitics | no violation | PASS in every mode: setup +0.031 ns, hold +0.051 ns fast, with the port budgets counted from the sign-off run's reference pins | R62 |
-| Top clock | clock slew at most 150 ps, port skew at most 0.5 ns | clock slew 128.61 ps (typical); **port skew 0.577 ns (`clk`, slow; miss)**, `result_data[243]_reg` 0.577 ns after the mean | R62 |
-| Top clock arrival, routed | reported | top registers 3.749 to 4.767 ns slow (spread 1.018 ns), partition clock pins 1.779 to 1.878 ns; fast 1.650 to 2.209 ns | R62 |
-| Slew, capacitance, fanout (top) | Liberty's limits | **4 pins over the slew limit at slow (miss)**: `test_mode`'s net, 2.63 ns against 2.507 | R62 |
-| Top decap share, spare coverage | at least 3%, within 200 um | 3.33%; 168.5 um (42 groups) | R62 |
-| Top router and antenna violations | 0 | 0 and 0 (antenna repair in two rounds in the route stage, none in the clock ECO); **GDS antenna check (`make antenna-gds`): 6 gates over (miss)**, two inside `u_part1` at 330 on Metal3, four in the spine at 203 and 200 | R62 |
-| Top DRC and LVS | clean | clean, with the kit's extra rules (fill spacing among them) | R62 |
-| Top power, workload at typical | reported | 147.52 mW | R62 |
-| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.036% VDD and 0.045% VSS, top 0.521% VDD and 0.508% VSS; sum 0.556% and 0.553% | R62 |
-| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 131 to 198 flops | R62 |
-| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught, 2,572 cycles | R62 |
+| Top setup and hold, every mode and corner | no violation | **setup -0.054 ns (func and bist, slow; miss)**, `dsnap_valid` to `u_despread_port.channel[3]_reg`, 1 of 10,442 endpoints; R62 met it at +0.047 ns; hold +0.051 ns (func, fast) | R62c |
+| Top flat timing with the partitions' netlists and parasitics | no violation | PASS in every mode on R62: setup +0.031 ns, hold +0.051 ns fast, with the port budgets counted from the sign-off run's reference pins; not run on R62c | R62 |
+| Top clock | clock slew at most 150 ps, port skew at most 0.5 ns | clock slew 128.01 ps (typical); **port skew 0.583 ns (`clk`, slow; miss)**, `result_data[243]_reg` 0.583 ns after the mean (R62: 0.577 ns) | R62c |
+| Top clock arrival, routed | reported | top registers 3.748 to 4.777 ns slow (spread 1.029 ns), partition clock pins 1.778 to 1.881 ns; fast 1.649 to 2.212 ns | R62c |
+| Slew, capacitance, fanout (top) | Liberty's limits | met (R62: 4 pins over the slew limit on `test_mode`'s net, 2.63 ns against 2.507) | R62c |
+| Top decap share, spare coverage | at least 3%, within 200 um | 3.33%; 168.5 um (42 groups) | R62c |
+| Top router and antenna violations | 0 | 0 and 0 (antenna repair in two rounds in the route stage, none in the clock ECO); **GDS antenna check (`make antenna-gds`): 6 gates over (miss)**, two inside `u_part1` at 330 on Metal3, four in the spine at 203 and 200, the same on R62 and R62c | R62, R62c |
+| Top DRC and LVS | clean | clean, with the kit's extra rules (fill spacing among them) | R62, R62c |
+| Top power, workload at typical | reported | 147.52 mW | R62c |
+| Static IR drop at 1x, split | 0.8% + 0.8% | partition 0.036% VDD and 0.045% VSS, top 0.521% VDD and 0.508% VSS; sum 0.556% and 0.553% | R62, R62c |
+| Scan shift through every chain (top final netlist) | every chain as reported | 80 chains of 131 to 198 flops | R62, R62c |
+| Memory BIST on the top's final netlist | done, pass, faults caught | 18 macros, 18 of 18 faults caught, 2,572 cycles | R62, R62c |
 | Reset edges across clock edges (timing simulation of the top netlist) | every point an outcome that the interface allows | 4,926 points in six sweeps pass (`make reset-timing`; not run on R62, RTL unchanged) | R61 |
-| Sign-off, both levels | SIGNOFF PASS | partition PASS, 29 passed, record written; **top FAIL (clocks, electrical, record)**, 28 passed | R62 |
+| Sign-off, both levels | SIGNOFF PASS | partition PASS, 29 passed, record written (R62); **top FAIL (slack, clocks, record)**, 28 passed (R62c; R62 failed clocks, electrical and record) | R62, R62c |
 
 ## Closed
 
@@ -128,8 +131,9 @@ The open items are listed one line each. Records in `runs/` give the cause
 and figures of each, and section "Open items after R53 and R54" of
 [runs/history.rst](runs/history.rst) those of the first outline.
 
-- **The top is not signed off on R62** (SIGNOFF FAIL: clocks, electrical, record). The slow slew limit fails on `test_mode`'s net, which the top's input port drives to gates in all four corners and the partitions' pin diodes (2.63 ns against 2.507): the routed ECO's limit repair skipped nets driven by a port, and since 3980def it puts a buffer at the port, which no finished run has used yet. The port skew of `clk` at slow is 0.577 ns against 0.5 (`result_data[243]_reg`, on the `g_result[3]` gated clock); its cause was not found. The record fails on wire length (3.387 m against R61's 3.309 m, with the diodes) and was not renewed, since the run did not pass.
-- **GDS antenna check on R62's top: six gates over the limit** (`make antenna-gds`). Two gates inside `u_part1`, beside its `snap_data` and `test_mode` pins, read 330 on Metal3, because the top's Metal3 wire into the pin counts towards them and the top's diode beside the pin is joined above Metal3. Four top gates in the spine read 203 on Metal4 and 200 on Metal5. Diodes beside the 300 gates that the partition's input ports drive made the partition's global route end with an overflow of 98, so that change was withdrawn.
+- **The top is not signed off** (R62c: SIGNOFF FAIL on slack, clocks and record). Setup misses by 0.054 ns at slow on one input path, `dsnap_valid` to `u_despread_port.channel[3]_reg`, which R62, before the routed ECO's port buffer, met (+0.047 ns). The port skew of `clk` at slow is 0.583 ns against 0.5 (`result_data[243]_reg`): the `g_result[3]` gated clock's gate is fed through two balance buffers from `delaybuf_51_clk`, whose net runs about 764 um from the channel to the spine's south half and 771 um to its north half (0.647 pF), and the stage after it takes 0.80 ns at slow without derates; this was read, not mended. The record fails on wire length (3.387 m against R61's 3.309 m, with the diodes) and was not renewed, since the run did not pass.
+- The routed ECO's port buffer meets the slew limit on `test_mode`'s net, but each later limit round reads the port's net on its old extracted wire, which stays until the reroute, and buffers it again: R62c's `test_mode` passes through a chain of ten sg13g2_buf_8 at the port.
+- **GDS antenna check on the top: six gates over the limit** on R62 and R62c (`make antenna-gds`). Two gates inside `u_part1`, beside its `snap_data` and `test_mode` pins, read 330 on Metal3, because the top's Metal3 wire into the pin counts towards them and the top's diode beside the pin is joined above Metal3. Four top gates in the spine read 203 on Metal4 and 200 on Metal5. Diodes beside the 300 gates that the partition's input ports drive made the partition's global route end with an overflow of 98, so that change was withdrawn.
 - The top's global route ends with an overflow of 113 before its timing ECO (R62), against 0 in R61; the detailed route ended with no violation. The whole-outline abstracts take the partitions' edge bands from the router, and the top has more diodes; neither was measured apart.
 
 - Power taps: on each edge the inner rail's TopMetal2 strap lies behind the other rail's outer strap, so the chip cannot reach its five taps from that edge on TopMetal2, only at the strap's west or east end; the drop along the strap from there was not analysed (`doc/integration.rst`, Power).
@@ -166,11 +170,13 @@ reached sign-off.
 The R62 figures come from an empty build folder: the partition built at
 commit 2b90281 (its route stage's first start, at d30db1e, stopped on a Tcl
 error), the top from its floorplan at fe625c4, and both sign-off runs, the GDS
-antenna check and the other checks on that build at fe625c4. Later commits
-add records and documents, and 3980def changed the partition's route stage
-and the top's routed ECO; the partition's change was withdrawn at b1966bc
-(its global route overflowed), and the ECO's port buffer is not in any
-finished run. The R61 figures come from commit 9064380
+antenna check and the other checks on that build at fe625c4. 3980def changed
+the partition's route stage and the top's routed ECO; the partition's change
+was withdrawn at b1966bc (its global route overflowed). The R62c figures come
+from the top rebuilt from its routed ECO stage at 4edf157 in the same folder,
+with its sign-off run, the GDS antenna check, scan shift, BIST and the routed
+figures; R62b, at 3980def, was stopped (`runs/r62_antenna_fill.rst`). Later
+commits change records and documents only. The R61 figures come from commit 9064380
 (`runs/r61_reset_mend.rst`). Release 1.0's figures (R59) come from `make signoff` in a
 fresh clone of b15b687 with an empty build folder, moved to b36f4e0 before
 the top's sign-off run (`runs/r59_release.rst`). The first-outline figures
@@ -222,4 +228,4 @@ Verilog, SymbiYosys (`sby`) with `yosys-abc` and z3 for the proofs, Python
 |---|---|---|---|
 | 1.0 (tag `v1.0`) | b36f4e0 | R59: `make signoff` from a clean checkout of b15b687, which builds the same, both sign-off runs and `signoff run --release` on both levels, SIGNOFF PASS (`runs/r59_release.rst`) | the open items above, the power taps of the inner rails first; its Liberty views miss `make liberty-check` at slow and fast, which the head mends (R60) |
 
-The head (R62) is not a release, and its top is not signed off: it has had no `signoff run --release` and no `make signoff` from a clean clone.
+The head (R62c) is not a release, and its top is not signed off: it has had no `signoff run --release` and no `make signoff` from a clean clone.
