@@ -370,8 +370,13 @@ foreach inst [$block getInsts] {
 set limit_sized [dict create]
 set limit_buffered 0
 set limit_skipped [dict create]
+# Nets that took a buffer in this stage. Such a net keeps its extracted wire
+# until the stage routes again, and a buffer in front of a buffer changes
+# nothing on that wire, so a later round leaves the net alone; the next pass
+# or sign-off extracts it again and judges its new wire.
+set limit_buffered_nets [dict create]
 proc repair_limits {label} {
-  global limit_sized limit_buffered limit_skipped block eco_tag
+  global limit_sized limit_buffered limit_skipped limit_buffered_nets block eco_tag
   read_limit_view
   for {set limit_round 1} {$limit_round <= 5} {incr limit_round} {
     set pins [limit_pins]
@@ -389,6 +394,10 @@ proc repair_limits {label} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         dict set limit_skipped $name "not a signal net"
+        continue
+      }
+      if {[dict exists $limit_buffered_nets [$net getName]]} {
+        dict set limit_skipped $name "buffered in this stage, judged again on its new wire"
         continue
       }
       set driver [net_driver $net]
@@ -426,6 +435,7 @@ proc repair_limits {label} {
       [$buffer findITerm X] connect $loads
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      dict set limit_buffered_nets [$net getName] 1
       dict set limit_sized $name "port buffer"
       incr limit_buffered
     }
@@ -450,6 +460,7 @@ proc repair_limits {label} {
       lassign [$driver getAvgXY] ok x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      dict set limit_buffered_nets [$net getName] 1
       incr limit_buffered
     }
     global_connect
