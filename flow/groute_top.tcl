@@ -80,10 +80,23 @@ puts "non-default rule taken off $ndr_nets nets"
 # beside them with the derate of 0.5 had no more tracks than pins (R16); a
 # region adjustment beside the pins instead gave Metal3 fifty times its real
 # capacity (GRT-0053).
+#
+# The abstracts block each partition's whole outline (abstract_obs.tcl), so a
+# channel has lost the band between the partition's shapes and its edge, about
+# 2.8 um at each side of 30 um. With 0.2 on Metal3 and 0.1 on Metal5 the east
+# channel between the two east partitions, where the output bank's channel
+# data, the beat data and the east clock tree run east and west, then ended
+# with an overflow of 113, every tile of it in that channel and horizontal
+# (R62, and R63's first start on the same placement). The horizontal layers,
+# Metal3 and Metal5, therefore keep 0.1 and 0: the same placement then routed
+# globally with no overflow and 4.7% less wire (4,134,729 um against
+# 4,337,877 um); 0 on Metal5 alone still had overflow after 20 extra rounds.
 set_routing_resources
 set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.10
+set_global_routing_layer_adjustment Metal3 0.10
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.10
 
 # The router stops with an error on any overflow unless congestion is
 # allowed, and writes its congestion report only when some is left. So the
