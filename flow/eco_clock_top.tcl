@@ -812,9 +812,46 @@ proc print_extracted_slack {label} {
 print_extracted_slack "extracted, before useful skew"
 set held_registers [port_registers {sample_* dsnap_* bf_* ring_in_* ring_out_*}]
 puts "useful skew: [dict size $held_registers] registers on the data ports' paths keep their clock"
+
+# The registers at the ends of the scan chains are on the scan ports' paths,
+# which sign-off times in func and bist too, so their clock arrivals count in
+# its port skew. In R63's first pass the skew put two stages in front of the
+# solver's acc_a gate, whose group holds four chain ends, and
+# u_solver.acc_a_q[47]_reg read 0.523 ns after the port registers' mean at
+# sign-off (0.693 ns on this stage's view). Such a register may take stages
+# only while it stays within 0.4 ns of its clock group's mean at the slow
+# corner, as repair_port_skew judges it: each gets the number of whole stages
+# that fit, and a group or register takes no more than its members allow.
+proc scan_skew_limits {held stage_delay} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  dict for {name -} [port_registers {sample_* dsnap_* bf_* ring_in_* ring_out_* scan_in* scan_out*}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no register $name"
+    }
+    set clock [clock_input $inst]
+    if {$clock eq ""} {
+      error "register $name has no clock input"
+    }
+    dict set arrivals [clock_root $clock] $name [pin_arrival $clock]
+  }
+  set limits [dict create]
+  dict for {root group} $arrivals {
+    set values [dict values $group]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    dict for {name arrival} $group {
+      if {[dict exists $held $name]} continue
+      dict set limits $name [expr {max(0, int(floor(($mean + 0.4 - $arrival) / $stage_delay)))}]
+    }
+  }
+  puts "useful skew: [dict size $limits] registers on the scan ports' paths take stages within 0.4 ns of their mean"
+  return $limits
+}
+
 if {!$eco_skew} {
   puts "useful skew: off in this pass (ECO_SKEW is 0)"
-} elseif {[skew_groups skew_eco 0.14 0.1 0.2 $held_registers]} {
+} elseif {[skew_groups skew_eco 0.14 0.1 0.2 $held_registers [scan_skew_limits $held_registers 0.14]]} {
   global_connect
   read_sdc $flow_dir/sdc/$level.sdc
   read_extracted
@@ -852,7 +889,8 @@ if {[corner_slack slow max] < 0} {
 # then the hold repair again. The parasitics source goes back to placement
 # first, as for the first hold repair.
 est::set_parasitics_src placement
-if {[corner_slack slow max] < 0 && [skew_registers skew_reg_$eco_tag 0.14 0.1 0.2 $held_registers]} {
+if {[corner_slack slow max] < 0 && [skew_registers skew_reg_$eco_tag 0.14 0.1 0.2 $held_registers \
+  [scan_skew_limits $held_registers 0.14]]} {
   global_connect
   read_sdc $flow_dir/sdc/$level.sdc
   read_extracted

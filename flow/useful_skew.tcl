@@ -25,7 +25,8 @@
 # path (port_registers) is left alone: sign-off holds those registers' clock
 # arrivals within 0.5 ns of their mean, and in R44 four stages in front of the
 # west channel's leaf put u_sample_port.mouth_valid_reg 0.546 ns after it.
-# Returns the stages added.
+# A group takes no more stages than limits (register name to whole stages)
+# allows any of its members. Returns the stages added.
 proc pin_slack {inst iterm min_max} {
   set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
   if {[llength $pin] != 1} {
@@ -87,7 +88,7 @@ proc port_registers {patterns} {
   return $registers
 }
 
-proc skew_groups {name stage_delay setup_margin room_margin {fixed {}}} {
+proc skew_groups {name stage_delay setup_margin room_margin {fixed {}} {limits {}}} {
   set block [ord::get_db_block]
   set units [dict create]
   foreach inst [$block getInsts] {
@@ -133,6 +134,12 @@ proc skew_groups {name stage_delay setup_margin room_margin {fixed {}}} {
     set wanted [expr {int(ceil((-$in_setup + $setup_margin) / $stage_delay))}]
     set room [expr {int(floor(($out_setup - $room_margin) / $stage_delay))}]
     set stages [expr {min($wanted, $room)}]
+    foreach inst $members {
+      if {[dict exists $limits [$inst getName]] && [dict get $limits [$inst getName]] < $stages} {
+        set stages [dict get $limits [$inst getName]]
+        puts "useful skew: $root held to $stages stages by [$inst getName]"
+      }
+    }
     puts [format "useful skew: %s (%d cells), inputs %.3f ns, outputs %.3f ns: %d stages" $root \
       [llength $members] $in_setup $out_setup [expr {max(0, $stages)}]]
     if {$stages <= 0} continue
@@ -153,9 +160,10 @@ proc skew_groups {name stage_delay setup_margin room_margin {fixed {}}} {
 # input gate, had no room (+0.039 ns on its outputs). So a register whose
 # inputs fail setup and whose outputs have room gets stages of its own
 # between its clock net and its clock pin, as skew_groups sizes them. A port
-# register (fixed) is left alone. The buffers and nets are named as
+# register (fixed) is left alone, and one in limits takes no more stages
+# than given there. The buffers and nets are named as
 # add_chain_before names them. Returns the stages added.
-proc skew_registers {name stage_delay setup_margin room_margin {fixed {}}} {
+proc skew_registers {name stage_delay setup_margin room_margin {fixed {}} {limits {}}} {
   global balance_index
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -187,6 +195,9 @@ proc skew_registers {name stage_delay setup_margin room_margin {fixed {}}} {
     set wanted [expr {int(ceil((-$in_setup + $setup_margin) / $stage_delay))}]
     set room [expr {int(floor(($out_setup - $room_margin) / $stage_delay))}]
     set stages [expr {min($wanted, $room)}]
+    if {[dict exists $limits [$inst getName]]} {
+      set stages [expr {min($stages, [dict get $limits [$inst getName]])}]
+    }
     puts [format "register skew: %s, inputs %.3f ns, outputs %.3f ns: %d stages" [$inst getName] \
       $in_setup $out_setup [expr {max(0, $stages)}]]
     if {$stages > 0} {
