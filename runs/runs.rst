@@ -78,6 +78,7 @@ R60   stap_top  sign-off         +0.071    0         0.051  0         0     677,
 R61   both      sign-off         +0.081    0         0.043  0         0     689,897 um2   r61_reset_mend
 R62   both      sign-off         +0.047    0         0.051  113       0     694,592 um2   r62_antenna_fill
 R62c  stap_top  sign-off         -0.054    -0.05     0.051  113       0     694,897 um2   r62_antenna_fill
+R63   both      sign-off         +0.055    0         0.046  0         0     696,534 um2   r63_hier_antenna
 ===== ========= ================ ========= ========= ====== ========= ===== ============= ============================
 
 Cell area is standard cells after placement without decap and fill, except in
@@ -180,4 +181,9 @@ whole-outline abstracts; its figures are the top's, whose sign-off run failed
 (slew, port skew and record), and its overflow is the top's global route
 before the timing ECO. R62c is R62's top from its routed ECO stage with the
 ECO's port buffer; its sign-off run failed (setup, port skew and record).
+R63 is ``make signoff`` from an empty build folder with the hierarchical
+antenna check, started three times (the top again from its global route, then
+from its routed ECO stage); its figures are the top's, its overflow the top's
+global route before the timing ECO, and its cell area the routed top's,
+decap and fill excluded.
 
